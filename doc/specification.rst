@@ -1,0 +1,475 @@
+=====================================
+Cavaillon-PCV block specification
+=====================================
+
+1. Design
+=========
+
+Cavaillon-PCV measures the pulse-compression quality of radar pulses inside the
+radar signal analyzer ASIC. Each pulse arrives as complex samples on an
+AXI4-Stream input and is stored in a pulse record. A reference builder fits the
+start frequency and chirp rate to the pulse's own unwrapped phase and
+synthesizes the ideal chirp. The transform lanes compute the matched-filter
+output by a 1,024-point FFT, a multiplication by the conjugate reference
+spectrum and an inverse FFT. The measurement unit reports peak delay, -3 dB
+mainlobe width, peak sidelobe level (PSL) and integrated sidelobe ratio (ISR)
+as one 128-bit record per pulse. A 265-bit raw-capture bus crosses the block
+in exactly two core_clk register stages.
+
+The block is one flat hardened level, ``pcv_top``, in sky130hd. Its flat
+timing is its sign-off timing. The ports, registers and the outcome of every
+request that can meet another are given in *Cavaillon-PCV interface*, which is
+the verification reference. This document gives the function, the arithmetic
+that the reference model and the RTL share bit for bit, the memories, the
+schedule and the clocking.
+
+1.1 Parameters
+--------------
+
+The table lists the parameter of the RTL.
+
+========= ======= ========= ==============================================
+Name      Planned Range     Meaning
+========= ======= ========= ==============================================
+LANES     4       2 or 4    butterfly lanes; 3 is rejected at elaboration
+========= ======= ========= ==============================================
+
+Three lanes are rejected because the bank mapping and the twiddle pairing of
+section 3 need a power of two.
+
+1.2 Units
+---------
+
+The units and their clocks are listed below, one module per file.
+
+======================= ========================= =========== ====================================================
+Unit                    Module                    Clock       Function
+======================= ========================= =========== ====================================================
+Capture writer          pcv_capture               core_clk    skid buffer, ping-pong record fill, length, flags, input maximum
+Reference builder       pcv_refgen                core_clk    phase, chirp fit, reference synthesis
+Transform engine        pcv_transform             core_clk    container of sequencer, crossbars, lanes, twiddle unit
+Sequencer               pcv_seq                   core_clk    jobs, pass schedule, addresses, bank mapping, block exponent
+Butterfly lane          pcv_bfly                  core_clk    pre-adder, complex multiplier, post-adder
+Output rounding         pcv_round                 core_clk    block-exponent scaling, rounding, saturation, block maximum
+Read crossbar           pcv_xbar_rd               core_clk    banks, records and spectra into the lanes
+Write crossbar          pcv_xbar_wr               core_clk    lanes into the banks and spectra
+Twiddle unit            pcv_twiddle               core_clk    quarter-wave lookup, -j and conjugate symmetry
+Measurement             pcv_measure               core_clk    magnitude, three read-out passes, interpolation, dB, result FIFO
+Register interface      pcv_apb                   apb_clk     APB4 slave, control, status, interrupt
+Clock-domain bridge     pcv_cdc_bridge            both        access handshake, event and level synchronizers
+Core registers          pcv_core_regs             core_clk    setup, counters, fit read-back, twiddle window
+Pass-through            pcv_passthru              core_clk    two register stages, 265 bits
+Wrappers                pcv_sram_256x32,          core_clk    SRAM macro with read capture registers, clock gate,
+                        pcv_sram_512x32,                      synchronizer, reset synchronizer with scan bypass
+                        pcv_clock_gate, pcv_sync,
+                        pcv_reset_sync
+======================= ========================= =========== ====================================================
+
+2. Data formats
+===============
+
+A sample and every memory word hold one complex value, I in bits 15:0 and Q in
+bits 31:16, both two's complement. The twiddle table holds cos in bits 15:0 and
+-sin in bits 31:16, in Q1.15. Phase is an unsigned 16-bit angle with 65,536
+units per turn. ``|x|`` of a 16-bit value is its unsigned magnitude, so
+``|-32768|`` is 32,768.
+
+The following operations are used throughout.
+
+=============== ===============================================================
+Operation       Definition
+=============== ===============================================================
+``x >>> k``     arithmetic shift right, which is floor(x / 2^k)
+``rdiv(x, y)``  for y > 0: sign(x) * floor((2|x| + y) / (2y)), rounding half away from zero
+``rhu(x, k)``   floor((x + 2^(k-1)) / 2^k), rounding half up (toward plus infinity)
+``sat16(x)``    x limited to -32,768 .. 32,767
+``cmax(w)``     max(\|I\|, \|Q\|) of a complex word
+=============== ===============================================================
+
+3. Memories and bank mapping
+============================
+
+All 15 SRAMs are sky130 OpenRAM macros with one read-write port (port 0) and
+one read port (port 1), both on core_clk. The macro registers its inputs at the
+rising edge and drives read data after the falling edge. Each read port has a
+capture register in its wrapper, so data addressed in cycle c is available
+from the wrapper in cycle c+2. While scan_mode is 1 every macro is deselected.
+
+================================ ===================================== ================================== ==================================
+Instance                         Macro                                 Port 0                             Port 1
+================================ ===================================== ================================== ==================================
+``u_bank0`` .. ``u_bank7``       sky130_sram_1kbyte_1rw1r_32x256_8     lane writes                        lane reads, measurement read-out
+``u_twiddle``                    sky130_sram_1kbyte_1rw1r_32x256_8     APB load, lane reads               lane reads
+``u_record0``, ``u_record1``     sky130_sram_2kbyte_1rw1r_32x512_8     capture writes, lane reads         reference builder, lane reads
+``u_refspec0`` .. ``u_refspec3`` sky130_sram_2kbyte_1rw1r_32x512_8     waveform and spectrum writes       waveform and spectrum reads
+================================ ===================================== ================================== ==================================
+
+3.1 Working banks
+-----------------
+
+The eight banks hold two 1,024-point frames. Frame address a[9:0] of frame f
+lies in bank ``a[2:0] ^ a[5:3] ^ a[8:6] ^ {2'b00, a[9]}`` at word
+``{f, a[9:3]}``. Address bit j feeds bank bit (j mod 3), so any eight addresses
+that differ only in three consecutive bits fall in eight different banks, and
+eight consecutive addresses share one word address. Every pass issues its
+accesses in such groups.
+
+3.2 Pulse records and reference spectra
+---------------------------------------
+
+Sample i of a pulse lies at word i of its record. A record holds its pulse
+until stage 0 of the pulse FFT and the reference builder have both read it.
+
+The four spectrum memories hold two areas, selected by address bit 8. Area r
+holds the waveform of pulse n (r = n mod 2) and then, overwriting it, the
+spectrum of that waveform. Waveform sample i lies in ``u_refspec`` i[8:7] at
+word ``{r, 1'b0, i[6:0]}``. Spectrum position p (bit-reversed order, section
+5.2) lies in ``u_refspec`` p[1:0] at word ``{r, p[9:2]}``. Four accesses to
+consecutive indexes never collide.
+
+The pulse length travels with each record and each waveform. Both stage-0
+read paths return zero at sample indexes at or above it, so words left from an
+earlier and longer pulse never enter a transform.
+
+4. Capture and reference
+========================
+
+4.1 Capture writer
+------------------
+
+The capture writer fills the two records alternately, starting with
+``u_record0`` after a core reset. A pulse is the run of samples up to and
+including tlast. With SETUP.SWAP_IQ set, I and Q are exchanged on entry, and
+with SETUP.NEGATE_Q set the stored Q is ``sat16(-Q)``. Samples 0 to 511 are
+stored. Further samples are accepted and dropped, and the pulse gets the
+truncated flag. For each pulse the writer keeps the length N (samples stored,
+1 to 512), the truncated flag and the input maximum, the largest cmax over the
+stored samples. After a core reset the writer discards every sample up to and
+including the first tlast and counts one discarded pulse.
+
+4.2 Phase measurement
+---------------------
+
+The phase of each stored sample is found by a vectoring CORDIC of 14
+iterations with the angle table
+
+``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1``
+
+which is round(atan(2^-i) * 32768 / pi). With x, y at least 18 bits signed:
+
+1. If I < 0: x = -I, y = -Q, z = 32768. Otherwise x = I, y = Q, z = 0.
+2. For i = 0 to 13: if y >= 0 then x, y, z = x + (y >>> i), y - (x >>> i),
+   z + A[i]; otherwise x, y, z = x - (y >>> i), y + (x >>> i), z - A[i].
+3. The phase is z mod 65,536.
+
+4.3 Chirp fit
+-------------
+
+The phase differences are ``d[n] = phase[n] - phase[n-1]`` taken as a signed
+16-bit value (mod 65,536, range -32,768 to 32,767), for n = 1 to M, M = N - 1.
+The fit is the least-squares line d[n] = a + b n. With exact integers
+
+========== ====================================================
+Sum        Value
+========== ====================================================
+Sd         sum of d[n]
+Snd        sum of n d[n]
+S1         M (M + 1) / 2
+S2         M (M + 1) (2M + 1) / 6
+Den        M S2 - S1^2
+NumB       M Snd - S1 Sd
+========== ====================================================
+
+the chirp rate and start frequency, with 20 fraction bits, are
+
+* ``b_q = clamp(rdiv(NumB * 2^20, Den), -2^31, 2^31 - 1)``
+* ``a_q = clamp(rdiv(Sd * 2^20 - b_q * S1, M), -2^35, 2^35 - 1)``
+
+With SETUP.FIXED_REF set the fit is replaced by the programmed values,
+``a_q = CHIRP_START * 16`` and ``b_q = CHIRP_RATE``, both sign-extended. The
+fit is made only for pulses of 16 samples or more, so Den is never zero. FIT_START
+reads ``a_q >>> 4`` and FIT_RATE reads ``b_q`` of the last reference built.
+
+4.4 Reference synthesis
+-----------------------
+
+A second-order phase accumulator of 36 bits (16 integer and 20 fraction bits,
+arithmetic mod 2^36) produces the reference phase:
+
+* ``ph[0] = phase[0] * 2^20``
+* ``fr[n] = a_q + b_q n`` and ``ph[n] = ph[n-1] + fr[n]`` for n = 1 to N - 1
+* ``theta[n] = ph[n] >>> 20``, mod 65,536, seen as a signed 16-bit angle
+
+Each angle is turned into a sample by a rotating CORDIC of 14 iterations with
+the table A and the start amplitude K0 = 9,949, which gives a magnitude close
+to 16,384:
+
+1. z = theta. If z[15] differs from z[14]: x = -K0 and z = z - 32768 taken as
+   signed 16-bit, otherwise x = K0. y = 0. z is then kept at 18 bits signed
+   without wrapping.
+2. For i = 0 to 13: if z >= 0 then x, y, z = x - (y >>> i), y + (x >>> i),
+   z - A[i]; otherwise x, y, z = x + (y >>> i), y - (x >>> i), z + A[i].
+3. The sample is I = sat16(x), Q = sat16(y).
+
+The waveform maximum is the largest cmax over the N synthesized samples.
+
+5. Transforms
+=============
+
+5.1 Twiddle factors
+-------------------
+
+The twiddle table holds entry e (0 to 255) as ``c = round(32767 cos(2 pi e /
+1024))`` and ``s = round(-32767 sin(2 pi e / 1024))``, loaded through the APB
+twiddle window. W^e for e = 0 to 511 is the entry for e < 256, and
+``W^(e+256) = -j W^e``, which is (s, sat16(-c)) for the entry (c, s). The
+inverse transform uses ``conj(W^e)``, and the lane forms every conjugate
+exactly, without limiting it to 16 bits. The reference model writes the table that the
+testbench loads.
+
+5.2 Butterflies
+---------------
+
+The forward transforms are decimation in frequency (natural order in,
+bit-reversed out). Stage s = 0 to 9 pairs address j (bit 9-s clear) with
+j + 2^(9-s), with twiddle exponent ``e = (j mod 2^(9-s)) * 2^s``. The inverse
+transform is decimation in time (bit-reversed in, natural order out). Stage t =
+0 to 9 pairs j (bit t clear) with j + 2^t, with ``e = (j mod 2^t) * 2^(9-t)``.
+So position p of a forward result holds bin bitrev10(p), and the inverse
+result lies in natural order.
+
+For operands a (lower address) and b (upper address), twiddle w and step k,
+each lane computes exact wide values and then rounds once:
+
+================= ================================== ==================================
+Pass              X0 (to address j)                  X1 (to the upper address)
+================= ================================== ==================================
+Forward (DIF)     (a + b) * 2^15                     (a - b) * W^e
+Inverse (DIT)     a * 2^15 + b * conj(W^e)           a * 2^15 - b * conj(W^e)
+Multiply          +-(a * conj(R[p]))                 none
+================= ================================== ==================================
+
+Every component of a result word is ``sat16(rhu(X, 15 + k))``. This is the
+base revision. The ECO revision rounds half to even (section 10).
+
+5.3 Block floating point
+------------------------
+
+Each pass takes its step k from the block maximum m of the data it reads: k =
+2 if m >= 16,384, k = 1 if m >= 8,192, and k = 0 otherwise. The block maximum
+of a pass is the largest cmax of the words it writes, after rounding. Stage 0
+of the pulse FFT uses the record's input maximum and stage 0 of the reference
+FFT the waveform maximum. These steps keep every result inside 16 bits, since a
+forward butterfly grows a component by at most 2.83, an inverse one by 2.42 and
+the multiply by 2. The saturation flag of a pulse is set if any component of
+its pulse FFT, multiply or inverse FFT saturated. The block exponent of a pulse
+is the sum of the steps of those 21 passes.
+
+5.4 Passes of one pulse
+-----------------------
+
+For each pulse of N >= 16 samples:
+
+1. The reference FFT transforms the waveform (zero at index N and above, and
+   above 511) and writes the spectrum into the pulse's spectrum area. Its stage
+   0 reads one input per butterfly, since b = 0.
+2. The pulse FFT transforms the record (zero at index N and above) in a frame.
+   Its stage 0 also reads one input per butterfly.
+3. The multiply pass replaces each position p of the frame by
+   ``X[p] conj(R[p])``, negated when p[9] is set. The bin bitrev10(p) is odd
+   exactly when p[9] is set, so lag m of the correlation moves to frame address
+   512 + m, and lag 0 lies in the middle of the frame.
+4. The inverse FFT turns the frame into the correlation y[a], a = 0 to 1023.
+5. The measurement unit reads the frame (section 6).
+
+A pulse of fewer than 16 samples is not transformed. Its record carries the
+short flag and zero measurement fields (section 6.5).
+
+6. Measurement
+==============
+
+6.1 Read-out passes
+-------------------
+
+The power is ``v[a] = I^2 + Q^2`` of frame word a, 32 bits unsigned. The
+correlation extent of a pulse of length N is lo = 512 - (N - 1) to hi = 512 +
+(N - 1). The measurement unit reads all 1,024 words three times, eight
+consecutive words a cycle, one from each bank.
+
+========== =============================================================================
+Pass       Finds
+========== =============================================================================
+1          P = max v, p = the smallest address with v[p] = P, E = sum of v over the frame
+2          v[p-1], v[p+1], the -3 dB points l3 and r3, the mainlobe ends nl and nr
+3          mainlobe energy Em and the largest sidelobe S
+========== =============================================================================
+
+Pass 2 and 3 are made only when P > 0 and lo < p < hi. The definitions are:
+
+* l3 = the largest a in [lo, p-1] with 2 v[a] < P, if any
+* r3 = the smallest a in [p+1, hi] with 2 v[a] < P, if any
+* nl = the largest a in [lo+1, p-1] with v[a-1] >= v[a], else lo
+* nr = the smallest a in [p+1, hi-1] with v[a+1] >= v[a], else hi
+* Em = sum of v[a] for a in [nl, nr]
+* S = max of v[a] for a in [lo, nl-1] and [nr+1, hi], or 0 if both are empty
+
+6.2 Delay and width
+-------------------
+
+The peak delay in 1/256 sample is
+
+``delay = 256 (p - 512) + rdiv(256 (v[p+1] - v[p-1]), 2 (2P - v[p-1] - v[p+1]))``
+
+which lies within 128 of 256 (p - 512). The -3 dB points in 1/256 sample are
+
+* ``xl = 256 l3 + rdiv(256 (P - 2 v[l3]), 2 (v[l3+1] - v[l3]))``, or 256 lo if
+  there is no l3
+* ``xr = 256 (r3 - 1) + rdiv(256 (2 v[r3-1] - P), 2 (v[r3-1] - v[r3]))``, or 256
+  hi if there is no r3
+
+and the width is xr - xl, limited to 65,535.
+
+6.3 Logarithms
+--------------
+
+For an integer x >= 1 with leading one at bit k, let f be the eight bits below
+that leading one (zeros shifted in where k < 8). Then ``L(x) = 256 k + T[f]``
+with ``T[f] = round(256 log2(1 + f / 256))``. A power ratio in dB, Q8.8, is
+
+``dB(x, y) = sat16((12330 (L(x) - L(y)) + 2048) >>> 12)``
+
+since 10 log10(2) is 12,330 / 4,096.
+
+6.4 Results
+-----------
+
+* PSL = dB(S, P), or -32,768 when S = 0
+* ISR = dB(E - Em, Em), or -32,768 when E = Em
+
+6.5 Special cases
+-----------------
+
+The table lists the pulses whose measurement fields are not all computed.
+
+==================================== ============ =======================================================
+Case                                 Flag         Fields
+==================================== ============ =======================================================
+N < 16                               short        delay, width, PSL, ISR, peak power and exponent are 0
+P = 0                                no signal    delay, width, PSL, ISR and peak power are 0
+p <= lo or p >= hi                   edge         delay = 256 (p - 512), width, PSL and ISR are 0
+==================================== ============ =======================================================
+
+The record layout is given in *Cavaillon-PCV interface*, section 4.
+
+7. Schedule and throughput
+==========================
+
+7.1 Jobs
+--------
+
+Each pulse of 16 samples or more makes four jobs, started in pulse order:
+
+1. Reference build, into spectrum area n mod 2. It starts when the record is
+   complete, the builder is idle and the area is free, which is when the
+   multiply of pulse n-2 has ended.
+2. Reference FFT, in a free frame, when the waveform is complete.
+3. Pulse FFT, multiply and inverse FFT, in a free frame, when the reference
+   builder has finished reading the record. The multiply waits for the
+   reference FFT of the same pulse. The inverse FFT starts only when the
+   measurement unit is idle and a slot of the result FIFO can be reserved, and
+   only after the inverse FFT of the previous pulse has started.
+4. Read-out, by the measurement unit, when the inverse FFT has drained.
+
+Frames are handed out in the order reference FFT n, pulse FFT n, reference FFT
+n+1, and so on. Every job waits only for jobs that were handed a frame
+earlier, so the schedule cannot deadlock. A short pulse takes no frame. It
+reserves a FIFO slot in its turn after the previous pulse's inverse FFT, and
+its record is released at once.
+
+A record is free again when stage 0 of its pulse FFT and the reference builder
+have both read it. A frame is free when the reference FFT has written its
+last spectrum word, or when the read-out has ended.
+
+7.2 Stage order
+---------------
+
+When both frames have a stage ready, the lanes take them in turn, so the drain
+of one frame's stage is hidden behind the other frame's stage. A stage of a
+frame starts only when the previous stage of that frame has written its last
+word, so a read and a write of one bank word never meet. While the measurement
+unit reads a frame, no stage that reads bank port 1 starts.
+
+7.3 Cycles per pulse
+--------------------
+
+The table gives the lane cycles of one pulse. A full-rate stage takes 512/L
+cycles.
+
+============================================= ======================= ======= =======
+Pass                                          Rate limit              L = 4   L = 2
+============================================= ======================= ======= =======
+Pulse FFT stage 0, record to frame            two record reads        256     256
+Pulse FFT stages 1 to 9                       full rate               1,152   2,304
+Multiply by the conjugate spectrum            L spectrum reads        256     512
+Inverse FFT stages 0 to 9                     full rate               1,280   2,560
+Reference FFT stage 0, waveform to frame      four spectrum reads     128     256
+Reference FFT stages 1 to 8                   full rate               1,024   2,048
+Reference FFT stage 9, frame to spectrum      four spectrum writes    256     256
+Total                                                                 4,352   8,192
+Limit, 19,200/L                                                       4,800   9,600
+============================================= ======================= ======= =======
+
+The margin, 448 cycles at four lanes, covers exposed drains and the part of the
+read-out (three passes of 128 cycles) that stage 0 of the next pulse FFT, which
+writes the banks but does not read them, cannot hide.
+
+8. Butterfly pipeline
+=====================
+
+A butterfly takes exactly 8 cycles from the edge at which a bank samples its
+read address to the edge at which a bank samples the write. Every cycle is sized
+at the slow corner with scan flops, clock gating, 5% derates, 10% on SRAMs and
+0.30 ns of uncertainty.
+
+======= =================================================================
+Cycle   Work
+======= =================================================================
+0       bank read, data captured in the wrapper
+1       read crossbar into the lane input registers, twiddle -j and conjugate
+2       pre-adder (forward), Booth recoding of the twiddle
+3       partial-product selection and four levels of reduction
+4       last two reduction levels and the final adder
+5       post-adder (inverse), negation (multiply)
+6       scaling by the step, rounding, saturation, block maximum (pcv_round)
+7       write crossbar to the bank pins, sampled at the next edge
+======= =================================================================
+
+The pass-through has exactly two register stages. Neither path can be
+pipelined further.
+
+9. Clocks, resets and modes
+===========================
+
+========= ========== ============= ============ ======================
+Clock     Port       func period   shift period Uncertainty setup/hold
+========= ========== ============= ============ ======================
+core_clk  core_clk   9.43 ns       50 ns        0.30 / 0.05 ns
+apb_clk   apb_clk    20 ns         50 ns        0.60 / 0.05 ns
+========= ========== ============= ============ ======================
+
+The two clocks are asynchronous. Crossings are bounded with set_max_delay
+-ignore_clock_latency and set_false_path -hold. Resets are asserted
+asynchronously and released through two-flop synchronizers that scan_mode
+bypasses. The behaviour of each reset alone and its minimum length are in
+*Cavaillon-PCV interface*, section 6.
+
+Mode func holds scan_en and scan_mode at 0. Mode shift holds both at 1 and
+opens every clock gate. Every flop is a scan flop, in 16 chains, 15 on core_clk
+and one on apb_clk.
+
+10. ECO provision
+=================
+
+The ECO revision changes ``rhu`` in section 5.2 to rounding half to even, in
+every lane and every pass. pcv_round is kept as its own module with about 5%
+free area around its cells, so that the change stays local.
