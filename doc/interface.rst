@@ -152,7 +152,7 @@ Address    Name           Access Side     Function
 0x004      STATUS         ro     local    [0] ENABLED, [1] DRAINED, [2] CORE_READY
 0x008      IRQ_STATUS     rw1c   local    [0] RECORD, [1] DISCARD
 0x00C      IRQ_ENABLE     rw     local    [1:0] enables for IRQ_STATUS
-0x010      ID             ro     local    0x5043_5601
+0x010      ID             ro     local    0x5043_5600 plus LANES
 0x020      SETUP          rw     remote   [0] SWAP_IQ, [1] NEGATE_Q, [2] FIXED_REF
 0x024      CHIRP_START    rw     remote   programmed start frequency, signed Q16.16 phase units a sample
 0x028      CHIRP_RATE     rw     remote   programmed chirp rate, signed Q12.20 phase units a sample squared
@@ -225,8 +225,9 @@ Reset                     Outcome
 ========================= =============================================================================
 core_rst_n alone          All core_clk logic, the bridge and the remote registers reset. s_axis_tready,
                           res_valid and pt_out_valid are 0 while it is low. Pulses and records in the
-                          core are lost, SEQ restarts at 0, and the first pulse after release is
-                          discarded up to and including its tlast and counted. A remote access in
+                          core are lost, SEQ restarts at 0, and s_axis_tready stays 0 for eight
+                          cycles after release. If ENABLE is then 1, samples are discarded up to and
+                          including the first tlast and the pulse is counted. A remote access in
                           progress or started during it ends with PSLVERR. Local registers, IRQ_STATUS
                           and irq are kept, with no event raised by the reset itself.
 apb_rst_n alone           All apb_clk logic and the bridge reset. irq is 0 while it is low. CTRL.ENABLE

@@ -144,8 +144,14 @@ with SETUP.NEGATE_Q set the stored Q is ``sat16(-Q)``. Samples 0 to 511 are
 stored. Further samples are accepted and dropped, and the pulse gets the
 truncated flag. For each pulse the writer keeps the length N (samples stored,
 1 to 512), the truncated flag and the input maximum, the largest cmax over the
-stored samples. After a core reset the writer discards every sample up to and
-including the first tlast and counts one discarded pulse.
+stored samples.
+
+A reset of core_rst_n alone can end while the source is in mid-pulse. The
+writer therefore keeps s_axis_tready low for the first eight cycles after the
+core reset ends and then looks at the synchronized ENABLE. If it is 1, the
+writer discards every sample up to and including the first tlast and counts
+one discarded pulse. After a reset of both domains ENABLE is 0, no pulse can be
+in progress, and nothing is discarded.
 
 4.2 Phase measurement
 ---------------------
@@ -197,7 +203,8 @@ A second-order phase accumulator of 36 bits (16 integer and 20 fraction bits,
 arithmetic mod 2^36) produces the reference phase:
 
 * ``ph[0] = phase[0] * 2^20``
-* ``fr[n] = a_q + b_q n`` and ``ph[n] = ph[n-1] + fr[n]`` for n = 1 to N - 1
+* ``fr[n] = a_q + b_q n`` and ``ph[n] = ph[n-1] + fr[n]`` for n = 1 to N - 1,
+  with fr also kept mod 2^36, which does not change theta
 * ``theta[n] = ph[n] >>> 20``, mod 65,536, seen as a signed 16-bit angle
 
 Each angle is turned into a sample by a rotating CORDIC of 14 iterations with
@@ -255,11 +262,13 @@ base revision. The ECO revision rounds half to even (section 10).
 5.3 Block floating point
 ------------------------
 
-Each pass takes its step k from the block maximum m of the data it reads: k =
+Each pass takes its step k from the block maximum m of the frame data it reads: k =
 2 if m >= 16,384, k = 1 if m >= 8,192, and k = 0 otherwise. The block maximum
 of a pass is the largest cmax of the words it writes, after rounding. Stage 0
 of the pulse FFT uses the record's input maximum and stage 0 of the reference
-FFT the waveform maximum. These steps keep every result inside 16 bits, since a
+FFT the waveform maximum. The multiply takes its step from stage 9 of the
+pulse FFT. The spectrum does not count, because its components lie within 16
+bits, so the product grows by at most 2. These steps keep every result inside 16 bits, since a
 forward butterfly grows a component by at most 2.83, an inverse one by 2.42 and
 the multiply by 2. The saturation flag of a pulse is set if any component of
 its pulse FFT, multiply or inverse FFT saturated. The block exponent of a pulse
@@ -291,7 +300,8 @@ short flag and zero measurement fields (section 6.5).
 6.1 Read-out passes
 -------------------
 
-The power is ``v[a] = I^2 + Q^2`` of frame word a, 32 bits unsigned. The
+The power is ``v[a] = I^2 + Q^2`` of frame word a, 32 bits unsigned. E and Em
+are exact sums of up to 1,024 powers and need 42 bits. The
 correlation extent of a pulse of length N is lo = 512 - (N - 1) to hi = 512 +
 (N - 1). The measurement unit reads all 1,024 words three times, eight
 consecutive words a cycle, one from each bank.
@@ -358,6 +368,11 @@ N < 16                               short        delay, width, PSL, ISR, peak p
 P = 0                                no signal    delay, width, PSL, ISR and peak power are 0
 p <= lo or p >= hi                   edge         delay = 256 (p - 512), width, PSL and ISR are 0
 ==================================== ============ =======================================================
+
+The rows are taken in the order of the table, and a pulse gets the flag of the
+first row that applies only. A pulse with P = 0 therefore has EDGE 0 and delay
+0. The block exponent and the saturation flag are kept in the no-signal and
+edge rows, and the peak power is kept in the edge row.
 
 The record layout is given in *Cavaillon-PCV interface*, section 4.
 
