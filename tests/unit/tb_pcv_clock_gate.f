@@ -1,0 +1,4 @@
+-v $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
+-v $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+../../rtl/pcv_clock_gate.sv
+tb_pcv_clock_gate.sv

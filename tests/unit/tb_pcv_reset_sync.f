@@ -1,0 +1,2 @@
+../../rtl/pcv_reset_sync.sv
+tb_pcv_reset_sync.sv

@@ -1,0 +1,2 @@
+../../rtl/pcv_sync.sv
+tb_pcv_sync.sv
