@@ -1,0 +1,65 @@
+// ----------------------------------------------------------------------------
+// pcv_xbar_rd.sv : read crossbar from memories into the lanes
+// ----------------------------------------------------------------------------
+
+module pcv_xbar_rd #(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+
+  // Memory read data, cycle c+2
+  input  logic [7:0][31:0]      bank_rdata,
+  input  logic [1:0][31:0]      rec_p0_rdata,
+  input  logic [1:0][31:0]      rec_p1_rdata,
+  input  logic [3:0][31:0]      spec_rdata,
+
+  // Selects, cycle c+2
+  input  logic [LANES-1:0][3:0] a_src,
+  input  logic [LANES-1:0]      a_zero,
+  input  logic [LANES-1:0][2:0] b_bank,
+  input  logic [LANES-1:0]      b_zero,
+  input  logic                  rec_sel,
+  input  logic [LANES-1:0][1:0] ref_mem,
+
+  // Lane operands, cycle c+3
+  output logic [LANES-1:0][31:0] lane_a,
+  output logic [LANES-1:0][31:0] lane_b,
+
+  // Spectrum words for the twiddle unit, cycle c+2
+  output logic [LANES-1:0][31:0] ref_rdata
+);
+
+  logic [LANES-1:0][31:0] a_word;
+  logic [LANES-1:0][31:0] b_word;
+  logic [31:0]            rec_word0;
+  logic [31:0]            rec_word1;
+
+  assign rec_word0 = rec_p0_rdata[rec_sel];
+  assign rec_word1 = rec_p1_rdata[rec_sel];
+
+  // Source select
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      if (a_zero[l]) begin
+        a_word[l] = '0;
+      end else if (!a_src[l][3]) begin
+        a_word[l] = bank_rdata[a_src[l][2:0]];
+      end else if (a_src[l][2]) begin
+        a_word[l] = spec_rdata[a_src[l][1:0]];
+      end else if (a_src[l][0]) begin
+        a_word[l] = rec_word1;
+      end else begin
+        a_word[l] = rec_word0;
+      end
+      b_word[l] = b_zero[l] ? 32'd0 : bank_rdata[b_bank[l]];
+      ref_rdata[l] = spec_rdata[ref_mem[l]];
+    end
+  end
+
+  // Lane input registers
+  always_ff @(posedge clk) begin
+    lane_a <= a_word;
+    lane_b <= b_word;
+  end
+
+endmodule
