@@ -65,3 +65,47 @@ unit-twiddle-verilator:
 	$(LANE_BUILD) --top-module twiddle_tb --Mdir $(LANE_OUT)/twiddle_tb $(TABLE_MODEL) $(TWIDDLE_RTL) > $(LANE_OUT)/twiddle_tb_build.log 2>&1
 	$(LANE_OUT)/twiddle_tb/Vtwiddle_tb +seed=$(UNIT_SEED) > $(LANE_OUT)/twiddle_tb_verilator.log 2>&1
 	@grep '^BENCH PASS' $(LANE_OUT)/twiddle_tb_verilator.log
+
+# ==============================================================================
+# Capture writer and reference builder
+# ==============================================================================
+
+# Both testbenches read their vectors relative to the project root
+BUILDER_ROOT    := $(abspath $(UNIT_DIR)/../..)
+BUILDER_OUT     := $(BUILDER_ROOT)/build/unit/builder
+BUILDER_BENCHES := capture refgen
+BUILDER_BUILD   := verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-INITIALDLY
+
+.PHONY: unit-builder $(addprefix unit-,$(BUILDER_BENCHES)) $(addsuffix -verilator,$(addprefix unit-,$(BUILDER_BENCHES)))
+
+unit: unit-builder
+unit-builder: $(addprefix unit-,$(BUILDER_BENCHES)) $(addsuffix -verilator,$(addprefix unit-,$(BUILDER_BENCHES)))
+
+$(addprefix unit-,$(BUILDER_BENCHES)): unit-%:
+	@mkdir -p $(BUILDER_OUT)
+	cd $(BUILDER_ROOT) && $(UNIT_SIM) -f tests/unit/$*.f --top $*_tb --seed $(UNIT_SEED) +seed=$(UNIT_SEED) > $(BUILDER_OUT)/$*_tb.log 2>&1
+	@grep '^BENCH PASS' $(BUILDER_OUT)/$*_tb.log
+
+$(addsuffix -verilator,$(addprefix unit-,$(BUILDER_BENCHES))): unit-%-verilator:
+	@mkdir -p $(BUILDER_OUT)
+	cd $(BUILDER_ROOT) && $(BUILDER_BUILD) --top-module $*_tb --Mdir $(BUILDER_OUT)/$*_tb -f tests/unit/$*.f > $(BUILDER_OUT)/$*_tb_build.log 2>&1
+	cd $(BUILDER_ROOT) && $(BUILDER_OUT)/$*_tb/V$*_tb +seed=$(UNIT_SEED) > $(BUILDER_OUT)/$*_tb_verilator.log 2>&1
+	@grep '^BENCH PASS' $(BUILDER_OUT)/$*_tb_verilator.log
+
+# Transform engine, both cases at both lane counts; the bench reads its
+# vectors from the project root
+TRANSFORM_RUNS := basic-4 basic-2 stream-4 stream-2
+UNIT_ROOT      := $(abspath $(UNIT_DIR)/../..)
+
+.PHONY: unit-transform $(addprefix unit-transform-,$(TRANSFORM_RUNS))
+
+unit: unit-transform
+
+unit-transform: $(addprefix unit-transform-,$(TRANSFORM_RUNS))
+
+$(addprefix unit-transform-,$(TRANSFORM_RUNS)): unit-transform-%:
+	@mkdir -p $(UNIT_OUT)
+	cd $(UNIT_ROOT) && $(UNIT_SIM) -F $(UNIT_DIR)/transform_tb.f --top transform_tb \
+	  -G LANES=$(lastword $(subst -, ,$*)) --seed $(UNIT_SEED) +case=$(firstword $(subst -, ,$*)) \
+	  > $(abspath $(UNIT_OUT))/transform_$*.log 2>&1
+	@grep '^BENCH PASS' $(UNIT_OUT)/transform_$*.log
