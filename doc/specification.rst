@@ -304,7 +304,9 @@ The power is ``v[a] = I^2 + Q^2`` of frame word a, 32 bits unsigned. E and Em
 are exact sums of up to 1,024 powers and need 42 bits. The
 correlation extent of a pulse of length N is lo = 512 - (N - 1) to hi = 512 +
 (N - 1). The measurement unit reads all 1,024 words three times, eight
-consecutive words a cycle, one from each bank.
+consecutive words a cycle, one from each bank, once, and twice more unless
+section 6.5 applies. E includes the words outside the extent, so they count as
+sidelobe energy in ISR.
 
 ========== =============================================================================
 Pass       Finds
@@ -337,7 +339,9 @@ which lies within 128 of 256 (p - 512). The -3 dB points in 1/256 sample are
 * ``xr = 256 (r3 - 1) + rdiv(256 (2 v[r3-1] - P), 2 (v[r3-1] - v[r3]))``, or 256
   hi if there is no r3
 
-and the width is xr - xl, limited to 65,535.
+and the width is xr - xl, limited to 65,535. Every divisor is positive. The
+quotient magnitude is at most 128 for the delay and lies in 0 to 256 for xl
+and xr, so xl <= 256 p <= xr and the width is never negative.
 
 6.3 Logarithms
 --------------
@@ -364,7 +368,7 @@ The table lists the pulses whose measurement fields are not all computed.
 ==================================== ============ =======================================================
 Case                                 Flag         Fields
 ==================================== ============ =======================================================
-N < 16                               short        delay, width, PSL, ISR, peak power and exponent are 0
+N < 16                               short        delay, width, PSL, ISR, peak power, exponent, TRUNC and SAT are 0
 P = 0                                no signal    delay, width, PSL, ISR and peak power are 0
 p <= lo or p >= hi                   edge         delay = 256 (p - 512), width, PSL and ISR are 0
 ==================================== ============ =======================================================

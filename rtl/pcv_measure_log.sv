@@ -1,0 +1,76 @@
+// ----------------------------------------------------------------------------
+// pcv_measure_log.sv : three-stage Q8.8 base-2 logarithm
+// ----------------------------------------------------------------------------
+
+module pcv_measure_log (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [41:0] in_value,
+  output logic        out_valid,
+  output logic [13:0] out_log
+);
+
+  // Leading one
+  logic [5:0]  lead;
+  logic [5:0]  lead_q;
+  logic [41:0] value_q;
+  logic        valid_q;
+
+  always_comb begin
+    lead = 6'd0;
+    for (int bit_index = 1; bit_index < 42; bit_index++) begin
+      if (in_value[bit_index]) begin
+        lead = 6'(bit_index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lead_q <= lead;
+    value_q <= in_value;
+  end
+
+  // Eight bits below the leading one
+  logic [49:0] extended;
+  logic [49:0] aligned;
+  logic [7:0]  fraction_q;
+  logic [5:0]  exponent_q;
+  logic        fraction_valid_q;
+  logic [41:0] unused_aligned;
+
+  assign extended = {value_q, 8'd0};
+  assign aligned = extended >> lead_q;
+  assign unused_aligned = aligned[49:8];
+
+  always_ff @(posedge clk) begin
+    fraction_q <= aligned[7:0];
+    exponent_q <= lead_q;
+  end
+
+  // Table and result
+  logic [7:0] table_value;
+
+  pcv_measure_log_table u_table (
+    .fraction (fraction_q),
+    .value    (table_value)
+  );
+
+  always_ff @(posedge clk) begin
+    out_log <= {exponent_q, table_value};
+  end
+
+  // Valid pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      fraction_valid_q <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      valid_q <= in_valid;
+      fraction_valid_q <= valid_q;
+      out_valid <= fraction_valid_q;
+    end
+  end
+
+endmodule
