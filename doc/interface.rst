@@ -71,7 +71,8 @@ A sample is accepted in a cycle with s_axis_tvalid and s_axis_tready both high.
 A pulse is the run of accepted samples up to and including the one with
 s_axis_tlast. The block takes up to one sample per cycle.
 
-s_axis_tready is high when all of the following hold:
+s_axis_tready is a register. It is high in a cycle when, in the cycle before,
+all of the following held:
 
 * core_clk logic is out of reset;
 * CTRL.ENABLE, synchronized to core_clk, is 1, or a pulse is in progress;
@@ -225,9 +226,10 @@ Reset                     Outcome
 ========================= =============================================================================
 core_rst_n alone          All core_clk logic, the bridge and the remote registers reset. s_axis_tready,
                           res_valid and pt_out_valid are 0 while it is low. Pulses and records in the
-                          core are lost, SEQ restarts at 0, and s_axis_tready stays 0 for eight
-                          cycles after release. If ENABLE is then 1, samples are discarded up to and
-                          including the first tlast and the pulse is counted. A remote access in
+                          core are lost and SEQ restarts at 0. If ENABLE stays 1, samples after
+                          release are discarded up to and including the first tlast and the pulse
+                          is counted. If ENABLE is 0 for four core cycles, nothing is discarded.
+                          The remote registers return to 0. A remote access in
                           progress or started during it ends with PSLVERR. Local registers, IRQ_STATUS
                           and irq are kept, with no event raised by the reset itself.
 apb_rst_n alone           All apb_clk logic and the bridge reset. irq is 0 while it is low. CTRL.ENABLE

@@ -146,12 +146,13 @@ truncated flag. For each pulse the writer keeps the length N (samples stored,
 1 to 512), the truncated flag and the input maximum, the largest cmax over the
 stored samples.
 
-A reset of core_rst_n alone can end while the source is in mid-pulse. The
-writer therefore keeps s_axis_tready low for the first eight cycles after the
-core reset ends and then looks at the synchronized ENABLE. If it is 1, the
-writer discards every sample up to and including the first tlast and counts
-one discarded pulse. After a reset of both domains ENABLE is 0, no pulse can be
-in progress, and nothing is discarded.
+A reset of core_rst_n alone can end while the source is in mid-pulse. A core
+reset therefore arms a discard, and the writer discards every sample up to and
+including the first tlast and counts one discarded pulse. The discard is
+disarmed when the synchronized ENABLE has been 0 for four cycles with no pulse
+in progress, since no source can then be in mid-pulse. After a reset of both
+domains ENABLE is 0, so nothing is discarded. Discarded samples are also taken
+only while ENABLE is 1.
 
 4.2 Phase measurement
 ---------------------

@@ -1,0 +1,283 @@
+// ----------------------------------------------------------------------------
+// pcv_capture.sv : sample input and ping-pong record writer
+// ----------------------------------------------------------------------------
+
+module pcv_capture (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        setup_swap_iq,
+  input  logic        setup_negate_q,
+
+  // Samples
+  input  logic [31:0] s_tdata,
+  input  logic        s_tvalid,
+  input  logic        s_tlast,
+  output logic        s_tready,
+
+  // Record ownership
+  input  logic [1:0]  rec_free,
+
+  // Record port 0 writes
+  output logic        wr_en,
+  output logic        wr_rec,
+  output logic [8:0]  wr_addr,
+  output logic [31:0] wr_data,
+
+  // Pulse completion
+  output logic        done,
+  output logic        done_rec,
+  output logic [9:0]  done_len,
+  output logic        done_trunc,
+  output logic [15:0] done_max,
+  output logic        ev_discard,
+  output logic        idle
+);
+
+  // ==========================================================================
+  // Input port
+  // ==========================================================================
+
+  // s_tready is a register computed one cycle ahead from the port-side pulse
+  // state, so every accepted beat can be written without a stall behind it.
+  // Only the accept gate and a final 2:1 choice on s_tlast sit behind the pins.
+  logic        ready_q;
+  logic        accept;
+  logic        pulse_active;
+  logic        discarding;
+  logic        slot;
+  logic [9:0]  count;
+  logic [1:0]  claimed;
+  logic        pulse_start;
+  logic        keep;
+
+  assign s_tready = ready_q;
+  assign accept = s_tvalid & ready_q;
+  assign pulse_start = accept & ~pulse_active;
+  assign keep = ~discarding & ~count[9];
+
+  // Record availability
+  // A record stays claimed from the first sample of its pulse until the
+  // cycle after done, when the sequencer has taken it off rec_free.
+  logic        done_seen;
+  logic        done_seen_rec;
+  logic        next_slot;
+  logic        slot_free;
+  logic        next_slot_free;
+  logic        ready_between;
+  logic        ready_after_last;
+  logic        ready_next;
+  logic [1:0]  claim;
+  logic [1:0]  release_claim;
+
+  assign next_slot = discarding ? slot : ~slot;
+  assign slot_free = rec_free[slot] & ~claimed[slot];
+  assign next_slot_free = rec_free[next_slot] & ~claimed[next_slot];
+  assign ready_between = pulse_active | (enable & (discarding | slot_free));
+  assign ready_after_last = enable & next_slot_free;
+
+  always_comb begin
+    if (!accept) begin
+      ready_next = ready_between;
+    end else if (s_tlast) begin
+      ready_next = ready_after_last;
+    end else begin
+      ready_next = 1'b1;
+    end
+  end
+
+  assign claim[0] = pulse_start & ~discarding & ~slot;
+  assign claim[1] = pulse_start & ~discarding & slot;
+  assign release_claim[0] = done_seen & ~done_seen_rec;
+  assign release_claim[1] = done_seen & done_seen_rec;
+
+  // A discard covers the rest of a pulse cut by a core reset alone, during
+  // which CTRL.ENABLE stays 1. After a reset of both domains ENABLE is 0, and
+  // four cycles of it low (two more than the enable synchronizer needs)
+  // disarm the discard.
+  logic [2:0]  enable_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_low <= '0;
+    end else if (enable || !discarding) begin
+      enable_low <= '0;
+    end else if (!enable_low[2]) begin
+      enable_low <= enable_low + 3'd1;
+    end
+  end
+
+  // Port-side pulse state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      pulse_active <= 1'b0;
+      discarding <= 1'b1;
+      slot <= 1'b0;
+      count <= '0;
+      claimed <= '0;
+    end else begin
+      ready_q <= ready_next;
+      claimed <= (claimed | claim) & ~release_claim;
+      if (accept) begin
+        if (s_tlast) begin
+          pulse_active <= 1'b0;
+          discarding <= 1'b0;
+          slot <= next_slot;
+          count <= '0;
+        end else begin
+          pulse_active <= 1'b1;
+          count <= count + {9'd0, ~count[9]};
+        end
+      end else if (enable_low[2] && !pulse_active) begin
+        discarding <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Beat register
+  // ==========================================================================
+
+  logic        beat_valid;
+  logic        beat_last;
+  logic        beat_keep;
+  logic        beat_first;
+  logic        beat_discard;
+  logic        beat_slot;
+  logic [9:0]  beat_index;
+  logic [31:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    beat_data <= s_tdata;
+    beat_last <= s_tlast;
+    beat_keep <= keep;
+    beat_first <= ~pulse_active;
+    beat_discard <= discarding;
+    beat_slot <= slot;
+    beat_index <= count;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+    end
+  end
+
+  // ==========================================================================
+  // Swap, negate and record write
+  // ==========================================================================
+
+  logic [15:0] raw_i;
+  logic [15:0] raw_q;
+  logic [15:0] entry_i;
+  logic [15:0] entry_q;
+  logic [15:0] negated_q;
+  logic [15:0] stored_q;
+
+  assign raw_i = beat_data[15:0];
+  assign raw_q = beat_data[31:16];
+  assign entry_i = setup_swap_iq ? raw_q : raw_i;
+  assign entry_q = setup_swap_iq ? raw_i : raw_q;
+
+  // sat16(-Q): only -32768 needs the limit
+  assign negated_q = (entry_q == 16'h8000) ? 16'h7FFF : (~entry_q + 16'd1);
+  assign stored_q = setup_negate_q ? negated_q : entry_q;
+
+  logic        write_valid;
+  logic        write_last;
+  logic        write_first;
+  logic        write_discard;
+  logic        write_trunc;
+  logic [9:0]  write_index;
+
+  always_ff @(posedge clk) begin
+    wr_rec <= beat_slot;
+    wr_addr <= beat_index[8:0];
+    wr_data <= {stored_q, entry_i};
+    write_last <= beat_last;
+    write_first <= beat_first;
+    write_discard <= beat_discard;
+    write_trunc <= ~beat_keep;
+    write_index <= beat_index;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      wr_en <= beat_valid & beat_keep;
+      write_valid <= beat_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Input maximum
+  // ==========================================================================
+
+  pcv_cmax u_cmax (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (wr_en),
+    .in_first  (write_first),
+    .in_word   (wr_data),
+    .max_value (done_max)
+  );
+
+  // ==========================================================================
+  // Pulse completion
+  // ==========================================================================
+
+  // A truncated pulse ends on a dropped beat whose index is held at 512
+  logic        end_valid;
+  logic        end_discard;
+  logic        end_slot;
+  logic        end_trunc;
+  logic [9:0]  end_len;
+
+  always_ff @(posedge clk) begin
+    end_slot <= wr_rec;
+    end_trunc <= write_trunc & ~write_discard;
+    end_len <= write_trunc ? write_index : write_index + 10'd1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_valid <= 1'b0;
+      end_discard <= 1'b0;
+    end else begin
+      end_valid <= write_valid & write_last;
+      end_discard <= write_valid & write_last & write_discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_rec <= end_slot;
+    done_len <= end_len;
+    done_trunc <= end_trunc;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      ev_discard <= 1'b0;
+      done_seen <= 1'b0;
+      done_seen_rec <= 1'b0;
+    end else begin
+      done <= end_valid & ~end_discard;
+      ev_discard <= end_discard;
+      done_seen <= done;
+      done_seen_rec <= done_rec;
+    end
+  end
+
+  // ==========================================================================
+  // Idle
+  // ==========================================================================
+
+  assign idle = ~pulse_active & ~beat_valid & ~write_valid & ~end_valid & ~done;
+
+endmodule

@@ -1,0 +1,135 @@
+// ----------------------------------------------------------------------------
+// pcv_cordic_rot.sv : pipelined rotating CORDIC, angle to sample
+// ----------------------------------------------------------------------------
+
+module pcv_cordic_rot #(
+  parameter int TAG_W = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  input  logic [15:0]      in_angle,
+  input  logic [TAG_W-1:0] in_tag,
+  output logic             out_valid,
+  output logic [31:0]      out_word,
+  output logic [TAG_W-1:0] out_tag
+);
+
+  localparam int STAGES = 7;
+  localparam logic signed [16:0] K0 = 17'sd9949;
+
+  // An exhaustive sweep of all 65,536 angles keeps |x| and |y| at or below
+  // 16,388 and |z| at or below 16,384, so 17 and 16 bits are exact.
+  typedef struct packed {
+    logic signed [16:0] x;
+    logic signed [16:0] y;
+    logic signed [15:0] z;
+  } vector_t;
+
+  // ==========================================================================
+  // Iteration
+  // ==========================================================================
+
+  function automatic logic signed [15:0] angle(input int index);
+    case (index)
+      0:       angle = 16'sd8192;
+      1:       angle = 16'sd4836;
+      2:       angle = 16'sd2555;
+      3:       angle = 16'sd1297;
+      4:       angle = 16'sd651;
+      5:       angle = 16'sd326;
+      6:       angle = 16'sd163;
+      7:       angle = 16'sd81;
+      8:       angle = 16'sd41;
+      9:       angle = 16'sd20;
+      10:      angle = 16'sd10;
+      11:      angle = 16'sd5;
+      12:      angle = 16'sd3;
+      default: angle = 16'sd1;
+    endcase
+  endfunction
+
+  function automatic vector_t iterate(input vector_t v, input int index);
+    vector_t result;
+    if (!v.z[15]) begin
+      result.x = v.x - (v.y >>> index);
+      result.y = v.y + (v.x >>> index);
+      result.z = v.z - angle(index);
+    end else begin
+      result.x = v.x + (v.y >>> index);
+      result.y = v.y - (v.x >>> index);
+      result.z = v.z + angle(index);
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Fold into the right half plane
+  // ==========================================================================
+
+  vector_t entry;
+
+  always_comb begin
+    entry.y = '0;
+    if (in_angle[15] != in_angle[14]) begin
+      entry.x = -K0;
+      entry.z = {~in_angle[15], in_angle[14:0]};
+    end else begin
+      entry.x = K0;
+      entry.z = in_angle;
+    end
+  end
+
+  // ==========================================================================
+  // Pipeline
+  // ==========================================================================
+
+  // Stage 0 folds and takes iterations 0 and 1, whose x and y come from a few
+  // constants. Stages 1 to 6 take two iterations each.
+  vector_t             stage_value [STAGES];
+  logic [STAGES-1:0]   stage_valid;
+  logic [TAG_W-1:0]    stage_tag [STAGES];
+  vector_t             stage_next [STAGES];
+
+  assign stage_next[0] = iterate(iterate(entry, 0), 1);
+
+  for (genvar s = 1; s < STAGES; s++) begin : g_stage
+    assign stage_next[s] = iterate(iterate(stage_value[s-1], 2 * s), 2 * s + 1);
+  end
+
+  always_ff @(posedge clk) begin
+    stage_value[0] <= stage_next[0];
+    stage_tag[0] <= in_tag;
+    for (int s = 1; s < STAGES; s++) begin
+      stage_value[s] <= stage_next[s];
+      stage_tag[s] <= stage_tag[s-1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], in_valid};
+    end
+  end
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+
+  function automatic logic [15:0] sat16(input logic signed [16:0] value);
+    if (value > 17'sd32767) begin
+      sat16 = 16'h7FFF;
+    end else if (value < -17'sd32768) begin
+      sat16 = 16'h8000;
+    end else begin
+      sat16 = value[15:0];
+    end
+  endfunction
+
+  assign out_valid = stage_valid[STAGES-1];
+  assign out_word = {sat16(stage_value[STAGES-1].y), sat16(stage_value[STAGES-1].x)};
+  assign out_tag = stage_tag[STAGES-1];
+
+endmodule
