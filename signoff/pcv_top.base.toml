@@ -1,0 +1,3 @@
+# ------------------------------------------------------------------------------
+# pcv_top.base.toml : base revision, rounding half up
+# ------------------------------------------------------------------------------
