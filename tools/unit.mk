@@ -109,3 +109,49 @@ $(addprefix unit-transform-,$(TRANSFORM_RUNS)): unit-transform-%:
 	  -G LANES=$(lastword $(subst -, ,$*)) --seed $(UNIT_SEED) +case=$(firstword $(subst -, ,$*)) \
 	  > $(abspath $(UNIT_OUT))/transform_$*.log 2>&1
 	@grep '^BENCH PASS' $(UNIT_OUT)/transform_$*.log
+
+# ==============================================================================
+# Measurement unit
+# ==============================================================================
+
+# The testbench reads tests/cases/measure from the project root and prints
+# BENCH PASS. The trial synthesis has no port constraints, so it reports
+# register-to-register paths only. Run it with MEASURE_PERIOD=7.5 to check
+# the stage balance.
+MEASURE_OUT    := build/measure
+MEASURE_RTL    := rtl/pcv_measure_log_table.sv rtl/pcv_measure_log.sv rtl/pcv_measure_decibel.sv \
+                  rtl/pcv_measure_divider.sv rtl/pcv_measure_power.sv rtl/pcv_measure_reduce.sv \
+                  rtl/pcv_measure_walk.sv rtl/pcv_measure_fifo.sv rtl/pcv_measure.sv
+MEASURE_FILES  := $(MEASURE_RTL) $(UNIT_DIR)/measure_tb.sv
+MEASURE_BUILD  := verilator --binary --timing --assert -j 8 -Wno-fatal --timescale 1ns/1ps
+MEASURE_PERIOD ?= 9.43
+
+.PHONY: unit-measure unit-measure-verilator synth-measure
+
+unit: unit-measure unit-measure-verilator
+
+unit-measure:
+	@mkdir -p $(MEASURE_OUT)
+	$(UNIT_SIM) --top measure_tb --seed $(UNIT_SEED) +seed=$(UNIT_SEED) $(MEASURE_FILES) > $(MEASURE_OUT)/measure_tb.log 2>&1
+	@grep '^BENCH PASS' $(MEASURE_OUT)/measure_tb.log
+
+unit-measure-verilator:
+	@mkdir -p $(MEASURE_OUT)
+	$(MEASURE_BUILD) --top-module measure_tb --Mdir $(MEASURE_OUT)/measure_tb $(MEASURE_FILES) > $(MEASURE_OUT)/measure_tb_build.log 2>&1
+	$(MEASURE_OUT)/measure_tb/Vmeasure_tb +seed=$(UNIT_SEED) > $(MEASURE_OUT)/measure_tb_verilator.log 2>&1
+	@grep '^BENCH PASS' $(MEASURE_OUT)/measure_tb_verilator.log
+
+synth-measure:
+	@mkdir -p $(MEASURE_OUT)
+	gatesyn -e "read_liberty $(CELL_LIB_SLOW)" \
+	    "read_lef -tech $(TECH_LEF)" \
+	    "read_lef -library $(CELL_LEF)" \
+	    "set_thread_count $(THREADS)" \
+	    "read_rtl -top pcv_measure {$(MEASURE_RTL)}" \
+	    "set_keep_hierarchy -all -across" \
+	    "synthesize -period $(MEASURE_PERIOD)" \
+	    "report_cell_usage" \
+	    "report_estimate -path_count 4" \
+	    "write_netlist $(MEASURE_OUT)/pcv_measure_$(MEASURE_PERIOD).v" \
+	    > $(MEASURE_OUT)/synth_$(MEASURE_PERIOD).log 2>&1
+	@grep 'FLOW-040' $(MEASURE_OUT)/synth_$(MEASURE_PERIOD).log
