@@ -63,13 +63,13 @@
   "bench": {
     "top": "pcv_tb",
     "files": [
-      "tb/pcv_tb.sv",
-      "tb/pcv_tb_apb.sv",
-      "tb/pcv_tb_passthru.sv",
       "tb/pcv_tb_pkg.sv",
       "tb/pcv_tb_reset.sv",
+      "tb/pcv_tb_apb.sv",
+      "tb/pcv_tb_source.sv",
       "tb/pcv_tb_results.sv",
-      "tb/pcv_tb_source.sv"
+      "tb/pcv_tb_passthru.sv",
+      "tb/pcv_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -77,7 +77,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic"
+      "+test=basic +seed=1",
+      "+test=lengths +seed=2",
+      "+test=delays +seed=3",
+      "+test=fullscale +seed=4",
+      "+test=setup +seed=5",
+      "+test=random +seed=6",
+      "+test=workload +seed=7",
+      "+test=stall +seed=8",
+      "+test=regs +seed=9",
+      "+test=core_reset +seed=10",
+      "+test=apb_reset +seed=11",
+      "+test=reset_sweep +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -225,7 +225,8 @@ The table gives what each reset does to the rest of the block.
 Reset                     Outcome
 ========================= =============================================================================
 core_rst_n alone          All core_clk logic, the bridge and the remote registers reset. s_axis_tready,
-                          res_valid and pt_out_valid are 0 while it is low. Pulses and records in the
+                          res_valid and pt_out_valid are 0 while it is low and for two core_clk
+                          cycles after its release, the reset synchronizer's delay. Pulses and records in the
                           core are lost and SEQ restarts at 0. If ENABLE stays 1, samples after
                           release are discarded up to and including the first tlast and the pulse
                           is counted. If ENABLE is 0 for four core cycles, nothing is discarded.

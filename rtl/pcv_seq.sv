@@ -1213,20 +1213,20 @@ module pcv_seq #(
 
 
   for (genvar b = 0; b < 8; b++) begin : g_bank_check
-    bank_read_once : assert property (@(posedge clk) disable iff (!checking) mn_bank_hits[b] <= 3'd1);
+    bank_read_once : assert property (@(posedge clk) disable iff (!rst_n || !checking) mn_bank_hits[b] <= 3'd1);
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_spec_check
-    spec_read_once : assert property (@(posedge clk) disable iff (!checking) mn_spec_hits[m] <= 3'd1);
+    spec_read_once : assert property (@(posedge clk) disable iff (!rst_n || !checking) mn_spec_hits[m] <= 3'd1);
   end
 
   // Lanes l and l+2 share one twiddle table read
   for (genvar l = 2; l < LANES; l++) begin : g_twiddle_check
-    twiddle_pair : assert property (@(posedge clk) disable iff (!checking)
+    twiddle_pair : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       (g_valid[l] && (g_pass != PASS_MUL)) |-> (g_e[l][7:0] == g_e[l % 2][7:0]));
   end
 
-  frames_in_turn : assert property (@(posedge clk) disable iff (!checking)
+  frames_in_turn : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !(fr_busy[0] && fr_busy[1] && fr_ref[0] && fr_ref[1]));
 
   logic [LANES-1:0] out_same_frame;
@@ -1238,16 +1238,16 @@ module pcv_seq #(
   end
 
   // The step of a pass is taken only after every result of the pass before has arrived
-  step_after_drain : assert property (@(posedge clk) disable iff (!checking)
+  step_after_drain : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     (q2_first && q2_any) |-> !(|out_same_frame));
 
-  reserve_when_free : assert property (@(posedge clk) disable iff (!checking)
+  reserve_when_free : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !(grant_any && short_any));
 
-  readout_quiet : assert property (@(posedge clk) disable iff (!checking)
+  readout_quiet : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     ro_active |-> !p_bank_any);
 
-  refgen_after_stage9 : assert property (@(posedge clk) disable iff (!checking)
+  refgen_after_stage9 : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     rg_go |-> !ref9_busy);
 
 endmodule

@@ -444,30 +444,30 @@ module pcv_transform #(
   assign issue_seen = issue_pipe[7];
 
   for (genvar i = 0; i < LANES; i++) begin : g_latency_check
-    butterfly_latency : assert property (@(posedge clk) disable iff (!checking) lane_write[i] == issue_seen[i]);
+    butterfly_latency : assert property (@(posedge clk) disable iff (!rst_n || !checking) lane_write[i] == issue_seen[i]);
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_bank_check
-    bank_port1_one_user : assert property (@(posedge clk) disable iff (!checking) !(ms_rd_en && lane_bank_en[b]));
-    bank_port1_owner : assert property (@(posedge clk) disable iff (!checking)
+    bank_port1_one_user : assert property (@(posedge clk) disable iff (!rst_n || !checking) !(ms_rd_en && lane_bank_en[b]));
+    bank_port1_owner : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       (own_bank_measure || !ms_rd_en) && (!own_bank_measure || !lane_bank_en[b]));
-    bank_word_once : assert property (@(posedge clk) disable iff (!checking)
+    bank_word_once : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       !(bank_p0_en[b] && bank_p1_en[b] && (bank_p0_addr[b] == bank_p1_addr[b])));
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_record_check
-    record_port0_owner : assert property (@(posedge clk) disable iff (!checking)
+    record_port0_owner : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       !(cap_wr_en && (cap_wr_rec == 1'(k)) && own_rec_lanes[k]));
-    record_port1_owner : assert property (@(posedge clk) disable iff (!checking)
+    record_port1_owner : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       !(rg_rd_en && (rg_rd_rec == 1'(k)) && (own_rec_lanes[k] || !own_rec_refgen[k])));
-    record_lane_owner : assert property (@(posedge clk) disable iff (!checking)
+    record_lane_owner : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       ((|lane_rec_en) && (lane_rec_sel == 1'(k))) |-> own_rec_lanes[k]);
   end
 
-  spectrum_port0_owner : assert property (@(posedge clk) disable iff (!checking)
+  spectrum_port0_owner : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !((|lane_spec_wr_en) && own_spec_refgen) && !(rg_wr_en && !own_spec_refgen));
 
-  twiddle_load_idle : assert property (@(posedge clk) disable iff (!checking) !(twl_en && tw_rd_en));
+  twiddle_load_idle : assert property (@(posedge clk) disable iff (!rst_n || !checking) !(twl_en && tw_rd_en));
 
   // Unused input
   logic unused_scan_en;

@@ -103,11 +103,11 @@ module pcv_xbar_wr #(
 
   // One writer per bank and per spectrum memory
   for (genvar b = 0; b < 8; b++) begin : g_bank_check
-    bank_write_once : assert property (@(posedge clk) disable iff (!checking) bank_hits[b] <= 4'd1);
+    bank_write_once : assert property (@(posedge clk) disable iff (!rst_n || !checking) bank_hits[b] <= 4'd1);
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_spec_check
-    spec_write_once : assert property (@(posedge clk) disable iff (!checking) spec_hits[m] <= 4'd1);
+    spec_write_once : assert property (@(posedge clk) disable iff (!rst_n || !checking) spec_hits[m] <= 4'd1);
   end
 
 endmodule
