@@ -1,0 +1,244 @@
+=======================
+Cavaillon-PCV floorplan
+=======================
+
+The pcv_top level is one flat block in sky130hd with 15 SRAM macros in four
+columns, a lane spine between the two bank columns and a pass-through band
+along the south edge. The layout scripts in ``flow/`` build it from the
+synthesized netlist by query: macros are found by master and wrapper name,
+and every coordinate below follows from the macro views, the settings in
+``flow/settings.tcl`` and the cell area.
+
+.. image:: images/placed.png
+   :width: 600
+
+1. Macros
+=========
+
+The macro sizes are those of the kit's LEF views. The table lists the two
+masters.
+
+================================== ===================== =========== ====== ==========================
+Master                             Size (um)             Area (mm2)  Count  Instances
+================================== ===================== =========== ====== ==========================
+sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.50       0.1907      9      u_bank0 to u_bank7, u_twiddle
+sky130_sram_2kbyte_1rw1r_32x512_8  683.10 x 416.54       0.2845      6      u_record0, u_record1, u_refspec0 to u_refspec3
+================================== ===================== =========== ====== ==========================
+
+The 15 macros cover 3.424 mm2, and 4.027 mm2 with a 20 um halo on every
+side. In orientation N both views have port 0 (read-write) on the south edge
+with its address on the west edge, and port 1 (read) on the north edge with
+its address on the east edge. Data pins lie left of the centre. The 2 kB view
+has 10 pins on its west edge and 6 on its east edge.
+
+2. Outline
+==========
+
+2.1 Derivation
+--------------
+
+The starting utilization is the synthesized cell area, with every flop
+counted at the area of its scan twin, over the core less the macros and their
+halos. At 55% the outline follows from the cell area A as
+
+    core area = A / 0.55 + 4.027 mm2
+
+The macro columns set a second bound. Across the core they need
+
+    2 x 30 (edge keep-outs) + 2 x 683.10 (2 kB columns) + 2 x 479.78 (bank columns)
+    + 2 x 70 (column channels) + 450 (spine) = 2975.8 um
+
+and from south to north the west column needs
+
+    300 (band) + 60 (band channel) + 4 x 416.54 + 3 x 60 (row channels) + 30 (keep-out) = 2236.2 um
+
+The core is the larger of the two bounds at an aspect ratio of 4:3, with its
+width rounded up to the 0.46 um site and its height to the 2.72 um row. The
+die adds 10.12 um in x and 10.88 um in y on each side.
+
+2.2 Result
+----------
+
+The first full synthesis at LANES = 4 gives the figures below. The outline
+is set by the macro columns, not by the 55% rule, because the cell area is
+smaller than planned.
+
+=================================== ==================
+Figure                              Value
+=================================== ==================
+Cell area with scan flops (A)       0.787 mm2
+Core by the 55% rule                5.459 mm2
+Core                                2981.72 x 2238.56 um (6.675 mm2)
+Die                                 3001.96 x 2260.32 um (6.785 mm2)
+Starting utilization                29.7%
+Utilization after placement         36.1%
+=================================== ==================
+
+The planned 55% outline (about 2830 x 2120 um) cannot hold the columns: its
+width leaves about 324 um for the spine after the keep-outs and channels, and
+its height is 116 um short of the west column above the band. The outline
+above is the smallest 4:3 rectangle that holds the planned columns, and it
+stays within the 7 mm2 limit.
+
+3. Regions
+==========
+
+3.1 Columns and channels
+------------------------
+
+The table gives each region from west to east, with the cell area that the
+placement put there (setup repair included).
+
+============================== ====================== ============ ==============
+Region                         Size (um)              Area (mm2)   Cells (mm2)
+============================== ====================== ============ ==============
+West edge keep-out             30.4 x 1844.8          0.056        0
+West column                    683.1 x 1844.8         1.260        0.008
+West column channel            69.9 x 1844.8          0.129        0.025
+Bank columns (two)             2 x 479.8 x 1844.8     1.770        0.035
+Lane spine                     455.2 x 1844.8         0.840        0.369
+East column channel            69.9 x 1844.8          0.129        0.032
+East column with the slot      683.1 x 1844.8         1.260        0.243
+East edge keep-out             30.4 x 1844.8          0.056        0
+North strip                    2981.7 x 33.7          0.101        0.013
+Band channel                   2981.7 x 65            0.179        0.043
+Pass-through band              2981.7 x 300           0.895        0.229
+============================== ====================== ============ ==============
+
+The spine rows (415 um between the halos) are 48% full. The band is 26% full.
+
+3.2 Channel widths
+------------------
+
+Rows of a column are spread evenly between the band channel and the north
+keep-out, and each macro top sits 0.8 um above a multiple of 6.9 um, which
+routed clean on this kit. The table gives the resulting channels.
+
+================================== ============
+Channel                            Width (um)
+================================== ============
+West column rows                   60.8
+Bank column rows                   86.2
+East column, refspec2 to refspec3  60.8
+Measurement slot                   683.1 x 514.7
+Between columns                    70
+Spine                              455.2
+Band channel                       65
+================================== ============
+
+3.3 Keep-outs and blockages
+---------------------------
+
+Every macro has a 20 um halo, in which no rows are made. A macro side that
+faces a core edge closer than 31 um takes its halo up to that edge, so every
+pinned edge keeps at least 30 um to the core edge with no cells in it. The
+band and the row channels carry partial blockages (60% and 50% density)
+during global placement only, so that the pass-through, the read capture
+registers and their wires keep room.
+
+4. Macro placement
+==================
+
+4.1 Columns
+-----------
+
+The columns follow the data flow. The table lists them from west to east,
+each from north to south.
+
+=============== ========================================== =============================================
+Column          Macros, north to south                     Reason
+=============== ========================================== =============================================
+West            u_refspec0, u_record0, u_record1,          records next to the sample pins, the capture
+                u_refspec1                                 writer and the reference builder
+Bank, west      u_bank0 to u_bank3                         data pins towards the spine
+Bank, east      u_bank4 to u_bank7                         data pins towards the spine
+East            u_twiddle, measurement slot, u_refspec3,   twiddle table 30 um below the north edge,
+                u_refspec2                                 results leave east beside the slot
+=============== ========================================== =============================================
+
+4.2 Orientation
+---------------
+
+Only N, S, FN and FS are used. A column is flipped in x (FN or S) where the
+side that must face outwards is the view's east side: the 6-pin side of the
+west 2 kB macros and the data pins of the west bank column. Down each column
+the rows alternate between port 1 up (N or FN) and port 1 down (FS or S),
+starting with port 1 up at the north edge, so that two port 0 edges share a
+write channel and two port 1 edges share a read channel. The twiddle table is
+N, aligned to the spine side of the east column.
+
+5. Pins
+=======
+
+Pins follow the written order in ``flow/pin_order``: one group a line, with
+its edge, its span and its ports. West and east groups run from south to
+north, north and south groups from west to east, each spread evenly over its
+span on the track grid (met3 on west and east, met2 on north and south).
+
+The pass-through groups share the span of the band, 10 um inside its top and
+bottom, and list their bits in the same order (data 0 to 255, side 0 to 7,
+then valid), so each ``pt_out_*`` bit leaves at the height of its
+``pt_in_*`` bit and the bus runs straight across. The table lists the groups.
+
+====== ============== =====================================================
+Edge   Span           Ports
+====== ============== =====================================================
+West   band           pt_in_data, pt_in_side, pt_in_valid
+West   0.52 to 0.62   samples (s_axis_*)
+East   band           pt_out_data, pt_out_side, pt_out_valid
+East   0.60 to 0.72   results (res_*), beside the measurement slot
+North  0.66 to 0.86   irq and APB, above the twiddle table
+South  0.30 to 0.42   scan_in
+South  0.44 to 0.56   scan_en, core_rst_n, core_clk, apb_clk, apb_rst_n, scan_mode
+South  0.58 to 0.70   scan_out
+====== ============== =====================================================
+
+6. Power grid
+=============
+
+The grid has met1 rails (0.48 um), met4 straps of 1.6 um at a 54.4 um pitch
+over the cell area, and met5 straps of 3.2 um at a 68 um pitch across the
+whole block, which are the block's vccd1 and vssd1 pins. The met5 straps
+cross each SRAM's met4 ring and connect to it there. Signals stay on met1 to
+met4.
+
+7. Scan
+=======
+
+Every flop is swapped for its sky130 scan twin after the floorplan, with SCE
+on scan_en. After global placement the flops are stitched by location into
+16 chains: 15 on core_clk, each a vertical strip of the block run north on
+its west half and south on its east half, and one on apb_clk. No chain mixes
+clocks, and a chain that would end on a synchronizer's first stage ends one
+flop earlier. ``scripts/check_floorplan.py`` traces every chain from
+``scan_in[k]`` to ``scan_out[k]`` in the placed DEF.
+
+8. Placement results
+====================
+
+The figures below are from the placement of the first full synthesis, at the
+slow corner (ss, 100 C, 1.60 V) with ideal clocks, scan flops, 5% derates,
+10% on the SRAMs and 0.30 ns of setup uncertainty. The SRAM timing is
+typical-only, so all figures on SRAM paths are estimates.
+
+================================== =========== ===========
+Figure                             Before      After setup repair
+================================== =========== ===========
+Setup WNS (ns)                     -2.38       +0.20
+Setup TNS (ns)                     -277        0
+Global route overflow (tracks)     42,011      49,078
+================================== =========== ===========
+
+Global route overflows. The overflow lies in the row channels of the east
+bank column (18,200), the spine (16,700) and the band (4,400), as the map
+shows. The placement put the magnitude units (``u_measure.g_power``) in the
+measurement slot, so the read data of all eight banks runs east through the
+east bank rows, and it put most lane cells in the band below the spine and
+much of the reference builder in the spine. Detailed routing cannot start
+until these channels are cleared; placement regions for the lanes, the
+magnitude units and the reference builder are the next step.
+
+.. image:: images/congestion.png
+   :width: 600
+
+The pictures are written by ``make images`` from the placed layout.
