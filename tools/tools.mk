@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------------------
+# tools.mk : tool commands and kit views for make
+# ------------------------------------------------------------------------------
+
+THREADS ?= 8
+
+# ==============================================================================
+# Kit views
+# ==============================================================================
+
+PDK_ROOT  ?= /opt/pdk
+KIT_REF   := $(PDK_ROOT)/sky130A/libs.ref
+CELLS_DIR := $(KIT_REF)/sky130_fd_sc_hd
+SRAM_DIR  := $(KIT_REF)/sky130_sram_macros
+
+SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+CELL_LIB_SLOW := $(CELLS_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LIB_FAST := $(CELLS_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_LIBS     := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
+TECH_LEF      := $(CELLS_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF      := $(CELLS_DIR)/lef/sky130_fd_sc_hd.lef
+SRAM_LEFS     := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+RC_SETTINGS   := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# ==============================================================================
+# Commands
+# ==============================================================================
+
+# Synthesis: tools/synth.tcl, settings through the environment
+SYNTH = gatesyn tools/synth.tcl
+
+# Place and route: OpenROAD Tcl stages under flow/
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# Pictures: a plain OpenROAD build, which draws what the router cannot
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
