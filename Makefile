@@ -127,3 +127,10 @@ clean_flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(VIEWS_DIR)
 
 FORCE:
+
+# ==============================================================================
+# Testbench, CI and verification targets
+# ==============================================================================
+
+include tools/bench.mk
+include ci.mk

@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------------------
+# ci.mk : continuous integration and verification targets
+# ------------------------------------------------------------------------------
+
+CI_DIR := build/ci
+
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan model unit
+
+# ==============================================================================
+# CI: function checks, the flow as far as it goes, equivalence, own checks
+# ==============================================================================
+
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
+	@echo "CI PASS"
+
+# Testbench, coverage and mutants on the RTL, by the sign-off command
+ci-function:
+	signoff run signoff/pcv_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# Flow at full size; negative slack or overflow must stand in signoff/pending
+ci-flow: $(PLACED)
+	python3 scripts/check_flow.py --summary $(PLACE_DIR)/summary.rpt --pending signoff/pending
+
+# The last netlist of the flow against the RTL
+ci-equiv: $(PLACED)
+	$(MAKE) -f tools/tools.mk -f tools/equiv.mk equiv NETLIST=$(NETLIST)
+
+# Constraints and taps of the placed level in every mode and corner
+ci-early: $(PLACED)
+	signoff run signoff/pcv_top.toml --early $(PLACE_DIR)/placed.def --out $(CI_DIR)/early
+
+ci-floorplan: check_floorplan
+
+# ==============================================================================
+# Model and unit benches
+# ==============================================================================
+
+# The model against float, then the vectors regenerated and compared
+model:
+	python3 model/check_model.py
+	python3 model/gen_cases.py
+	git diff --exit-code --stat tests/cases
+
+unit:
+	$(MAKE) -f tools/tools.mk -f tools/unit.mk unit
