@@ -37,6 +37,11 @@ LANES     4       2 or 4    butterfly lanes; 3 is rejected at elaboration
 Three lanes are rejected because the bank mapping and the twiddle pairing of
 section 3 need a power of two.
 
+At four lanes the block synthesizes to about 78,000 cells (run synth_01),
+below the 90,000 first planned, and placement repair and tap cells bring it to
+about 104,000 instances. Two lanes would move it further from the plan, so
+LANES is 4.
+
 1.2 Units
 ---------
 
