@@ -346,15 +346,19 @@ module pcv_bfly #(
   end
 
   // Stage 4 registers
-  logic [1:0][XW-1:0] x0_s4;
-  logic [1:0][XW-1:0] x1_s4;
+  // Bits 13:0 lie below the half bit of every step, so half-up rounding
+  // never reads them and they are not registered.
+  logic [1:0][XW-1:14] x0_s4;
+  logic [1:0][XW-1:14] x1_s4;
   logic               x1_enable_s4;
   logic [1:0]         step_s4;
   logic [TAG_W-1:0]   tag_s4;
 
   always_ff @(posedge clk) begin
-    x0_s4 <= x0;
-    x1_s4 <= x1;
+    x0_s4[0] <= x0[0][XW-1:14];
+    x0_s4[1] <= x0[1][XW-1:14];
+    x1_s4[0] <= x1[0][XW-1:14];
+    x1_s4[1] <= x1[1][XW-1:14];
     x1_enable_s4 <= x1_enable_s3;
     step_s4 <= step_s3;
     tag_s4 <= tag_s3;
@@ -377,10 +381,10 @@ module pcv_bfly #(
     .in_valid     (valid_s4),
     .in_step      (step_s4),
     .in_x1_enable (x1_enable_s4),
-    .in_x0_re     (x0_s4[0]),
-    .in_x0_im     (x0_s4[1]),
-    .in_x1_re     (x1_s4[0]),
-    .in_x1_im     (x1_s4[1]),
+    .in_x0_re     ({x0_s4[0], 14'd0}),
+    .in_x0_im     ({x0_s4[1], 14'd0}),
+    .in_x1_re     ({x1_s4[0], 14'd0}),
+    .in_x1_im     ({x1_s4[1], 14'd0}),
     .out_valid    (out_valid),
     .out_x0       (out_x0),
     .out_x1       (out_x1),
