@@ -17,17 +17,27 @@ VIEWS_DIR     := $(FLOW_DIR)/views
 SYNTH_DIR     := $(FLOW_DIR)/synth
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 PLACE_DIR     := $(FLOW_DIR)/place
+CTS_DIR       := $(FLOW_DIR)/cts
+ROUTE_DIR     := $(FLOW_DIR)/route
+FINAL_DIR     := $(FLOW_DIR)/final
 IMAGES_DIR    := doc/images
 
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN := $(FLOORPLAN_DIR)/5_scan.odb
 PLACED    := $(PLACE_DIR)/placed.odb
+CTS_DB    := $(CTS_DIR)/cts.odb
+ROUTED    := $(ROUTE_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+FINAL_NET := $(FINAL_DIR)/$(TOP).v
 
-.PHONY: synth floorplan place images check_floorplan clean_flow FORCE
+.PHONY: synth floorplan place cts route finish images check_floorplan clean_flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN)
 place:     $(PLACED)
+cts:       $(CTS_DB)
+route:     $(ROUTED)
+finish:    $(FINAL_GDS) $(FINAL_NET)
 
 # ==============================================================================
 # Content stamps
@@ -64,6 +74,9 @@ FLOW_ENV = THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF
            CELL_LIB_SLOW=$(CELL_LIB_SLOW) SRAM_LIBS="$(VIEW_LIBS)" RC_SETTINGS=$(RC_SETTINGS) \
            FUNC_SDC=$(FUNC_SDC)
 
+# Stages behind the clock tree load both corners
+CORNER_ENV = $(FLOW_ENV) CELL_LIB_FAST=$(CELL_LIB_FAST) RCX_RULES=$(RCX_RULES)
+
 # ==============================================================================
 # Synthesis
 # ==============================================================================
@@ -96,7 +109,7 @@ $(FLOORPLAN): $(FLOORPLAN_DIR)/inputs.sha $(VIEW_LIBS) $(VIEW_LEFS)
 # Placement: global, scan stitch, repair, detailed, timing, global route
 # ==============================================================================
 
-PLACE_TCL := flow/place.tcl flow/scan_stitch.tcl flow/congestion.tcl flow/views.tcl flow/settings.tcl
+PLACE_TCL := flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/congestion.tcl flow/views.tcl flow/settings.tcl
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN) FORCE
 	$(call write_stamp,$(FLOORPLAN) $(PLACE_TCL) $(SDC_FILES),THREADS=$(THREADS))
@@ -105,6 +118,51 @@ $(PLACED): $(PLACE_DIR)/inputs.sha
 	env $(FLOW_ENV) FLOORPLAN_DB=$(FLOORPLAN) STAGE_DIR=$(PLACE_DIR) \
 	    $(PNR) -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null
 	@cat $(PLACE_DIR)/summary.rpt
+
+# ==============================================================================
+# Clock tree: scan enable tree, clock trees, repair at both corners
+# ==============================================================================
+
+CTS_TCL := flow/cts.tcl flow/views.tcl flow/settings.tcl
+
+$(CTS_DIR)/inputs.sha: $(PLACED) FORCE
+	$(call write_stamp,$(PLACED) $(CTS_TCL) $(SDC_FILES),THREADS=$(THREADS))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha
+	env $(CORNER_ENV) PLACED_DB=$(PLACED) STAGE_DIR=$(CTS_DIR) \
+	    $(PNR) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null
+	@cat $(CTS_DIR)/summary.rpt
+
+# ==============================================================================
+# Routing: global route, repair, antennas, detailed route, fill
+# ==============================================================================
+
+ROUTE_TCL := flow/route.tcl flow/congestion.tcl flow/views.tcl flow/settings.tcl
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
+	$(call write_stamp,$(CTS_DB) $(ROUTE_TCL) $(SDC_FILES),THREADS=$(THREADS))
+
+$(ROUTED): $(ROUTE_DIR)/inputs.sha
+	env $(CORNER_ENV) CTS_DB=$(CTS_DB) STAGE_DIR=$(ROUTE_DIR) \
+	    $(PNR) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null || { cat $(ROUTE_DIR)/summary.rpt; exit 1; }
+	@cat $(ROUTE_DIR)/summary.rpt
+
+# ==============================================================================
+# Finish: GDS and netlist
+# ==============================================================================
+
+$(FINAL_DIR)/inputs.sha: $(ROUTED) FORCE
+	$(call write_stamp,$(ROUTED) flow/gds_merge.py,TOP=$(TOP))
+
+$(FINAL_GDS): $(FINAL_DIR)/inputs.sha
+	python3 flow/gds_merge.py --def $(ROUTED) --tech $(KLAYOUT_TECH) --top $(TOP) \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(VIEW_LEFS)) \
+	    --gds $(CELL_GDS) $(addprefix --gds ,$(SRAM_GDS)) --output $@ > $(FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+
+$(FINAL_NET): $(FINAL_DIR)/inputs.sha
+	cp $(ROUTE_DIR)/$(TOP).v $@
 
 # ==============================================================================
 # Pictures and checks
@@ -124,7 +182,7 @@ check_floorplan: $(PLACED)
 	    --pin-order flow/pin_order --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(VIEW_LEFS))
 
 clean_flow:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 FORCE:
 
@@ -134,3 +192,10 @@ FORCE:
 
 include tools/bench.mk
 include ci.mk
+
+# ==============================================================================
+# ECO revision
+# ==============================================================================
+
+ROUTED_DB ?= build/flow/route/pcv_top.odb
+include eco/eco.mk

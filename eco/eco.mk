@@ -1,0 +1,118 @@
+# ------------------------------------------------------------------------------
+# eco.mk : half-to-even rounding ECO on a patched copy
+# ------------------------------------------------------------------------------
+
+ECO_DIR    := build/eco
+ECO_SRC    := $(ECO_DIR)/src
+ECO_PATCH  := eco/pcv_round_half_even.patch
+ECO_DESIGN := $(ECO_DIR)/design.json
+
+.PHONY: eco eco-src eco-lane eco-bench eco-synth eco-layout eco-dry-run
+
+eco: eco-lane eco-bench eco-layout
+
+# ==============================================================================
+# Patched copy
+# ==============================================================================
+
+# The copy holds the project's sources with the patch applied, the expected
+# records rounded half to even and the lane vectors of the ECO revision. The
+# design file beside it names the copy's files from the project root.
+eco-src:
+	@mkdir -p $(ECO_SRC)
+	rsync -a --delete --exclude /build --exclude /.git --exclude __pycache__ ./ $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
+	cd $(ECO_SRC) && python3 model/gen_cases.py --rounding half_even > /dev/null
+	rsync -a --delete tests/cases/eco/bfly/ $(ECO_SRC)/tests/cases/bfly/
+	jq --arg root $(ECO_SRC) -f eco/design.jq design.json > $(ECO_DESIGN)
+
+# ==============================================================================
+# Testbenches on the copy
+# ==============================================================================
+
+ECO_VERILATOR := verilator --binary --timing -j $(THREADS) -Wno-fatal
+ECO_LANE_OUT  := $(abspath $(ECO_DIR)/lane)
+
+eco-lane: eco-src
+	@mkdir -p $(ECO_LANE_OUT)
+	cd $(ECO_SRC) && $(ECO_VERILATOR) --timescale 1ns/1ps --top-module bfly_tb --Mdir $(ECO_LANE_OUT) \
+	    rtl/pcv_round.sv rtl/pcv_bfly.sv tests/unit/bfly_tb.sv > $(ECO_LANE_OUT)/build.log 2>&1
+	cd $(ECO_SRC) && $(ECO_LANE_OUT)/Vbfly_tb +verilator+quiet +seed=1 > $(ECO_LANE_OUT)/bfly_tb.log 2>&1
+	@grep '^bfly_tb: .* checked' $(ECO_LANE_OUT)/bfly_tb.log
+	@! grep -q 'BENCH FAIL' $(ECO_LANE_OUT)/bfly_tb.log && grep '^BENCH PASS' $(ECO_LANE_OUT)/bfly_tb.log
+
+# The top-level testbench as the sign-off command runs it: one Verilator build
+# from the design file, with the kit's cell and SRAM models, then one run per
+# plusargs entry from the copy's root with the first clock's period added last.
+# The SRAM models are copied with their messages turned off.
+ECO_BENCH_OUT := $(abspath $(ECO_DIR)/bench)
+ECO_JSON       = jq -r $(1) $(abspath $(ECO_SRC))/design.json
+ECO_CELLS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+ECO_SRAMS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+
+eco-bench: eco-src
+	@mkdir -p $(ECO_BENCH_OUT)/models
+	for macro in $$($(call ECO_JSON,'.macros[]')); do \
+	    sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(ECO_SRAMS)/$$macro.v > $(ECO_BENCH_OUT)/models/$$macro.v; \
+	done
+	cd $(ECO_SRC) && $(ECO_VERILATOR) --timescale $$($(call ECO_JSON,'.bench.timescale // "1ns/1ps"')) \
+	    --top-module $$($(call ECO_JSON,.bench.top)) --Mdir $(ECO_BENCH_OUT)/obj -DFUNCTIONAL -DUNIT_DELAY= \
+	    $$($(call ECO_JSON,'(.inc + .bench.inc)[] | "-I" + .')) \
+	    $(ECO_CELLS)/primitives.v -v $(ECO_CELLS)/sky130_fd_sc_hd.v $(ECO_BENCH_OUT)/models/*.v \
+	    $$($(call ECO_JSON,'(.files + .bench.files)[]')) > $(ECO_BENCH_OUT)/build.log 2>&1 \
+	    || { grep -m 10 '%Error' $(ECO_BENCH_OUT)/build.log; exit 1; }
+	cd $(ECO_SRC) && period=$$($(call ECO_JSON,'.clocks[0].period_ns')) && \
+	$(call ECO_JSON,'.bench.plusargs[]') | while read -r plusargs; do \
+	    log=$(ECO_BENCH_OUT)/$$(echo $$plusargs | tr -d '+' | tr ' =' ',_').log; \
+	    timeout 600 $(ECO_BENCH_OUT)/obj/V$$($(call ECO_JSON,.bench.top)) +verilator+quiet $$plusargs +period_ns=$$period > $$log 2>&1; \
+	    result=$$(grep -h '^BENCH' $$log | tail -1); \
+	    printf '%-40s %s\n' "$$plusargs" "$${result:-no verdict}"; \
+	    [ "$$result" = "BENCH PASS" ] || exit 1; \
+	done
+
+# ==============================================================================
+# Synthesis of the patched RTL
+# ==============================================================================
+
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_PATCH) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
+	$(MAKE) --no-print-directory eco-src
+	@mkdir -p $(ECO_SYNTH)
+	env SYNTH_DIR=$(ECO_SYNTH) THREADS=$(THREADS) LANES=$(LANES) \
+	    RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" SDC=$(FUNC_SDC) \
+	    CELL_LIB_SLOW=$(CELL_LIB_SLOW) SRAM_LIBS="$(SRAM_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    SRAM_LEFS="$(SRAM_LEFS)" $(SYNTH) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	@grep -h '^cells\|^registers\|^area\|^worst' $(ECO_SYNTH)/results.rpt
+
+# ==============================================================================
+# Layout
+# ==============================================================================
+
+# The router writes the base netlist, find_patch.py turns it into an edit
+# list checked against the ECO revision, and the router applies the list.
+# The dry run does the same on the placed database, without routing.
+ROUTED_DB  ?= build/flow/route/routed.odb
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_DRY    := $(ECO_DIR)/dry_run
+
+define eco_stage
+	@mkdir -p $(2)
+	env $(FLOW_ENV) BASE_DB=$(1) STAGE_DIR=$(2) ECO_STEP=netlist ECO_ROUTE=$(3) \
+	    $(PNR) -log $(2)/netlist.log flow/eco.tcl > /dev/null
+	python3 eco/find_patch.py --netlist $(2)/base.v --liberty $(CELL_LIB_SLOW) \
+	    --reference $(ECO_NETLIST) --out $(2)/edits.txt > $(2)/find_patch.log
+	@tail -1 $(2)/find_patch.log
+	env $(FLOW_ENV) BASE_DB=$(1) STAGE_DIR=$(2) ECO_STEP=apply ECO_ROUTE=$(3) ECO_EDITS=$(2)/edits.txt \
+	    $(PNR) -log $(2)/eco.log flow/eco.tcl > /dev/null
+	@cat $(2)/eco_cells.rpt | grep -v '^moved'
+endef
+
+eco-layout: $(ECO_NETLIST) $(ROUTED_DB) $(VIEW_LIBS) $(VIEW_LEFS)
+	$(call eco_stage,$(ROUTED_DB),$(ECO_LAYOUT),1)
+
+eco-dry-run: $(ECO_NETLIST) $(PLACED) $(VIEW_LIBS) $(VIEW_LEFS)
+	$(call eco_stage,$(PLACED),$(ECO_DRY),0)

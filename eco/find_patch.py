@@ -1,0 +1,560 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# find_patch.py : rounding ECO edits for a flat layout netlist
+# -----------------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+LANE_PREFIX = re.compile(r"^(u_transform\.g_lane\[(\d+)\]\.u_lane\.)u_round\.")
+SOURCE_FLOP = re.compile(r"\.u_lane\.(x0_s4|x1_s4|step_s4|x1_enable_s4|valid_s4)(?:\[(\d+)\])?\$")
+XW = 33
+VECTORS = 8192
+MASK = (1 << VECTORS) - 1
+
+
+# -----------------------------------------------------------------------------
+# Liberty and netlist
+# -----------------------------------------------------------------------------
+
+def read_liberty(path):
+    cells = {}
+    cell = pin = None
+    direction = function = None
+    for line in open(path):
+        text = line.strip()
+        match = re.match(r'cell\s*\(\s*"?([\w]+)"?\s*\)', text)
+        if match:
+            cell = match.group(1)
+            cells[cell] = {"inputs": [], "outputs": {}, "sequential": False}
+            continue
+        if cell is None:
+            continue
+        if re.match(r"(ff|latch|statetable)\s*\(", text):
+            cells[cell]["sequential"] = True
+        match = re.match(r'pin\s*\(\s*"?(\w+)"?\s*\)', text)
+        if match:
+            pin = match.group(1)
+            direction = function = None
+            continue
+        match = re.match(r'direction\s*:\s*"?(\w+)"?', text)
+        if match and pin:
+            direction = match.group(1)
+            if direction == "input":
+                cells[cell]["inputs"].append(pin)
+            elif direction == "output":
+                cells[cell]["outputs"][pin] = None
+        match = re.match(r'function\s*:\s*"(.*)"', text)
+        if match and pin and direction == "output":
+            cells[cell]["outputs"][pin] = match.group(1)
+    return cells
+
+
+def python_function(text):
+    text = text.replace("!", "~").replace("+", "|").replace("*", "&")
+    text = re.sub(r"(\w+)'", r"(~\1)", text)
+    return compile(text, text, "eval")
+
+
+NAME = r"(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|1'b[01])"
+
+
+def clean(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name
+
+
+def read_netlist(path):
+    text = open(path).read()
+    instances = {}
+    assigns = []
+    for statement in text.split(";"):
+        statement = statement.strip()
+        match = re.match(r"assign\s+" + NAME + r"\s*=\s*" + NAME + r"\s*$", statement, re.S)
+        if match:
+            assigns.append((clean(match.group(1)), clean(match.group(2))))
+            continue
+        match = re.match(r"(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*" + NAME + r"\s*\)", match.group(3)):
+            pins[pin] = clean(net)
+        instances[clean(match.group(2))] = (match.group(1), pins)
+    return instances, assigns
+
+
+# -----------------------------------------------------------------------------
+# Logic cones
+# -----------------------------------------------------------------------------
+
+class Netlist:
+    def __init__(self, instances, assigns, cells):
+        self.instances = instances
+        self.cells = cells
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (master, pins) in instances.items():
+            info = cells.get(master)
+            if info is None:
+                continue
+            for pin, net in pins.items():
+                if pin in info["outputs"]:
+                    self.driver[net] = (name, pin)
+                elif pin in info["inputs"]:
+                    self.loads[net].append((name, pin))
+        self.alias = dict(assigns)
+
+    def source(self, net):
+        while net in self.alias and net not in self.driver:
+            net = self.alias[net]
+        return net
+
+    def sequential(self, name):
+        return self.cells[self.instances[name][0]]["sequential"]
+
+    def cone(self, nets):
+        # Combinational cells behind the nets, in evaluation order, and the
+        # flop outputs that feed them
+        order, inputs, seen = [], set(), set()
+        stack = [(self.source(net), False) for net in nets]
+        while stack:
+            net, done = stack.pop()
+            driver = self.driver.get(net)
+            if driver is None or self.sequential(driver[0]):
+                inputs.add(net)
+                continue
+            name = driver[0]
+            if done:
+                if name not in seen:
+                    seen.add(name)
+                    order.append(name)
+                continue
+            if name in seen:
+                continue
+            stack.append((net, True))
+            master, pins = self.instances[name]
+            for pin in self.cells[master]["inputs"]:
+                if pin in pins:
+                    stack.append((self.source(pins[pin]), False))
+        return order, inputs
+
+    def simulate(self, order, values):
+        values = dict(values)
+        for name in order:
+            master, pins = self.instances[name]
+            info = self.cells[master]
+            scope = {}
+            for pin in info["inputs"]:
+                net = self.source(pins.get(pin, "1'b0"))
+                scope[pin] = values.get(net, MASK if net == "1'b1" else 0)
+            for pin, function in info["outputs"].items():
+                if pin in pins and function:
+                    values[pins[pin]] = eval(python_function(function), {}, scope) & MASK
+        return values
+
+
+# -----------------------------------------------------------------------------
+# Stimulus and the rounding stage of the ECO revision
+# -----------------------------------------------------------------------------
+
+def rhe(value, shift):
+    quotient = value >> shift
+    rest = value - (quotient << shift)
+    half = 1 << (shift - 1)
+    if rest > half or (rest == half and quotient & 1):
+        quotient += 1
+    return quotient
+
+
+def component(rng, step):
+    # Half the values sit on or next to a tie, with at most one low bit set
+    shift = 15 + step
+    if rng.random() < 0.5:
+        return rng.randrange(-(1 << (XW - 1)), 1 << (XW - 1))
+    quotient = rng.choice((rng.randrange(-(1 << 17), 1 << 17), rng.randrange(-40000, 40000) >> step))
+    value = (quotient << shift) + (1 << (shift - 1)) * rng.randint(0, 1)
+    if rng.random() < 0.6:
+        value += 1 << rng.randrange(shift - 1)
+    return max(-(1 << (XW - 1)), min((1 << (XW - 1)) - 1, value))
+
+
+def stimulus(seed):
+    rng = random.Random(seed)
+    rows = []
+    for _ in range(VECTORS):
+        step = rng.randrange(4)
+        rows.append({"step": step, "x1_enable": rng.randint(0, 1), "valid": rng.randint(0, 1),
+                     "x": [component(rng, step) for _ in range(4)]})
+    return rows
+
+
+def expected(row):
+    results, overflow, magnitude = [], [], []
+    for value in row["x"]:
+        rounded = rhe(value, 15 + row["step"])
+        limited = max(-32768, min(32767, rounded))
+        results.append(limited & 0xFFFF)
+        overflow.append(int(limited != rounded))
+        magnitude.append(abs(limited))
+    enable = row["x1_enable"]
+    return {
+        "out_x0": results[0] | results[1] << 16,
+        "out_x1": (results[2] | results[3] << 16) if enable else 0,
+        "out_sat": overflow[0] | overflow[1] | (enable & (overflow[2] | overflow[3])),
+        "out_max": max(magnitude[0], magnitude[1], max(magnitude[2], magnitude[3]) if enable else 0),
+        "out_valid": row["valid"],
+    }
+
+
+def pack(bits):
+    value = 0
+    for index, bit in enumerate(bits):
+        value |= bit << index
+    return value
+
+
+def input_values(netlist, inputs, rows):
+    values = {}
+    for net in inputs:
+        driver = netlist.driver.get(net)
+        match = SOURCE_FLOP.search(driver[0]) if driver else None
+        if not match:
+            raise SystemExit("find_patch: unexpected input %s of the rounding stage" % net)
+        kind, index = match.group(1), int(match.group(2) or 0)
+        if kind in ("x0_s4", "x1_s4"):
+            part = (0 if kind == "x0_s4" else 2) + index // XW
+            bit = index % XW
+            column = [(row["x"][part] >> bit) & 1 for row in rows]
+        elif kind == "step_s4":
+            column = [(row["step"] >> index) & 1 for row in rows]
+        elif kind == "x1_enable_s4":
+            column = [row["x1_enable"] for row in rows]
+        else:
+            column = [row["valid"] for row in rows]
+        if driver[1] not in ("Q",):
+            column = [1 - bit for bit in column]
+        values[net] = pack(column)
+    return values
+
+
+def targets(netlist, prefix):
+    flops = {}
+    for name, (master, pins) in netlist.instances.items():
+        if name.startswith(prefix + "u_round.") and netlist.sequential(name) and "D" in pins:
+            match = re.search(r"u_round\.(\w+)(?:\[(\d+)\])?\$", name)
+            if match:
+                flops[name] = (match.group(1), int(match.group(2) or 0), netlist.source(pins["D"]))
+    return flops
+
+
+def flop_signatures(rows):
+    wanted = [expected(row) for row in rows]
+    return lambda port, bit: pack([(entry[port] >> bit) & 1 for entry in wanted])
+
+
+# -----------------------------------------------------------------------------
+# Patch of one lane
+# -----------------------------------------------------------------------------
+
+def component_signatures(rows, part):
+    half, lsb, sum0 = [], [], []
+    for row in rows:
+        truncated = row["x"][part] >> (14 + row["step"])
+        half.append(truncated & 1)
+        lsb.append((truncated >> 1) & 1)
+        sum0.append(((truncated >> 1) + (truncated & 1)) & 1)
+    return {"half": pack(half), "sum": pack(sum0)}, pack(lsb)
+
+
+def source_nets(netlist, prefix):
+    nets = {}
+    for name, (master, pins) in netlist.instances.items():
+        match = SOURCE_FLOP.search(name)
+        if match and name.startswith(prefix) and "Q" in pins:
+            nets[(match.group(1), int(match.group(2) or 0))] = pins["Q"]
+    return nets
+
+
+# Where the half-up increment enters: the half bit itself, bit 0 of the sum,
+# or both where synthesis used each in a different place
+POINTS = (("sum",), ("half",), ("sum", "half"))
+
+
+def lane_patch(netlist, prefix, lane, rows, edits, points):
+    flops = targets(netlist, prefix)
+    order, inputs = netlist.cone([net for _, _, net in flops.values()])
+    values = netlist.simulate(order, input_values(netlist, inputs, rows))
+    cone_cells = set(order)
+
+    sources = source_nets(netlist, prefix)
+    step = [sources[("step_s4", 0)], sources[("step_s4", 1)]]
+    base = prefix + "u_round.eco_"
+    added = []
+
+    def cell(name, master, **pins):
+        added.append(base + name)
+        edits.append("cell %s%s %s" % (base, name, master))
+        for pin, net in pins.items():
+            edits.append("connect %s%s %s %s" % (base, name, pin, net))
+
+    cell("step_any", "sky130_fd_sc_hd__or2_4", A=step[0], B=step[1], X=base + "step_any")
+    cell("step_three", "sky130_fd_sc_hd__and2_4", A=step[0], B=step[1], X=base + "step_three")
+
+    for part in range(4):
+        kind = "x0_s4" if part < 2 else "x1_s4"
+        offset = (part % 2) * XW
+        x = [sources[(kind, offset + bit)] for bit in range(19)]
+        signatures, lsb = component_signatures(rows, part)
+        direct, inverse = [], []
+        for point in points:
+            wanted = signatures[point]
+            direct += [net for net in values if values[net] == wanted and net not in inputs]
+            inverse += [net for net in values if values[net] == (~wanted & MASK) and net not in inputs]
+        direct, inverse = roots(netlist, direct, inverse)
+        if not direct and not inverse:
+            return None
+        lsb_nets = [net for net in values if values[net] == lsb]
+
+        tag = "%d_" % part
+        low = []
+        for group, bits in enumerate(((0, 1, 2, 3), (4, 5, 6, 7), (8, 9, 10, 11))):
+            low.append(base + tag + "low%d" % group)
+            cell(tag + "low%d" % group, "sky130_fd_sc_hd__or4_4",
+                 A=x[bits[0]], B=x[bits[1]], C=x[bits[2]], D=x[bits[3]], X=low[-1])
+        low.append(base + tag + "low3")
+        cell(tag + "low3", "sky130_fd_sc_hd__or2_4", A=x[12], B=x[13], X=low[-1])
+        cell(tag + "sticky", "sky130_fd_sc_hd__or4_4", A=low[0], B=low[1], C=low[2], D=low[3],
+             X=base + tag + "sticky")
+        cell(tag + "masked", "sky130_fd_sc_hd__a222oi_1", A1=base + "step_any", A2=x[14],
+             B1=step[1], B2=x[15], C1=base + "step_three", C2=x[16], Y=base + tag + "masked")
+        if lsb_nets:
+            lsb_net = lsb_nets[0]
+        else:
+            lsb_net = base + tag + "lsb"
+            cell(tag + "lsb", "sky130_fd_sc_hd__mux4_1", A0=x[15], A1=x[16], A2=x[17], A3=x[18],
+                 S0=step[0], S1=step[1], X=lsb_net)
+        cell(tag + "tie", "sky130_fd_sc_hd__nor3b_2", A=lsb_net, B=base + tag + "sticky",
+             C_N=base + tag + "masked", Y=base + tag + "tie")
+
+        # Every copy of the increment point is cleared on a tie with an even
+        # quotient, and an inverted copy is set.
+        for index, net in enumerate(direct):
+            new = base + tag + "even%d" % index
+            cell(tag + "even%d" % index, "sky130_fd_sc_hd__and2b_2", A_N=base + tag + "tie", B=net, X=new)
+            edits.append("move_loads %s %s %s" % (net, new, base + tag + "even%d" % index))
+            check_loads(netlist, net, cone_cells)
+        for index, net in enumerate(inverse):
+            new = base + tag + "odd%d" % index
+            cell(tag + "odd%d" % index, "sky130_fd_sc_hd__or2_2", A=net, B=base + tag + "tie", X=new)
+            edits.append("move_loads %s %s %s" % (net, new, base + tag + "odd%d" % index))
+            check_loads(netlist, net, cone_cells)
+    return flops, added
+
+
+def roots(netlist, direct, inverse):
+    # A buffer or inverter behind another copy follows it once that is patched
+    found = set(direct) | set(inverse)
+
+    def behind_copy(net):
+        name, _ = netlist.driver[net]
+        master, pins = netlist.instances[name]
+        inputs = [pin for pin in netlist.cells[master]["inputs"] if pin in pins]
+        return len(inputs) == 1 and netlist.source(pins[inputs[0]]) in found
+
+    return ([net for net in direct if not behind_copy(net)],
+            [net for net in inverse if not behind_copy(net)])
+
+
+def check_loads(netlist, net, cone_cells):
+    for name, _ in netlist.loads[net]:
+        if name not in cone_cells and not netlist.sequential(name):
+            raise SystemExit("find_patch: %s reaches %s outside the rounding stage" % (net, name))
+
+
+# -----------------------------------------------------------------------------
+# Check by simulation
+# -----------------------------------------------------------------------------
+
+def apply_edits(instances, cells, edits):
+    patched = {name: (master, dict(pins)) for name, (master, pins) in instances.items()}
+    for line in edits:
+        fields = line.split()
+        if fields[0] == "cell":
+            patched[fields[1]] = (fields[2], {})
+        elif fields[0] == "connect":
+            patched[fields[1]][1][fields[2]] = fields[3]
+    for line in edits:
+        fields = line.split()
+        if fields[0] == "move_loads":
+            old, new, keep = fields[1:]
+            for name, (master, pins) in patched.items():
+                if name == keep:
+                    continue
+                for pin, net in pins.items():
+                    if net == old and pin in cells[master]["inputs"]:
+                        pins[pin] = new
+    return patched
+
+
+def check(netlist, prefix, flops, rows, label):
+    signature = flop_signatures(rows)
+    order, inputs = netlist.cone([net for _, _, net in flops.values()])
+    values = netlist.simulate(order, input_values(netlist, inputs, rows))
+    wrong = []
+    for name, (port, bit, net) in sorted(flops.items()):
+        if values.get(net) != signature(port, bit):
+            wrong.append(name)
+    print("%-9s %s %d flops, %d differ from half to even" % (label, prefix, len(flops), len(wrong)))
+    return wrong
+
+
+def write_cone(netlist, flops, path, module):
+    # The stage's logic between the source flops and the D pins of its own
+    # flops, as a module whose ports are named after the flops
+    order, inputs = netlist.cone([net for _, _, net in flops.values()])
+
+    def port(name):
+        return re.sub(r"\W", "_", name)
+
+    names = {}
+    for net in inputs:
+        driver, pin = netlist.driver[net]
+        match = SOURCE_FLOP.search(driver)
+        names[net] = port("%s_%s_%s" % (match.group(1), match.group(2) or 0, pin))
+    outputs = {}
+    for name, (kind, bit, net) in flops.items():
+        outputs[port("%s_%d" % (kind, bit))] = net
+
+    def wire(net):
+        if net in ("1'b0", "1'b1"):
+            return net
+        net = netlist.source(net)
+        return names.get(net) or "n_" + port(net)
+
+    lines = ["module %s (" % module,
+             ",\n".join(["  input %s" % names[net] for net in sorted(inputs)]
+                        + ["  output %s" % name for name in sorted(outputs)]),
+             ");"]
+    wires = set()
+    body = []
+    for index, name in enumerate(order):
+        master, pins = netlist.instances[name]
+        info = netlist.cells[master]
+        used = [pin for pin in info["inputs"] + list(info["outputs"]) if pin in pins]
+        for pin in used:
+            if pin in info["outputs"]:
+                wires.add(wire(pins[pin]))
+        body.append("  %s c%d (%s);" % (master, index,
+                                        ", ".join(".%s(%s)" % (pin, wire(pins[pin])) for pin in used)))
+    lines += ["  wire %s;" % net for net in sorted(wires) if net not in names.values()]
+    lines += body
+    lines += ["  assign %s = %s;" % (name, wire(net)) for name, net in sorted(outputs.items())]
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+PROOF = """read_liberty -ignore_miss_func {liberty}
+read_verilog {patched}
+read_verilog {reference}
+hierarchy -check
+flatten
+miter -equiv -make_assert -flatten patched reference miter
+hierarchy -top miter
+sat -verify -prove-asserts -show-inputs miter
+"""
+
+
+def prove(liberty, patched, reference, log):
+    # A SAT proof of the patched stage against the synthesized ECO revision
+    script = PROOF.format(liberty=liberty, patched=patched, reference=reference)
+    with open(log, "w") as handle:
+        result = subprocess.run(["yosys", "-q", "-p", script], stdout=handle, stderr=subprocess.STDOUT,
+                                env=dict(os.environ, TMPDIR="/tmp"))
+    return result.returncode == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="rounding ECO edits for a layout netlist")
+    parser.add_argument("--netlist", required=True, help="flat netlist of the base layout")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--reference", help="synthesized netlist of the ECO revision")
+    parser.add_argument("--out", required=True, help="edit list for the layout")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--cones", help="folder for each lane's logic and proof, else that of --out")
+    args = parser.parse_args()
+
+    cells = read_liberty(args.liberty)
+    instances, assigns = read_netlist(args.netlist)
+    netlist = Netlist(instances, assigns, cells)
+    prefixes = sorted({match.group(1) for match in map(LANE_PREFIX.match, instances) if match})
+    if not prefixes:
+        raise SystemExit("find_patch: no rounding stage in %s" % args.netlist)
+
+    reference = None
+    if args.reference:
+        reference_instances, reference_assigns = read_netlist(args.reference)
+        reference = Netlist(reference_instances, reference_assigns, cells)
+    cones = args.cones or os.path.dirname(os.path.abspath(args.out))
+
+    rows = stimulus(args.seed)
+    edits, failures, total = [], 0, 0
+    for lane, prefix in enumerate(prefixes):
+        before = check(netlist, prefix, targets(netlist, prefix), rows, "base")
+        if not before:
+            raise SystemExit("find_patch: %s already rounds half to even" % prefix)
+        if reference:
+            reference_flops = targets(reference, prefix)
+            failures += len(check(reference, prefix, reference_flops, rows, "reference"))
+            reference_cone = os.path.join(cones, "reference_lane%d.v" % lane)
+            write_cone(reference, reference_flops, reference_cone, "reference")
+
+        # Each way of patching is simulated first, then proved
+        for points in POINTS:
+            lane_edits = []
+            found = lane_patch(netlist, prefix, lane, rows, lane_edits, points)
+            if found is None:
+                continue
+            flops, added = found
+            patched = Netlist(apply_edits(instances, cells, lane_edits), assigns, cells)
+            label = "+".join(points)
+            if check(patched, prefix, flops, rows, label):
+                continue
+            if reference:
+                patched_cone = os.path.join(cones, "patched_lane%d.v" % lane)
+                write_cone(patched, flops, patched_cone, "patched")
+                log = os.path.join(cones, "proof_lane%d_%s.log" % (lane, label))
+                proved = prove(args.liberty, patched_cone, reference_cone, log)
+                print("%-9s %s %s" % ("proof", prefix, "holds" if proved else "fails, see " + log))
+                if not proved:
+                    continue
+            break
+        else:
+            raise SystemExit("find_patch: no patch found for %s" % prefix)
+        edits += lane_edits
+        total += len(added)
+
+        # The sticky OR sits by the low bits' flops and drives the long wire
+        for name in added:
+            side = " sources" if re.search(r"_(low\d|sticky)$", name) else ""
+            edits.append("near %s %s%s" % (name, prefix + "u_round.", side))
+
+    with open(args.out, "w") as handle:
+        handle.write("# generated by eco/find_patch.py from %s\n" % args.netlist)
+        handle.write("\n".join(edits) + "\n")
+    proof = "proved" if reference else "not proved, no reference netlist"
+    print("%d lanes, %d cells added, %d edits, %s, %d reference flops off the model"
+          % (len(prefixes), total, len(edits), proof, failures))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
