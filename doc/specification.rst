@@ -276,7 +276,9 @@ FFT the waveform maximum. The multiply takes its step from stage 9 of the
 pulse FFT. The spectrum does not count, because its components lie within 16
 bits, so the product grows by at most 2. These steps keep every result inside 16 bits, since a
 forward butterfly grows a component by at most 2.83, an inverse one by 2.42 and
-the multiply by 2. The saturation flag of a pulse is set if any component of
+the multiply by 2. Even a twiddle table with components of -32,768 leaves
+headroom, so no input can make a component saturate, and the saturation flag
+stays a guard that no test can set. The saturation flag of a pulse is set if any component of
 its pulse FFT, multiply or inverse FFT saturated. The block exponent of a pulse
 is the sum of the steps of those 21 passes.
 
