@@ -24,6 +24,7 @@ ci-flow: $(PLACED)
 # The last netlist of the flow against the RTL
 ci-equiv: $(PLACED)
 	$(MAKE) -f tools/tools.mk -f tools/equiv.mk equiv NETLIST=$(NETLIST)
+	$(MAKE) -f tools/tools.mk -f tools/equiv.mk equiv-placed PLACED_DB=$(PLACED)
 
 # Constraints and taps of the placed level in every mode and corner
 ci-early: $(PLACED)

@@ -5,6 +5,7 @@
 ECO_DIR    := build/eco
 ECO_SRC    := $(ECO_DIR)/src
 ECO_PATCH  := eco/pcv_round_half_even.patch
+ECO_BENCH_PATCH := eco/bench_half_even.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
 
 .PHONY: eco eco-src eco-lane eco-bench eco-synth eco-layout eco-dry-run
@@ -22,6 +23,7 @@ eco-src:
 	@mkdir -p $(ECO_SRC)
 	rsync -a --delete --exclude /build --exclude /.git --exclude __pycache__ ./ $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_BENCH_PATCH)
 	cd $(ECO_SRC) && python3 model/gen_cases.py --rounding half_even > /dev/null
 	rsync -a --delete tests/cases/eco/bfly/ $(ECO_SRC)/tests/cases/bfly/
 	jq --arg root $(ECO_SRC) -f eco/design.jq design.json > $(ECO_DESIGN)
