@@ -4,13 +4,13 @@
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan model unit
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan model unit
 
 # ==============================================================================
 # CI: function checks, the flow as far as it goes, equivalence, own checks
 # ==============================================================================
 
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan
 	@echo "CI PASS"
 
 # Testbench, coverage and mutants on the RTL, by the sign-off command
@@ -31,6 +31,10 @@ ci-early: $(PLACED)
 	signoff run signoff/pcv_top.toml --early $(PLACE_DIR)/placed.def --out $(CI_DIR)/early
 
 ci-floorplan: check_floorplan
+
+# Every chain of the placed netlist flushed in shift mode
+ci-scan: $(PLACED)
+	python3 scripts/scan_shift.py --def $(PLACE_DIR)/placed.def
 
 # ==============================================================================
 # Model and unit benches
