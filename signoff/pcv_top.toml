@@ -4,15 +4,9 @@
 
 include = ["signoff/pcv_top.limits.toml", "signoff/pcv_top.$variant.toml"]
 name    = "pcv_top-$variant"
-design  = "design.json"
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/flow/synth/pcv_top.v"
-def   = "build/flow/route/pcv_top.def"
-gds   = "build/flow/final/pcv_top.gds"
 
 # ==============================================================================
 # Modes
@@ -39,3 +33,9 @@ lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The SRAM views set a 0.04 ns slew limit on address and mask pins, which no
+# sky130_fd_sc_hd cell can drive. The SDC's 0.75 ns design limit binds them.
+[[timing.macro_pin]]
+name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "the SRAM views' 0.04 ns slew limit is met by no cell of the library; the SDC's design limit applies"
