@@ -39,8 +39,9 @@ test or run that covers it. A row marked open has no landed test or run yet.
      - medium
      - Eight magnitude units at either lane count, and no bank-reading stage
        starts during the read-out (specification 7.2).
-     - RTL assertion in the transform engine that bank port 1 has one user a
-       cycle, active in every bench run, including ``test=workload``.
+     - RTL assertions ``bank_port1_one_user`` and ``bank_port1_owner`` in the
+       transform engine, active in every bench run, including
+       ``test=workload``. A copy without the read-out hold fires them.
    * - R4
      - A reset of one domain alone puts the APB handshake out of step (replayed
        or invented accesses, false irq).
@@ -79,7 +80,8 @@ test or run that covers it. A row marked open has no landed test or run yet.
      - medium
      - Step of 0, 1 or 2 bits from the block maximum, with input maxima for
        stage 0 (specification 5.3).
-     - Bench run ``test=fullscale``.
+     - Bench run ``test=fullscale`` (no saturation, records equal to the
+       model's). The ``test=delays`` run adds an altered twiddle table.
    * - R9
      - A 300 um lane spine holds two lanes, not four.
      - high

@@ -59,19 +59,19 @@ die adds 10.12 um in x and 10.88 um in y on each side.
 2.2 Result
 ----------
 
-The first full synthesis at LANES = 4 gives the figures below. The outline
+The synthesis at LANES = 4 gives the figures below. The outline
 is set by the macro columns, not by the 55% rule, because the cell area is
 smaller than planned.
 
 =================================== ==================
 Figure                              Value
 =================================== ==================
-Cell area with scan flops (A)       0.787 mm2
-Core by the 55% rule                5.459 mm2
+Cell area with scan flops (A)       0.773 mm2
+Core by the 55% rule                5.433 mm2
 Core                                2981.72 x 2238.56 um (6.675 mm2)
 Die                                 3001.96 x 2260.32 um (6.785 mm2)
-Starting utilization                29.7%
-Utilization after placement         36.1%
+Starting utilization                29.2%
+Utilization after placement         35.3%
 =================================== ==================
 
 The planned 55% outline (about 2830 x 2120 um) cannot hold the columns: its
@@ -93,40 +93,81 @@ placement put there (setup repair included).
 Region                         Size (um)              Area (mm2)   Cells (mm2)
 ============================== ====================== ============ ==============
 West edge keep-out             30.4 x 1844.8          0.056        0
-West column                    683.1 x 1844.8         1.260        0.008
-West column channel            69.9 x 1844.8          0.129        0.025
-Bank columns (two)             2 x 479.8 x 1844.8     1.770        0.035
-Lane spine                     455.2 x 1844.8         0.840        0.369
-East column channel            69.9 x 1844.8          0.129        0.032
-East column with the slot      683.1 x 1844.8         1.260        0.243
+West column                    683.1 x 1844.8         1.260        0.014
+West column channel            69.9 x 1844.8          0.129        0.026
+Bank columns (two)             2 x 479.8 x 1844.8     1.770        0.037
+Lane spine                     455.2 x 1844.8         0.840        0.389
+East column channel            69.9 x 1844.8          0.129        0.036
+East column with the slot      683.1 x 1844.8         1.260        0.214
 East edge keep-out             30.4 x 1844.8          0.056        0
-North strip                    2981.7 x 33.7          0.101        0.013
-Band channel                   2981.7 x 65            0.179        0.043
-Pass-through band              2981.7 x 300           0.895        0.229
+North strip                    2981.7 x 33.7          0.101        0.011
+Band channel                   2981.7 x 65            0.179        0.042
+Pass-through band              2981.7 x 300           0.895        0.208
 ============================== ====================== ============ ==============
 
-The spine rows (415 um between the halos) are 48% full. The band is 26% full.
+The spine rows (415 um between the halos) are 51% full. The band is 23% full.
 
-3.2 Channel widths
+3.2 Placement regions
+---------------------
+
+The layout scripts assign every cell to a unit region. Registers are assigned
+by their RTL path, and each logic cell follows the nearest register or macro
+input that it feeds, so a crossbar multiplexer joins the region of the bank
+or lane port that it drives. Only the pass-through strips and the capture
+strips are made as placement regions. The unit regions are kept as budgets,
+because holding the units to them raised global route overflow in every
+variant tried (see the run records place_03 to place_11). Repair and clock
+buffers belong to no region. The table gives each budget with the
+synthesized cell area (scan flops included) before repair.
+
+============================= ============================================ ======== ========= ========= ====== ======
+Region                        Contents                                     Cells    Cells     Room      Fill   Made
+                                                                                    (mm2)     (mm2)
+============================= ============================================ ======== ========= ========= ====== ======
+Spine, south to north edge    lanes, crossbars, sequencer, twiddle unit,   43,788   0.440     0.930     47%    no
+                              magnitude units, reduction, mainlobe walk
+Band east of the spine        measurement control, interpolation,          13,399   0.140     0.367     38%    no
+                              division, decibel conversion, result FIFO
+Band under the west column    capture writer, reference builder            12,520   0.118     0.217     54%    no
+Band ends, 60 um each         pass-through stage 1 (west), stage 2 (east)  2 x 266  2 x 0.007 2 x 0.018 39%    yes
+Capture strips (22)           read capture registers and their first gates 66-81    0.001     0.003     14-40% yes
+============================= ============================================ ======== ========= ========= ====== ======
+
+A capture strip lies just outside the halo along the data pins of its port,
+10 um wider than the pins on each side and up to 20 um deep, but never more
+than half of a channel that it shares with a facing macro. After global
+placement each capture register is moved under its own data pin, because the
+pin's load limit is about 30 fF.
+
+The spine is the binding region. The SRAM views block met1 to met4 over 97%
+of their area and met5 belongs to the grid, so every wire between the spine
+and the outer columns runs through the three row channels of a bank column,
+the north strip or the band. Free placement fills the spine rows to 51%,
+and both the spine and the bank row channels overflow.
+
+3.3 Channel widths
 ------------------
 
 Rows of a column are spread evenly between the band channel and the north
-keep-out, and each macro top sits 0.8 um above a multiple of 6.9 um, which
-routed clean on this kit. The table gives the resulting channels.
+keep-out, and each macro top sits 0.82 um above a multiple of 6.9 um. An
+offset of 0.8 um routed clean on this kit, and the extra 0.02 um keeps the
+lowest 2 kB macros on the band channel's edge, where a whole grid step up
+would close the row channel above them to 12.7 um between the halos, too
+short for rows. The table gives the resulting channels.
 
 ================================== ============
 Channel                            Width (um)
 ================================== ============
-West column rows                   60.8
+West column rows                   59.6
 Bank column rows                   86.2
-East column, refspec2 to refspec3  60.8
+East column, refspec2 to refspec3  59.6
 Measurement slot                   683.1 x 514.7
 Between columns                    70
 Spine                              455.2
 Band channel                       65
 ================================== ============
 
-3.3 Keep-outs and blockages
+3.4 Keep-outs and blockages
 ---------------------------
 
 Every macro has a 20 um halo, in which no rows are made. A macro side that
@@ -216,27 +257,28 @@ flop earlier. ``scripts/check_floorplan.py`` traces every chain from
 8. Placement results
 ====================
 
-The figures below are from the placement of the first full synthesis, at the
-slow corner (ss, 100 C, 1.60 V) with ideal clocks, scan flops, 5% derates,
-10% on the SRAMs and 0.30 ns of setup uncertainty. The SRAM timing is
-typical-only, so all figures on SRAM paths are estimates.
+The figures below are at the slow corner (ss, 100 C, 1.60 V) with ideal
+clocks, scan flops, 5% derates, 10% on the SRAMs and 0.30 ns of setup
+uncertainty, after setup repair. The SRAM timing is typical-only, so all
+figures on SRAM paths are estimates. The table compares the placement with
+the units held to the spine (place_05) with the free placement that is kept
+(place_11).
 
 ================================== =========== ===========
-Figure                             Before      After setup repair
+Figure                             Spine held  Free
 ================================== =========== ===========
-Setup WNS (ns)                     -2.38       +0.20
-Setup TNS (ns)                     -277        0
-Global route overflow (tracks)     42,011      49,078
+Setup WNS (ns)                     -0.81       +0.23
+Setup TNS (ns)                     -108        0
+Global route overflow (tracks)     95,299      34,042
+Overflow in the spine              40,206      10,913
+Overflow in the bank row channels  21,273      12,554
+Spine rows filled                  70%         51%
 ================================== =========== ===========
 
-Global route overflows. The overflow lies in the row channels of the east
-bank column (18,200), the spine (16,700) and the band (4,400), as the map
-shows. The placement put the magnitude units (``u_measure.g_power``) in the
-measurement slot, so the read data of all eight banks runs east through the
-east bank rows, and it put most lane cells in the band below the spine and
-much of the reference builder in the spine. Detailed routing cannot start
-until these channels are cleared; placement regions for the lanes, the
-magnitude units and the reference builder are the next step.
+Global route overflows in both. The spine and the row channels of the bank
+columns cannot carry the four lanes with their crossbars and the measurement
+at this outline, and detailed routing cannot start until they are relieved,
+by a wider spine or fewer lanes.
 
 .. image:: images/congestion.png
    :width: 600

@@ -35,7 +35,7 @@ proc snap_bottom {y height} {
     set off  $::macro_row_offset
     set top  [expr {round(($y + $height - $off) / $step) * $step + $off}]
     if {$top > $::stack_top + 1e-6}                  { set top [expr {$top - $step}] }
-    if {$top - $height < $::stack_bottom - 1e-6}     { set top [expr {$top + $step}] }
+    if {$top - $height < $::stack_bottom - 0.005}    { set top [expr {$top + $step}] }
     expr {$top - $height}
 }
 

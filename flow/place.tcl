@@ -17,18 +17,20 @@ set db    [ord::get_db]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $routing_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # tie cells beside some cells break npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ==============================================================================
-# Global placement
+# Regions and global placement
 # ==============================================================================
 
+source flow/regions.tcl
+
+# The placer reads the routing layer adjustments as well and then swells the
+# cells, so they are set only for the global route below.
 global_placement -density $place_density -timing_driven -routability_driven
+place_capture_registers
 save_stage $out 1_global
 
 # ==============================================================================
@@ -78,6 +80,9 @@ set hold_wns  [sta::worst_slack -min]
 # Global route for congestion
 # ==============================================================================
 
+foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 write_guides $out/route.guide
 source flow/congestion.tcl

@@ -24,10 +24,12 @@ set band_channel         60.0
 set band_density         0.60
 set row_channel_density  0.50
 
-# Macro top edges sit 0.8 um above a multiple of 6.9 um, which routed clean on
-# this kit; other offsets overflowed at the pin edge.
+# Macro top edges sit about 0.8 um above a multiple of 6.9 um, which routed
+# clean on this kit; other offsets overflowed at the pin edge. At 0.80 the
+# lowest 2 kB macros end 0.02 um inside the band channel, and one grid step up
+# closes the row channel above them to 12.7 um, which gets no rows.
 set macro_row_step       6.9
-set macro_row_offset     0.8
+set macro_row_offset     0.82
 
 # ==============================================================================
 # Pins and layers
@@ -63,4 +65,39 @@ set scan_chains_apb      1
 # ==============================================================================
 
 set place_density        0.62
-set routing_adjustment   {met1 0.45 met2 0.35 met3 0.20 met4 0.15}
+set routing_adjustment   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+
+# ==============================================================================
+# Placement regions
+# ==============================================================================
+
+# Regions made for placement (the others are budgets only), the width of the
+# pass-through register strips at the band's ends, the floor of the west
+# region above the band's south edge, and the strips that hold the read
+# capture registers beside each port's data pins (um).
+set placement_regions    {pass_west pass_east u_*_p?}
+set pass_width           60.0
+set west_band_floor      0.0
+set capture_margin       10.0
+set capture_depth        20.0
+
+# ==============================================================================
+# Clock tree and timing repair
+# ==============================================================================
+
+# clkbuf_4 is left out: on the long branches around the macros it gave stages
+# of 0.6 to 0.7 ns and most of the skew.
+set clock_root_buffer    sky130_fd_sc_hd__clkbuf_16
+set clock_buffers        {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew       0.25
+set clock_cluster_size   24
+set hold_repair_margin   0.10
+
+# ==============================================================================
+# Routing and fill
+# ==============================================================================
+
+set overflow_limit       0
+set antenna_diode        sky130_fd_sc_hd__diode_2
+set antenna_margin       30
+set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

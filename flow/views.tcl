@@ -6,8 +6,20 @@ read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)
 foreach lef $env(SRAM_LEFS) { read_lef $lef }
 
-read_liberty $env(CELL_LIB_SLOW)
-foreach lib $env(SRAM_LIBS) { read_liberty $lib }
+# Stages behind the clock tree time setup at the slow corner and hold at the
+# fast one. The SRAMs have a typical view only, which serves both.
+if {[info exists env(CELL_LIB_FAST)]} {
+    define_corners slow fast
+    read_liberty -corner slow $env(CELL_LIB_SLOW)
+    read_liberty -corner fast $env(CELL_LIB_FAST)
+    foreach lib $env(SRAM_LIBS) {
+        read_liberty -corner slow $lib
+        read_liberty -corner fast $lib
+    }
+} else {
+    read_liberty $env(CELL_LIB_SLOW)
+    foreach lib $env(SRAM_LIBS) { read_liberty $lib }
+}
 
 proc read_wire_values {} {
     source $::env(RC_SETTINGS)

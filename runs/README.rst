@@ -11,12 +11,36 @@ Run                       Stage      WNS (ns) TNS (ns)  Hold    Overflow   DRC  
 synth_01                  synthesis  n/a      n/a       n/a     n/a        n/a   0.712      `synth_01.rst`_
 place_01                  placement  -2.38    -277      n/a     42,011     n/a   0.928      `place_01.rst`_
 place_02                  placement  +0.20    0         n/a     49,078     n/a   0.955      `place_02.rst`_
+place_03                  placement  +0.08    0         n/a     106,069    n/a   0.958      `place_03.rst`_
+synth_02                  synthesis  n/a      n/a       n/a     n/a        n/a   0.698      `place_03.rst`_
+place_04                  placement  -0.65    -103      n/a     156,276    n/a   0.992      `place_03.rst`_
+place_05                  placement  -0.81    -108      n/a     95,299     n/a   0.952      `place_03.rst`_
+place_06                  placement  -0.04    -0.1      n/a     144,209    n/a   0.957      `place_03.rst`_
+place_07                  placement  -0.08    -0.3      n/a     145,966    n/a   0.989      `place_03.rst`_
+place_08                  placement  -2.38    -433      n/a     210,354    n/a   1.002      `place_03.rst`_
+place_09                  placement  +0.10    0         n/a     51,002     n/a   0.924      `place_03.rst`_
+cts_01                    clock tree -1.84    -377      +0.10   n/a        n/a   n/a        `cts_01.rst`_
+cts_02                    clock tree -1.62    -341      +0.02   n/a        n/a   n/a        `cts_01.rst`_
+cts_03                    clock tree stopped  stopped   n/a     n/a        n/a   n/a        `cts_01.rst`_
+cts_04                    clock tree -1.65    -3.2      +0.10   n/a        n/a   n/a        `cts_01.rst`_
+place_10                  placement  +0.17    0         n/a     27,238     n/a   0.926      `place_03.rst`_
+route_01                  global rt. -4.05    -393      +0.01   30,851     n/a   n/a        `route_01.rst`_
+place_11                  placement  +0.23    0         n/a     34,042     n/a   0.935      `place_03.rst`_
+route_02                  global rt. -1.46    -196      -0.14   30,260     n/a   n/a        `route_01.rst`_
+route_04                  global rt. -2.11    -523      -0.17   29,572     n/a   n/a        `route_01.rst`_
 ========================= ========== ======== ========= ======= ========== ===== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan
-flops). Timing is at the slow corner with ideal clocks; hold is not judged
-before the clock tree. Overflow is global route overflow in tracks.
+flops). Setup is at the slow corner, with ideal clocks before the clock tree;
+hold is judged at the fast corner from the clock tree on. Overflow is global
+route overflow in tracks. The clock tree runs cts_01 to cts_03 start from the
+placement of place_05, cts_04 from that of place_09. The global route rows
+give timing on global routes before the route stage's repair; their clock
+tree figures are in their record.
 
 .. _synth_01.rst: synth_01.rst
 .. _place_01.rst: place_01.rst
 .. _place_02.rst: place_02.rst
+.. _place_03.rst: place_03.rst
+.. _cts_01.rst: cts_01.rst
+.. _route_01.rst: route_01.rst

@@ -1,0 +1,95 @@
+# ------------------------------------------------------------------------------
+# cts.tcl : clock trees, scan enable tree and timing repair
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/views.tcl
+
+set out $env(STAGE_DIR)
+file mkdir $out
+
+read_db $env(PLACED_DB)
+read_sdc $env(FUNC_SDC)
+read_wire_values
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ==============================================================================
+# Scan enable tree
+# ==============================================================================
+
+# scan_en is held at 0 by case analysis in the functional mode, and the repair
+# leaves such nets unbuffered unless told, with all their loads on one wire.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# ==============================================================================
+# Clock trees
+# ==============================================================================
+
+# The SRAM clock pins are sinks of the core_clk tree with the flops, so the
+# read capture registers beside each macro are balanced against it.
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size
+detailed_placement
+save_stage $out 1_tree
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again now that it stands.
+set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+
+# ==============================================================================
+# Timing repair: setup at the slow corner, hold at the fast corner
+# ==============================================================================
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_repair_margin
+repair_design
+detailed_placement
+check_placement -verbose
+save_stage $out 2_repaired
+write_db  $out/cts.odb
+write_def $out/cts.def
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $out/setup_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -digits 3 > $out/hold_paths.rpt
+report_clock_skew -digits 3 > $out/clock_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+# Read paths from each SRAM's clock pin to its capture register, with the
+# clock arrival on both ends
+file delete -force $out/sram_read.rpt
+set macros [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]]
+foreach name $macros {
+    foreach port {0 1} {
+        set pins [get_pins -quiet $name/dout${port}\[0\]]
+        if {[llength $pins]} {
+            report_checks -corner slow -path_delay max -through $pins -format full_clock_expanded \
+                -digits 3 >> $out/sram_read.rpt
+        }
+    }
+}
+
+# Setup is at the slow corner and hold at the fast corner.
+set summary [open $out/summary.rpt w]
+puts $summary [format "setup WNS                %10.3f ns" [sta::worst_slack -max]]
+puts $summary [format "setup TNS                %10.1f ns" [sta::total_negative_slack -max]]
+puts $summary [format "hold WNS                 %10.3f ns" [sta::worst_slack -min]]
+puts $summary [format "hold TNS                 %10.1f ns" [sta::total_negative_slack -min]]
+close $summary

@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------------------
+# route.tcl : global route, antennas, detailed route and fill
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/views.tcl
+
+set out $env(STAGE_DIR)
+file mkdir $out
+
+read_db $env(CTS_DB)
+set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+read_wire_values
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Setup is at the slow corner and hold at the fast corner.
+proc write_summary {} {
+    set summary [open $::out/summary.rpt w]
+    puts $summary [format "setup WNS                %10.3f ns" [sta::worst_slack -max]]
+    puts $summary [format "setup TNS                %10.1f ns" [sta::total_negative_slack -max]]
+    puts $summary [format "hold WNS                 %10.3f ns" [sta::worst_slack -min]]
+    puts $summary [format "hold TNS                 %10.1f ns" [sta::total_negative_slack -min]]
+    puts $summary [format "global route overflow    %10d" $::total_overflow]
+    foreach {name value} $::extra_figures { puts $summary [format "%-24s %10s" $name $value] }
+    close $summary
+}
+set extra_figures {}
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+
+global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
+source flow/congestion.tcl
+estimate_parasitics -global_routing
+
+# Detailed routing starts only on a global route without overflow.
+if {$total_overflow > $overflow_limit} {
+    save_stage $out 1_global
+    write_summary
+    error "global route overflows by $total_overflow tracks, so detailed routing is not started"
+}
+
+# ==============================================================================
+# Repair on global routes
+# ==============================================================================
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_repair_margin
+detailed_placement
+global_route -end_incremental
+
+# The SRAM views carry a gate area on every input in their run-time copies,
+# so the nets into the macros are repaired here as well.
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_antennas -report_file $out/antenna_global.rpt
+estimate_parasitics -global_routing
+save_stage $out 1_global
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+
+detailed_route -output_drc $out/drc.rpt -verbose 1
+save_stage $out 2_detailed
+
+# ==============================================================================
+# Fill
+# ==============================================================================
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage $out 3_filled
+write_db      $out/pcv_top.odb
+write_def     $out/pcv_top.def
+write_verilog $out/pcv_top.v
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+proc count_markers {file} {
+    set count 0
+    if {![file exists $file]} { return $count }
+    set handle [open $file]
+    while {[gets $handle line] >= 0} { if {[string match "violation type*" $line]} { incr count } }
+    close $handle
+    return $count
+}
+
+check_antennas -report_file $out/antenna.rpt
+detailed_route -check_only -output_drc $out/drc_final.rpt
+lappend extra_figures "router violations" [count_markers $out/drc_final.rpt]
+
+extract_parasitics -ext_model_file $env(RCX_RULES)
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $out/setup_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -digits 3 > $out/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+write_summary
