@@ -22,6 +22,10 @@ TECH_LEF      := $(CELLS_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF      := $(CELLS_DIR)/lef/sky130_fd_sc_hd.lef
 SRAM_LEFS     := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 RC_SETTINGS   := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+RCX_RULES     := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+KLAYOUT_TECH  := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS      := $(CELLS_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS      := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 
 # ==============================================================================
 # Commands
