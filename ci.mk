@@ -48,3 +48,15 @@ model:
 
 unit:
 	$(MAKE) -f tools/tools.mk -f tools/unit.mk unit
+
+# ==============================================================================
+# Sign-off: the level to GDS, the sign-off command and the own scripts
+# ==============================================================================
+
+.PHONY: signoff
+
+signoff: finish
+	signoff run signoff/pcv_top.toml --out build/signoff/full
+	$(MAKE) check_floorplan
+	python3 scripts/scan_shift.py --def $(ROUTED)
+	$(MAKE) -f tools/tools.mk -f tools/equiv.mk equiv-placed PLACED_DB=$(ROUTE_DIR)/$(TOP).odb EQUIV_NAME=routed

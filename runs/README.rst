@@ -27,6 +27,7 @@ place_10                  placement  +0.17    0         n/a     27,238     n/a  
 route_01                  global rt. -4.05    -393      +0.01   30,851     n/a   n/a        `route_01.rst`_
 place_11                  placement  +0.23    0         n/a     34,042     n/a   0.935      `place_03.rst`_
 route_02                  global rt. -1.46    -196      -0.14   30,260     n/a   n/a        `route_01.rst`_
+cts_05                    clock tree -0.27    -0.9      +0.10   n/a        n/a   n/a        `cts_01.rst`_
 route_04                  global rt. -2.11    -523      -0.17   29,572     n/a   n/a        `route_01.rst`_
 ========================= ========== ======== ========= ======= ========== ===== ========== ======================
 

@@ -72,3 +72,13 @@ much. The next step is an own trunk by script: a buffer per column and spine
 strip, fed from the south pin along the band and the spine, and the builder
 run on the tap nets only (-clk_nets). Not checked: the clock-pin slew at the
 typical corner, port skew, and the shift mode.
+
+cts_05: tree on place_11
+========================
+
+The tree on the placement of place_11 gives 0.25 ns of core_clk skew. After
+repair, setup at the slow corner is -0.27 ns (TNS -0.9 ns) and hold at the
+fast corner +0.10 ns, from build/flow/cts/summary.rpt. The misses are the
+``u_record0`` and ``u_refspec0`` port-1 read captures, whose strip along the
+north edge has 13.7 um of rows, so repair buffers crowd its ends. Ten
+``u_refspec0`` dout1 pins remain over their 30 fF limit.
