@@ -134,7 +134,7 @@ module pcv_seq #(
   localparam logic [8:0] END_MUL  = (LANES == 4) ? 9'd255 : 9'd511;
 
   // --------------------------------------------------------------------------
-  // Helpers
+  // Address functions
   // --------------------------------------------------------------------------
 
   function automatic logic [2:0] bank_of(input logic [9:0] address);
