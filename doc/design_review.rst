@@ -87,29 +87,37 @@ test or run that covers it. A row marked open has no landed test or run yet.
      - high
      - About 450 um of spine at four lanes, magnitude units beside the read
        crossbar.
-     - Open: first placement and global route with the spine's density and
-       overflow.
+     - Run place_11 (runs/place_03.rst, section 6): spine rows 51% full, but
+       10,913 tracks of global route overflow in the spine. Still failing,
+       listed as open.
    * - R10
      - A 200 um pass-through band overflows.
      - high
      - A band of about 300 um with a 60 um channel above it.
-     - Open: global route with no overflow in the band, and the pin-order
-       check of both edges.
+     - Run place_11: 3,473 tracks of overflow in the band and 2,792 in its
+       channel, still failing and listed as open. The pin-order check of both
+       edges passes in ``scripts/check_floorplan.py`` (CI).
    * - R11
      - Macros flush with the core edge block their own pins.
      - high
      - At least 30 um between a pinned macro edge and the core edge.
-     - Open: floorplan check of keep-outs in CI; zero router violations at
-       every SRAM pin in the first full pass.
+     - Floorplan check of keep-outs in CI (``scripts/check_floorplan.py``),
+       seen to fail on a macro 0.02 um inside a channel. Zero router
+       violations at every SRAM pin is open until detailed routing runs.
    * - R12
      - The 55% outline is smaller than the region sums.
      - high
      - A region-by-region area budget, and the first placement decides.
-     - Open: trial placement and global route at the 55% outline with the
-       project's utilization script.
+     - Runs place_01 to place_11 (runs/place_03.rst): the planned columns
+       need a 6.675 mm2 core, above the 55% rule's 5.46 mm2, so the outline
+       follows the columns (6.785 mm2 die, 29.7% starting utilization by the
+       project's script). The overflow of every channel is in the run
+       records. Open.
    * - R13
      - Butterfly cycle 3 misses the slow corner by 0.8 ns.
      - high
      - Booth recoding in cycle 2, four reduction levels in cycle 3, two and
        the final adder in cycle 4 (specification 8).
-     - Open: placed timing at the slow corner within 5% of the period.
+     - Run place_11: placed setup at the slow corner +0.23 ns after repair,
+       within the 5% bound; the lane stages were within 1.1 ns before repair
+       (runs/place_02.rst).
