@@ -67,11 +67,28 @@ foreach inst [$block getInsts] {
     dict lappend flops $port $inst
 }
 
+# A tie cell, seen through buffers
+proc tied {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match sky130_fd_sc_hd__conb* $master]} { return 1 }
+        if {![string match sky130_fd_sc_hd__*buf* $master]} { return 0 }
+        set net [net_of $driver A]
+    }
+    return 0
+}
+
 # A synchronizer's first stage takes its data from a flop of the other clock,
-# or from a constant under a reset from a port. No chain may end on one.
+# or a constant under a reset that leaves at once. The reset net is buffered
+# by the time the chains are stitched, so a constant data input alone marks a
+# reset synchronizer. No chain may end on either.
 proc first_stage {inst} {
     set source [flop_behind [net_of $inst D]]
     if {$source ne "" && [dict get $::domain $source] ne [dict get $::domain $inst]} { return 1 }
+    if {[tied [net_of $inst D]]} { return 1 }
     foreach pin {RESET_B SET_B} {
         set net [net_of $inst $pin]
         if {$net ne "NULL" && [llength [$net getBTerms]]} { return 1 }
@@ -146,9 +163,13 @@ proc output_net {inst} {
 set chain_file [open $out/scan_chains.txt w]
 set index 0
 foreach chain $chains {
-    if {[llength $chain] > 1 && [first_stage [lindex $chain end]]} {
-        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    # The last flop that is no first stage ends the chain
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+        if {![first_stage [lindex $chain $position]]} break
     }
+    if {$position < 0} { error "chain $index holds only synchronizer first stages" }
+    set last [lindex $chain $position]
+    set chain [linsert [lreplace $chain $position $position] end $last]
 
     set previous [port_net "scan_in\[$index\]"]
     foreach inst $chain {
