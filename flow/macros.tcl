@@ -94,11 +94,39 @@ place_sram u_twiddle  $east_x [expr {$stack_top - $bank_h}] [orientation 0 1]
 set slot_y0 [expr {[lindex [dict get $placed u_refspec3] 3] + $macro_halo}]
 set slot_y1 [expr {[lindex [dict get $placed u_twiddle] 1] - $macro_halo}]
 
+# The slot below the twiddle table holds no rows. The magnitude units, the
+# walk and the reduction then stay beside the banks that they read, and only
+# the result stream crosses the east bank column. Its top keeps rows for the
+# twiddle table's port 0 capture strip and its bottom that of the spectrum
+# memory's port 1.
+set slot_rows_y0 [expr {$slot_y0 + $slot_open}]
+set slot_rows_y1 [expr {$slot_y1 - $slot_open}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y0 [expr {[$box yMin] / double($dbu)}]
+    set row_y1 [expr {[$box yMax] / double($dbu)}]
+    if {$row_y1 <= $slot_rows_y0 || $row_y0 >= $slot_rows_y1} continue
+    set row_x0 [expr {[$box xMin] / double($dbu)}]
+    set row_x1 [expr {[$box xMax] / double($dbu)}]
+    if {$row_x1 <= $east_x} continue
+    set site    [$row getSite]
+    set origin  [$row getOrigin]
+    set orient  [$row getOrient]
+    set name    [$row getName]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    if {$row_x0 < $east_x} {
+        set sites [expr {int(floor(([to_dbu $east_x] - [lindex $origin 0]) / double($spacing)))}]
+        odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
+    }
+}
+
 set report [open $out/macros.rpt w]
 puts $report [format "spine width           %8.1f um" $spine_w]
 puts $report [format "west row channel      %8.1f um" $west_gap]
 puts $report [format "bank row channel      %8.1f um" $bank_gap]
 puts $report [format "measurement slot      %8.1f x %.1f um" $record_w [expr {$slot_y1 - $slot_y0}]]
+puts $report [format "slot without rows     %8.1f to %.1f um" $slot_rows_y0 $slot_rows_y1]
 foreach wrapper [lsort -dictionary [dict keys $placed]] {
     lassign [dict get $placed $wrapper] x0 y0 x1 y1 orient
     puts $report [format "%-12s %-5s %9.2f %9.2f %9.2f %9.2f" $wrapper $orient $x0 $y0 $x1 $y1]

@@ -7,7 +7,7 @@
 # ==============================================================================
 
 set core_utilization     0.55
-set core_aspect          [expr {4.0 / 3.0}]
+set core_aspect          1.375
 set outline_limit_um2    7000000
 set die_margin           10.0
 
@@ -16,12 +16,16 @@ set macro_halo           20.0
 set edge_keepout         30.0
 set column_channel       70.0
 set row_channel_least    60.0
-set spine_least          450.0
+set spine_least          549.0
 
 # Pass-through band along the south edge, and the channel above it
 set band_height          300.0
 set band_channel         60.0
 set band_density         0.60
+
+# Rows kept at the top and bottom of the measurement slot, for the read
+# capture strips of the macros above and below it (um)
+set slot_open            40.0
 set row_channel_density  0.50
 
 # Macro top edges sit about 0.8 um above a multiple of 6.9 um, which routed

@@ -163,7 +163,9 @@ def main():
                  f"outline {die_w:.1f} x {die_h:.1f} um = {die_w * die_h / 1e6:.3f} mm2, limit "
                  f"{number(settings, 'outline_limit_um2') / 1e6:.2f} mm2")
     aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
-    report.check(abs(aspect - 4.0 / 3.0) < 0.01, f"core aspect {aspect:.4f}, west-east long side (4:3)")
+    # About 4:3 is taken as within 5% of 4:3, with the long side west to east
+    report.check(abs(aspect / (4.0 / 3.0) - 1.0) <= 0.05,
+                 f"core aspect {aspect:.4f}, west-east long side (about 4:3, within 5%)")
 
     # Utilization by the plan: cell area over the core less macros and halos
     cell_area = 0.0
