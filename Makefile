@@ -5,7 +5,7 @@
 include tools/tools.mk
 
 TOP   := pcv_top
-LANES ?= 4
+LANES ?= 2
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC  := constraints/func.sdc

@@ -29,18 +29,22 @@ schedule and the clocking.
 The table lists the parameter of the RTL.
 
 ========= ======= ========= ==============================================
-Name      Planned Range     Meaning
+Name      Value   Range     Meaning
 ========= ======= ========= ==============================================
-LANES     4       2 or 4    butterfly lanes; 3 is rejected at elaboration
+LANES     2       2 or 4    butterfly lanes; 3 is rejected at elaboration
 ========= ======= ========= ==============================================
 
 Three lanes are rejected because the bank mapping and the twiddle pairing of
 section 3 need a power of two.
 
-At four lanes the block synthesizes to about 78,000 cells (run synth_01),
-below the 90,000 first planned, and placement repair and tap cells bring it to
-about 104,000 instances. Two lanes would move it further from the plan, so
-LANES is 4.
+LANES is 2. At four lanes the block synthesized to about 76,000 cells and
+placed to about 100,000 instances, but global route overflowed by 30,000
+tracks or more in every floorplan tried (runs place_03 to place_14), because
+the lanes, their crossbars and the read-out fill the spine beyond what four
+routing layers carry. At two lanes the block synthesizes to 58,083 cells
+(run synth_03) and places to about 75,000 instances (run place_17), and the
+planned size is corrected to that. The workload run gives 8,122 cycles per
+pulse at two lanes, within the limit of 9,600.
 
 1.2 Units
 ---------
@@ -446,9 +450,9 @@ Total                                                                 4,352   8,
 Limit, 19,200/L                                                       4,800   9,600
 ============================================= ======================= ======= =======
 
-The margin, 448 cycles at four lanes, covers exposed drains and the part of the
-read-out (three passes of 128 cycles) that stage 0 of the next pulse FFT, which
-writes the banks but does not read them, cannot hide.
+The margin, 448 cycles at four lanes and 1,408 at two, covers exposed drains
+and the part of the read-out (three passes of 128 cycles) that stage 0 of the
+next pulse FFT, which writes the banks but does not read them, cannot hide.
 
 8. Butterfly pipeline
 =====================

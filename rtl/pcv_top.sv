@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module pcv_top #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // Clocks and resets
   input  logic         core_clk,
