@@ -7,7 +7,7 @@ include tools/tools.mk
 endif
 
 TOP       ?= pcv_top
-LANES     ?= 4
+LANES     ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # ==============================================================================
