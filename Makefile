@@ -139,11 +139,14 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha
 
 ROUTE_TCL := flow/route.tcl flow/congestion.tcl flow/views.tcl flow/settings.tcl
 
+# OVERFLOW_LIMIT lets a first pass route past a global route overflow
+OVERFLOW_LIMIT ?=
+
 $(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
-	$(call write_stamp,$(CTS_DB) $(ROUTE_TCL) $(SDC_FILES),THREADS=$(THREADS))
+	$(call write_stamp,$(CTS_DB) $(ROUTE_TCL) $(SDC_FILES),THREADS=$(THREADS) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT))
 
 $(ROUTED): $(ROUTE_DIR)/inputs.sha
-	env $(CORNER_ENV) CTS_DB=$(CTS_DB) STAGE_DIR=$(ROUTE_DIR) \
+	env $(CORNER_ENV) CTS_DB=$(CTS_DB) STAGE_DIR=$(ROUTE_DIR) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) \
 	    $(PNR) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null || { cat $(ROUTE_DIR)/summary.rpt; exit 1; }
 	@cat $(ROUTE_DIR)/summary.rpt
 

@@ -43,7 +43,9 @@ global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verb
 source flow/congestion.tcl
 estimate_parasitics -global_routing
 
-# Detailed routing starts only on a global route without overflow.
+# Detailed routing starts only on a global route without overflow, unless a
+# run names a larger limit to see the router's violations on a first pass.
+if {[info exists env(OVERFLOW_LIMIT)] && $env(OVERFLOW_LIMIT) ne ""} { set overflow_limit $env(OVERFLOW_LIMIT) }
 if {$total_overflow > $overflow_limit} {
     save_stage $out 1_global
     write_summary
