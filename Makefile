@@ -168,6 +168,42 @@ $(FINAL_NET): $(FINAL_DIR)/inputs.sha
 	cp $(ROUTE_DIR)/$(TOP).v $@
 
 # ==============================================================================
+# Hand-off views: LEF, Liberty for each corner, SPEF, SDC, netlist, GDS
+# ==============================================================================
+
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+CELL_LIB_TYPICAL := $(CELLS_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+HANDOFF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" SRAM_LIBS="$(VIEW_LIBS)" \
+              RCX_RULES=$(RCX_RULES) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb STAGE_DIR=$(HANDOFF_DIR)
+
+.PHONY: views
+views: $(HANDOFF_DIR)/pcv_top_slow.lib $(HANDOFF_DIR)/pcv_top_typical.lib $(HANDOFF_DIR)/pcv_top_fast.lib \
+       $(HANDOFF_DIR)/pcv_top_shift.sdc $(FINAL_GDS)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
+# Each corner's model is written in a session of its own
+$(HANDOFF_DIR)/pcv_top_slow.lib: $(ROUTED)
+	@mkdir -p $(HANDOFF_DIR)
+	env $(HANDOFF_ENV) VIEW_CORNER=slow CELL_LIB=$(CELL_LIB_SLOW) VIEW_SDC=$(FUNC_SDC) \
+	    $(PNR) -log $(HANDOFF_DIR)/slow.log flow/handoff.tcl > /dev/null
+
+$(HANDOFF_DIR)/pcv_top_typical.lib: $(ROUTED)
+	@mkdir -p $(HANDOFF_DIR)
+	env $(HANDOFF_ENV) VIEW_CORNER=typical CELL_LIB=$(CELL_LIB_TYPICAL) VIEW_SDC=$(FUNC_SDC) \
+	    $(PNR) -log $(HANDOFF_DIR)/typical.log flow/handoff.tcl > /dev/null
+
+$(HANDOFF_DIR)/pcv_top_fast.lib: $(ROUTED)
+	@mkdir -p $(HANDOFF_DIR)
+	env $(HANDOFF_ENV) VIEW_CORNER=fast CELL_LIB=$(CELL_LIB_FAST) VIEW_SDC=$(FUNC_SDC) \
+	    $(PNR) -log $(HANDOFF_DIR)/fast.log flow/handoff.tcl > /dev/null
+
+$(HANDOFF_DIR)/pcv_top_shift.sdc: $(ROUTED)
+	@mkdir -p $(HANDOFF_DIR)
+	env $(HANDOFF_ENV) VIEW_CORNER=shift CELL_LIB=$(CELL_LIB_SLOW) VIEW_SDC=$(SHIFT_SDC) \
+	    $(PNR) -log $(HANDOFF_DIR)/shift.log flow/handoff.tcl > /dev/null
+
+# ==============================================================================
 # Pictures and checks
 # ==============================================================================
 
