@@ -481,8 +481,9 @@ module pcv_top #(
 
   pcv_passthru u_passthru (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .pin_rst_n (core_rst_n),
     .scan_en   (scan_en),
+    .scan_mode (scan_mode),
     .in_valid  (pt_in_valid),
     .in_side   (pt_in_side),
     .in_data   (pt_in_data),

@@ -18,8 +18,9 @@ module tb_pcv_passthru;
 
   pcv_passthru dut (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .pin_rst_n (rst_n),
     .scan_en   (scan_en),
+    .scan_mode (1'b0),
     .in_valid  (in_valid),
     .in_side   (in_side),
     .in_data   (in_data),
@@ -73,7 +74,7 @@ module tb_pcv_passthru;
     ref_valid[1] = ref_valid[0];
     ref_side[1] = ref_side[0];
     ref_data[1] = ref_data[0];
-    ref_valid[0] = in_valid && rst_n;
+    ref_valid[0] = in_valid && dut.stage1_rst_n;
     ref_side[0] = in_side;
     ref_data[0] = in_data;
   end
@@ -94,9 +95,17 @@ module tb_pcv_passthru;
       errors++;
     end
 
-    // One valid beat so that the held value is known
+    // Both stages leave reset on the second edge after the pin
     #1 rst_n = 1'b1;
-    drive_random(100);
+    in_valid = 1'b0;
+    repeat (2) @(posedge clk);
+    if (out_valid !== 1'b0) begin
+      $error("out_valid rose before the stages left reset");
+      errors++;
+    end
+
+    // One valid beat so that the held value is known
+    #1 drive_random(100);
     @(posedge clk);
     #1 drive_random(0);
     repeat (2) @(posedge clk);
