@@ -130,7 +130,8 @@ holds the waveform of pulse n (r = n mod 2) and then, overwriting it, the
 spectrum of that waveform. Waveform sample i lies in ``u_refspec`` i[8:7] at
 word ``{r, 1'b0, i[6:0]}``. Spectrum position p (bit-reversed order, section
 5.2) lies in ``u_refspec`` p[1:0] at word ``{r, p[9:2]}``. Four accesses to
-consecutive indexes never collide.
+consecutive indexes never collide. The waveform writes and the spectrum writes
+of stage 9 both use port 0 and never overlap in time (section 7.2).
 
 The pulse length travels with each record and each waveform. Both stage-0
 read paths return zero at sample indexes at or above it, so words left from an
@@ -415,7 +416,11 @@ its record is released at once.
 
 A record is free again when stage 0 of its pulse FFT and the reference builder
 have both read it. A frame is free when the reference FFT has written its
-last spectrum word, or when the read-out has ended.
+last spectrum word, or when the read-out has ended. The read-out has ended
+when the last bank read of its last pass has returned (readout_done). All
+three passes, the mainlobe pass included, read the frame in the banks, since
+the measurement unit keeps no copy of it, so no job is handed the frame before
+then.
 
 7.2 Stage order
 ---------------
@@ -423,8 +428,20 @@ last spectrum word, or when the read-out has ended.
 When both frames have a stage ready, the lanes take them in turn, so the drain
 of one frame's stage is hidden behind the other frame's stage. A stage of a
 frame starts only when the previous stage of that frame has written its last
-word, so a read and a write of one bank word never meet. While the measurement
-unit reads a frame, no stage that reads bank port 1 starts.
+word, so a read and a write of one bank word never meet. The first read of a
+stage, and of the read-out after the inverse FFT, is sampled at the edge after
+the last write of the stage before. While the measurement unit reads a frame,
+no stage that reads bank port 1 starts. Every stage writes only the frame of
+its own job, so stage 0 of either forward transform, which writes the banks
+without reading them, never writes a frame under read-out.
+
+Port 0 of the spectrum memories has two writers, the reference builder and
+stage 9 of a reference FFT, and neither can stall. They never run together. A
+build starts only when no stage 9 is running or has writes in flight, and
+stage 9 starts only when the builder is idle. In back-to-back traffic the
+multiply of pulse n frees the spectrum area for the build of pulse n+2 while
+stage 9 of reference FFT n+1 runs, so the build waits about 260 cycles until
+that stage has drained. The margin of section 7.3 covers this wait.
 
 7.3 Cycles per pulse
 --------------------
@@ -470,6 +487,12 @@ Cycle   Work
 6       scaling by the step, rounding, saturation, block maximum (pcv_round)
 7       write crossbar to the bank pins, sampled at the next edge
 ======= =================================================================
+
+The write crossbar drives the bank pins directly in cycle 7, because the macro
+registers its inputs at the edge. A register between the crossbar and the pins
+would make the distance 9 edges. The distance is therefore measured at the
+macro pins, from the port-1 read of a bank word to the port-0 write of the same
+word, and must be 8 for every in-place butterfly.
 
 The pass-through has exactly two register stages. Neither path can be
 pipelined further.

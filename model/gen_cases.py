@@ -202,6 +202,54 @@ def case_workload():
     return Case("workload", "Twelve back-to-back 512-sample chirps.", pulses)
 
 
+def case_tones():
+    rng = random.Random("tones")
+    pulses = []
+    for index in range(8):
+        amplitude = rng.uniform(14000, 24000)
+        phase = rng.uniform(-32768, 32767)
+        if index in (3, 6):
+            bandwidth = rng.choice((-1, 1)) * rng.uniform(0.2, 0.45)
+            pulses.append(sweep(512, bandwidth, amplitude, phase=phase))
+        else:
+            centre = rng.uniform(-0.2, 0.2)
+            length = 420 if index in (1, 5) else 512
+            pulses.append(sweep(length, 0.0, amplitude, centre=centre, phase=phase))
+    notes = ("Pulses 3 and 6 are chirps and the others are tones, whose triangular "
+             "correlation has its -3 dB points about 0.29 N lags from the peak. The "
+             "width of a 512-sample tone reaches the limit of 65,535, so pulses 1 "
+             "and 5 have 420 samples. Sent back to back, each read-out of a wide "
+             "mainlobe overlaps stage 0 of the next pulse FFT while the next "
+             "reference waits for a frame.")
+    return Case("tones", "Back-to-back tones and chirps.", pulses, notes=notes)
+
+
+GAP_PULSES = 7
+GAP_PAIRS = 8
+
+
+def case_gaps():
+    rng = random.Random("gaps")
+    pulses = []
+    for index in range(GAP_PULSES):
+        amplitude = rng.uniform(12000, 24000)
+        phase = rng.uniform(-32768, 32767)
+        centre = rng.uniform(-0.1, 0.1)
+        bandwidth = 0.0 if index == 3 else rng.choice((-1, 1)) * rng.uniform(0.15, 0.5)
+        pulses.append(sweep(512, bandwidth, amplitude, centre=centre, phase=phase))
+    records = [(index % GAP_PULSES, index) for index in range(2 * GAP_PAIRS)]
+    notes = ("Record k comes from pulse k mod %d, so that consecutive uses of "
+             "one spectrum area hold different pulses. pulses.hex gives the samples "
+             "of each record, and meta.hex counts the %d distinct pulses' samples "
+             "only. The testbench sends the %d records in pairs, sets the idle "
+             "cycles within each pair and sweeps them, so that the reference build "
+             "of the second pulse falls before, across and after stage 9 of the "
+             "first pulse's reference FFT."
+             % (GAP_PULSES, GAP_PULSES, 2 * GAP_PAIRS))
+    return Case("gaps", "Pulse pairs with a swept gap for spectrum port 0.", pulses,
+                records=records, notes=notes)
+
+
 def case_stall():
     rng = random.Random("stall")
     pulses = [sweep(rng.choice((256, 384, 512)), rng.uniform(0.2, 0.45), 16000,
@@ -276,8 +324,8 @@ The sample count of pulses.hex includes samples dropped above 512.
 A case starts from a reset of both domains. The testbench loads twiddle.hex
 through the twiddle window, writes SETUP, CHIRP_START and CHIRP_RATE from
 meta.hex, sets CTRL.ENABLE and then streams samples.hex. The first pulse is
-captured. The records must arrive in the order of records.hex. Only the reset
-case adds steps of its own, given in its README.
+captured. The records must arrive in the order of records.hex. The reset and
+gaps cases add steps of their own, given in their READMEs.
 
 3. Cases
 ========
@@ -429,6 +477,8 @@ def main():
         case_setup("setup_all", model.SETUP_SWAP_IQ | model.SETUP_NEGATE_Q | model.SETUP_FIXED_REF,
                    "SETUP.SWAP_IQ, NEGATE_Q and FIXED_REF set."),
         case_workload(),
+        case_tones(),
+        case_gaps(),
         case_stall(),
         case_reset(),
         case_random(),

@@ -455,6 +455,33 @@ module pcv_transform #(
       !(bank_p0_en[b] && bank_p1_en[b] && (bank_p0_addr[b] == bank_p1_addr[b])));
   end
 
+  // Frame under read-out, from the first read to readout_done. The last
+  // inverse writes may still land after start, but never after the first read.
+  logic measure_owns;
+  logic measure_frame;
+  logic measure_now;
+  logic measure_frame_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_owns <= 1'b0;
+      measure_frame <= 1'b0;
+    end else if (ms_readout_done) begin
+      measure_owns <= 1'b0;
+    end else if (ms_rd_en) begin
+      measure_owns <= 1'b1;
+      measure_frame <= ms_rd_word[7];
+    end
+  end
+
+  assign measure_now = measure_owns || ms_rd_en;
+  assign measure_frame_now = ms_rd_en ? ms_rd_word[7] : measure_frame;
+
+  for (genvar b = 0; b < 8; b++) begin : g_frame_check
+    measured_frame_kept : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+      !(measure_now && bank_p0_en[b] && (bank_p0_addr[b][7] == measure_frame_now)));
+  end
+
   for (genvar k = 0; k < 2; k++) begin : g_record_check
     record_port0_owner : assert property (@(posedge clk) disable iff (!rst_n || !checking)
       !(cap_wr_en && (cap_wr_rec == 1'(k)) && own_rec_lanes[k]));

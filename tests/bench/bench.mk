@@ -16,7 +16,7 @@ BENCH_MACROS := $(addprefix $(BENCH_BUILD)/macros/,sky130_sram_1kbyte_1rw1r_32x2
 BENCH_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS)/primitives.v -v $(BENCH_CELLS)/sky130_fd_sc_hd.v \
                 $(BENCH_MACROS)
 
-.PHONY: bench-runs
+.PHONY: bench-runs bench-pins
 
 # The kit's SRAM models print every access unless VERBOSE is 0
 $(BENCH_BUILD)/macros/%.v: $(BENCH_SRAMS)/%.v
@@ -30,3 +30,28 @@ $(BENCH_BUILD)/obj/pcv_tb: $(BENCH_TB) $(BENCH_RTL) $(BENCH_MACROS)
 
 bench-runs: $(BENCH_BUILD)/obj/pcv_tb
 	tests/bench/run_bench.sh $< $(BENCH_RUNS) $(BENCH_PERIOD) $(BENCH_BUILD)/logs
+
+# ----------------------------------------------------------------------------
+# Butterfly bound at the working bank pins
+# ----------------------------------------------------------------------------
+
+# The monitor is bound into pcv_top and names the macro instances, so it
+# stays out of the run list. For a flat netlist give PINS_DESIGN the netlist,
+# PINS_DEFINES=-DPCV_NETLIST and a PINS_BUILD of its own.
+PINS_BUILD   ?= $(BENCH_BUILD)/pins
+PINS_DESIGN  ?= $(BENCH_RTL)
+PINS_DEFINES ?=
+PINS_RUN     ?= +test=workload +seed=7
+
+$(PINS_BUILD)/obj/pcv_tb: $(BENCH_TB) tb/pcv_tb_bank_pins.sv $(PINS_DESIGN) $(BENCH_MACROS)
+	@mkdir -p $(PINS_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module pcv_tb \
+	  -Mdir $(PINS_BUILD)/obj -o pcv_tb $(PINS_DEFINES) $(BENCH_MODELS) $(PINS_DESIGN) $(BENCH_TB) \
+	  tb/pcv_tb_bank_pins.sv > $(PINS_BUILD)/verilator.log 2>&1 \
+	  || { grep '%Error' $(PINS_BUILD)/verilator.log; exit 1; }
+
+bench-pins: $(PINS_BUILD)/obj/pcv_tb
+	$< $(PINS_RUN) +period_ns=$(BENCH_PERIOD) > $(PINS_BUILD)/run.log 2>&1 || true
+	@grep -e '^bank pins' -e '^FIGURE butterfly' -e '^BENCH' $(PINS_BUILD)/run.log
+	@grep -q '^BENCH PASS' $(PINS_BUILD)/run.log && ! grep -q 'BENCH FAIL' $(PINS_BUILD)/run.log
+	@grep -q '^FIGURE butterfly_read_to_write 8$$' $(PINS_BUILD)/run.log
