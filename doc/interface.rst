@@ -175,6 +175,7 @@ with core_rst_n. The twiddle table is not reset.
 Field               Meaning
 =================== ===================================================================================
 CTRL.ENABLE         1 lets the core start new pulses. 0 stops new pulses. Those held are finished.
+                    A write always ends with OKAY, and writing 1 while it is 1 changes nothing.
 STATUS.ENABLED      ENABLE as seen by the core, synchronized back
 STATUS.DRAINED      the core holds no pulse, its FIFO is empty and no sample is in progress
 STATUS.CORE_READY   the core and the bridge are out of reset, so remote accesses can complete
@@ -197,7 +198,7 @@ An access ends with PSLVERR, and changes nothing, in these cases:
 * its address is not in the map;
 * it is a write to a read-only register;
 * it is remote and the core or the bridge is in reset when it starts, or a
-  reset of either domain arrives before it ends;
+  reset of either domain reaches the bridge before it ends (section 6.1);
 * it writes SETUP, CHIRP_START or CHIRP_RATE, or reads or writes the twiddle
   window, while the core's ENABLE is 1 or the core is not drained. The core
   checks this when the access arrives.
@@ -207,14 +208,25 @@ A read that ends with PSLVERR returns 0.
 6. Resets
 =========
 
-6.1 Minimum length
-------------------
+6.1 Timing and minimum length
+-----------------------------
 
-Both resets are asserted asynchronously and released through two-flop
-synchronizers. Each must be held low for at least 80 ns, which is four cycles
-of apb_clk and eight of core_clk, so that every synchronizer that the reset
-drives, including the bridge's reset, which is the AND of both, is seen low by
-its clock for at least two edges.
+Each reset is asserted asynchronously in its own domain and released through
+a two-flop synchronizer. The clock-domain bridge is reset by the AND of both
+resets, and each of its two halves enters and leaves that reset at the second
+edge of its own clock, because the other domain may be running and samples
+the bridge without a synchronizer. A reset of one domain therefore reaches the
+other domain's half of the bridge two or three of that domain's cycles after
+it is asserted, and until then that half works normally. A remote access whose
+answer has already left the core can still end with OKAY up to the fourth
+apb_clk edge after core_rst_n falls.
+
+Both clocks must run while either reset is low, because the bridge enters
+reset only at clock edges. Each reset must be held low for at least 80 ns,
+which is four cycles of apb_clk and eight of core_clk. Every synchronizer that
+the reset drives, including both bridge synchronizers, then sees it low for at
+least two edges, and the bridge halves of both domains are in reset together
+before either is released.
 
 6.2 One domain alone
 --------------------
@@ -224,18 +236,21 @@ The table gives what each reset does to the rest of the block.
 ========================= =============================================================================
 Reset                     Outcome
 ========================= =============================================================================
-core_rst_n alone          All core_clk logic, the bridge and the remote registers reset. s_axis_tready,
-                          res_valid and pt_out_valid are 0 while it is low and for two core_clk
-                          cycles after its release, the reset synchronizer's delay. Pulses and records in the
-                          core are lost and SEQ restarts at 0. If ENABLE stays 1, samples after
-                          release are discarded up to and including the first tlast and the pulse
-                          is counted. If ENABLE is 0 for four core cycles, nothing is discarded.
-                          The remote registers return to 0. A remote access in
-                          progress or started during it ends with PSLVERR. Local registers, IRQ_STATUS
-                          and irq are kept, with no event raised by the reset itself.
+core_rst_n alone          All core_clk logic, the bridge (as in section 6.1) and the remote registers
+                          reset. s_axis_tready, res_valid and pt_out_valid are 0 while it is low and
+                          for two core_clk cycles after its release, the reset synchronizer's delay.
+                          Pulses and records in the core are lost and SEQ restarts at 0. If ENABLE
+                          stays 1, samples after release are discarded up to and including the
+                          first tlast and the pulse is counted. If ENABLE is 0 for four core
+                          cycles, nothing is discarded. The remote registers return to 0 and the
+                          twiddle table is kept. A remote access in progress or started during it
+                          ends with PSLVERR, unless its answer had already left the core. Local
+                          registers, IRQ_STATUS and irq are kept, with no event raised by the reset
+                          itself.
 apb_rst_n alone           All apb_clk logic and the bridge reset. irq is 0 while it is low. CTRL.ENABLE
                           becomes 0, so the core finishes the pulses it holds, delivers their records and
-                          takes no new pulse. The remote registers and the twiddle table are kept.
+                          takes no new pulse. The remote registers and the twiddle table are kept, so
+                          pulses held when ENABLE is written to 1 again finish on their own setup.
 Both                      The block starts from its reset state.
 ========================= =============================================================================
 
@@ -255,12 +270,16 @@ Case                                               Outcome
 Twiddle or setup write while enabled or not        PSLVERR, nothing changes.
 drained
 APB access while the core is in reset              PSLVERR at once for remote addresses; local ones are served.
-Reset of either domain during a remote access      The access ends with PSLVERR. A twiddle write already issued to
-                                                   the table may have been done.
+Reset of either domain during a remote access      The access ends with PSLVERR, or with OKAY where section 6.1 allows
+                                                   it. A twiddle write already issued to the table is done whole or not
+                                                   at all, and no other entry changes.
 Result stream stalled                              Records wait in the FIFO; then the transforms stop; then the
                                                    input stalls. No record is lost or reordered.
 Pulses back to back while both records are full    s_axis_tready is low until a record is free.
 CTRL.ENABLE cleared in mid-pulse                   The pulse is completed and measured; no new pulse starts.
+CTRL.ENABLE set while pulses are held, also in the OKAY. New pulses are taken, and the held ones finish on the setup
+first access after apb_rst_n                       they started with, because setup can change only while disabled and
+                                                   drained.
 apb_rst_n in mid-pulse                             As CTRL.ENABLE cleared; records are unchanged.
 core_rst_n in mid-pulse                            Pulse lost; after release the rest of the pulse up to tlast is
                                                    discarded and counted.

@@ -490,6 +490,30 @@ asynchronously and released through two-flop synchronizers that scan_mode
 bypasses. The behaviour of each reset alone and its minimum length are in
 *Cavaillon-PCV interface*, section 6.
 
+The clock-domain bridge is the exception. It is reset by the AND of both reset
+pins through one synchronizer in each domain (``pcv_bridge_reset_sync``) that
+has no asynchronous clear, so each half of the bridge enters reset, as well as
+leaves it, at an edge of its own clock. This is needed because the other
+domain may keep running and samples the bridge's outputs and its held request
+and answer words without a synchronizer. The held words have no reset for the
+same reason. Both clocks must therefore run while either reset is low.
+
+The twiddle table is the only memory whose contents outlive a core reset. Its
+load port in ``pcv_core_regs`` (twl_en, twl_we) takes the bridge's core-side
+reset, and its address, data and mask registers load with every access. A core
+reset that meets a table write therefore lets the write complete at a clock
+edge or drops it, and never changes the pins that the macro samples within the
+cycle. The table below gives which memory contents each reset keeps.
+
+================================= ============================ ==============================
+Memory                            core_rst_n                   apb_rst_n
+================================= ============================ ==============================
+``u_twiddle``                     kept                         kept
+``u_record0``, ``u_record1``      not read before rewritten    kept, held pulses finish
+``u_bank0`` .. ``u_bank7``        not read before rewritten    kept, held pulses finish
+``u_refspec0`` .. ``u_refspec3``  not read before rewritten    kept, held pulses finish
+================================= ============================ ==============================
+
 Mode func holds scan_en and scan_mode at 0. Mode shift holds both at 1 and
 opens every clock gate. Every flop is a scan flop, in 16 chains, 15 on core_clk
 and one on apb_clk.

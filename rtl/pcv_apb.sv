@@ -209,4 +209,11 @@ module pcv_apb #(
     !response_valid || waiting
   );
 
+  // The bridge's answer and event lines must not follow a core reset between
+  // edges. A change while the clock is low is caught here, because
+  // zero-delay simulation shows no setup fault.
+  always @(response_valid, response_rdata, response_error, record_pulse, discard_pulse) begin
+    response_at_clock_edge : assert final ($realtime == 0 || !rst_n || clk);
+  end
+
 endmodule

@@ -29,6 +29,7 @@ module pcv_cdc_bridge (
   // core_clk side
   input  logic        core_clk,
   input  logic        core_rst_n,
+  output logic        access_rst_n,
   output logic        access_valid,
   output logic        access_write,
   output logic [8:0]  access_addr,
@@ -47,30 +48,36 @@ module pcv_cdc_bridge (
   // Bridge reset
   // ==========================================================================
 
-  // Either pin reset clears both halves of every handshake at once, and each
-  // half leaves reset on its own clock.
+  // Either pin reset clears both halves of every handshake. Each half enters
+  // and leaves reset at its own clock edges, because the other half's domain
+  // may keep running and samples these flops without a synchronizer.
   logic pin_rst_n;
   logic apb_bridge_rst_n;
   logic core_bridge_rst_n;
 
   assign pin_rst_n = core_pin_rst_n & apb_pin_rst_n;
 
-  pcv_reset_sync u_apb_reset_sync (
+  pcv_bridge_reset_sync u_apb_reset_sync (
     .clk       (apb_clk),
     .rst_n_in  (pin_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (apb_bridge_rst_n)
   );
 
-  pcv_reset_sync u_core_reset_sync (
+  pcv_bridge_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (pin_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_bridge_rst_n)
   );
 
-  // The register side must not sample a reset that asserts asynchronously,
-  // so the bridge state reaches it through its own synchronizer.
+  // The twiddle table's load port shares the core half's reset, so that a
+  // table write is issued whole or not at all.
+  assign access_rst_n = core_bridge_rst_n;
+
+  // The register side sees the bridge ready two apb_clk cycles after the apb
+  // half leaves reset, so that the core half, on the faster clock, has left
+  // it too before the first request.
   pcv_sync #(
     .WIDTH (1)
   ) u_ready_sync (
@@ -102,17 +109,19 @@ module pcv_cdc_bridge (
 
   assign outstanding = request_toggle ^ ack_seen;
 
-  // Request data is held from the toggle until the acknowledge returns, so
-  // the core side samples it without a synchronizer (qualified crossing).
   always_ff @(posedge apb_clk or negedge apb_bridge_rst_n) begin
     if (!apb_bridge_rst_n) begin
       request_toggle <= 1'b0;
-      request_hold_write <= 1'b0;
-      request_hold_addr <= 9'h0;
-      request_hold_wdata <= 32'h0;
-      request_hold_strb <= 4'h0;
     end else if (request_valid && !outstanding) begin
       request_toggle <= ~request_toggle;
+    end
+  end
+
+  // Request data is held from the toggle until the acknowledge returns, so
+  // the core side samples it without a synchronizer (qualified crossing).
+  // It has no reset, so that a reset never changes it under the core side.
+  always_ff @(posedge apb_clk) begin
+    if (request_valid && !outstanding) begin
       request_hold_write <= request_write;
       request_hold_addr <= request_addr;
       request_hold_wdata <= request_wdata;
@@ -212,13 +221,17 @@ module pcv_cdc_bridge (
     if (!core_bridge_rst_n) begin
       core_busy <= 1'b0;
       answer_toggle <= 1'b0;
-      answer_rdata <= 32'h0;
-      answer_error <= 1'b0;
     end else if (access_valid_q) begin
       core_busy <= 1'b1;
     end else if (access_done && core_busy) begin
       core_busy <= 1'b0;
       answer_toggle <= ~answer_toggle;
+    end
+  end
+
+  // Answer data has no reset, for the same reason as the request data
+  always_ff @(posedge core_clk) begin
+    if (access_done && core_busy && !access_valid_q) begin
       answer_rdata <= access_rdata;
       answer_error <= access_error;
     end
@@ -321,13 +334,15 @@ module pcv_cdc_bridge (
   // Assertions
   // ==========================================================================
 
+  // The bridge halves reach reset only at a clock edge, so the pins disable
+  // the checks from the start of a reset.
   one_request_at_a_time : assert property (
-    @(posedge apb_clk) disable iff (!apb_bridge_rst_n)
+    @(posedge apb_clk) disable iff (!pin_rst_n || !apb_bridge_rst_n)
     !(request_valid && outstanding)
   );
 
   request_held_until_ack : assert property (
-    @(posedge apb_clk) disable iff (!apb_bridge_rst_n)
+    @(posedge apb_clk) disable iff (!pin_rst_n || !apb_bridge_rst_n)
     !(outstanding && $past(outstanding))
     || ({request_hold_write, request_hold_addr, request_hold_wdata, request_hold_strb}
         == $past({request_hold_write, request_hold_addr, request_hold_wdata, request_hold_strb}))

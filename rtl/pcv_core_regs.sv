@@ -5,6 +5,7 @@
 module pcv_core_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
 
   // Access from the clock-domain bridge
   input  logic        access_valid,
@@ -149,22 +150,34 @@ module pcv_core_regs (
 
   assign table_access = access_valid & sel_twiddle & ~refused;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The table outlives a core reset. Its port therefore takes the bridge's
+  // core-side reset, which asserts at a clock edge, so that a write is never
+  // cut off while the macro samples it.
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       twl_en_q <= 1'b0;
       twl_we_q <= 1'b0;
-      table_read_wait <= 1'b0;
-      table_read_ready <= 1'b0;
     end else begin
       twl_en_q <= table_access;
       twl_we_q <= table_access & access_write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_read_wait <= 1'b0;
+      table_read_ready <= 1'b0;
+    end else begin
       table_read_wait <= twl_en_q & ~twl_we_q;
       table_read_ready <= table_read_wait;
     end
   end
 
+  // Address, data and mask load with every access, not only with a table
+  // access: the write rule reads core state that a core reset clears at any
+  // time, and must never split the address of the word that is written.
   always_ff @(posedge clk) begin
-    if (table_access) begin
+    if (access_valid) begin
       twl_addr_q <= access_addr[7:0];
       twl_wdata_q <= access_wdata;
       twl_wmask_q <= access_strb;
@@ -247,5 +260,19 @@ module pcv_core_regs (
     @(posedge clk) disable iff (!rst_n)
     !(access_valid && (twl_en_q || table_read_wait || table_read_ready || done_q))
   );
+
+  // Zero-delay simulation shows no setup fault, so a change away from the
+  // rising edge is caught here by the clock level: a change while the clock
+  // is low. The bridge lines must not follow an APB reset between edges.
+  // Time 0 is left out, where simulators start these blocks once.
+  always @(access_valid, access_write, access_addr, access_wdata, access_strb) begin
+    access_at_clock_edge : assert final ($realtime == 0 || !rst_n || clk);
+  end
+
+  // The table outlives a core reset, so its load port keeps to the edge in
+  // reset too
+  always @(twl_en_q, twl_we_q, twl_addr_q, twl_wdata_q, twl_wmask_q) begin
+    table_port_at_clock_edge : assert final ($realtime == 0 || clk);
+  end
 
 endmodule

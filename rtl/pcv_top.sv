@@ -128,6 +128,7 @@ module pcv_top #(
     .discard_pulse  (discard_pulse)
   );
 
+  logic        access_rst_n;
   logic        access_valid;
   logic        access_write;
   logic [8:0]  access_addr;
@@ -163,6 +164,7 @@ module pcv_top #(
     .discard_pulse  (discard_pulse),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_sync_n),
+    .access_rst_n   (access_rst_n),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -194,6 +196,7 @@ module pcv_top #(
   pcv_core_regs u_core_regs (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .table_rst_n       (access_rst_n),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_addr       (access_addr),

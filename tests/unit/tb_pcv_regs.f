@@ -1,6 +1,7 @@
 -v $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 ../../rtl/pcv_sync.sv
 ../../rtl/pcv_reset_sync.sv
+../../rtl/pcv_bridge_reset_sync.sv
 ../../rtl/pcv_sram_256x32.sv
 ../../rtl/pcv_apb.sv
 ../../rtl/pcv_cdc_bridge.sv

@@ -73,6 +73,7 @@ module tb_pcv_regs;
   logic        record_pulse;
   logic        discard_pulse;
 
+  logic        access_rst_n;
   logic        access_valid;
   logic        access_write;
   logic [8:0]  access_addr;
@@ -156,6 +157,7 @@ module tb_pcv_regs;
     .discard_pulse  (discard_pulse),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .access_rst_n   (access_rst_n),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -173,6 +175,7 @@ module tb_pcv_regs;
   pcv_core_regs u_core_regs (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .table_rst_n       (access_rst_n),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_addr       (access_addr),
