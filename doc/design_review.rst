@@ -121,3 +121,106 @@ test or run that covers it. A row marked open has no landed test or run yet.
      - Run place_11: placed setup at the slow corner +0.23 ns after repair,
        within the 5% bound; the lane stages were within 1.1 ns before repair
        (runs/place_02.rst).
+
+2. Second review
+================
+
+A second reading of the plan against the requirements found the cases
+below. Each was run on the design as it stood, and the table gives the
+outcome in the same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R14
+     - Back-to-back 512-sample tones: the read-out of pulse n, with its wide
+       mainlobe, outlasts stage 0 of pulse n+1, and reference stage 0 of
+       pulse n+2, which only writes the banks, overwrites the frame during
+       the mainlobe walk.
+     - high
+     - A frame is handed to a job only after readout_done, which follows the
+       last read of the last pass. All three read-out passes read the banks,
+       and every stage writes only its own job's frame (specification 7.1,
+       7.2). The RTL already held this, so no change was needed.
+     - Bench run ``test=fullscale``, case tones (tones and chirps back to
+       back, records equal to the model). Assertion ``measured_frame_kept``
+       in every run. With the frame freed at the start of the read-out it
+       fails, and without assertions the first back-to-back record already
+       differs from the model in PSL and ISR.
+   * - R15
+     - A bank-side write register makes a butterfly 9 edges from bank read
+       to bank write, against the 8-cycle bound. A check that stops at that
+       register reports 8.
+     - high
+     - There is no bank-side register. The write crossbar drives the bank
+       pins in cycle 7 and the macro samples them at edge 8 (specification
+       8). The lane output to ``din0`` path meets 9.43 ns with 0.22 ns of
+       slack after clock-tree synthesis, SRAM setup included.
+     - ``make bench-pins`` binds a monitor to the ``u_bank*.u_macro`` pins
+       in the workload run: 344,064 in-place writes, each exactly 8 edges
+       after its read, and no read of a word with its write in flight
+       (``FIGURE butterfly_read_to_write 8``). With a write register added
+       it reports 9 and fails. The monitor also binds to the flat netlist,
+       but no netlist run has passed yet, so the figure on the final netlist
+       is open.
+   * - R16
+     - Either reset pin cleared the far half of the clock-domain bridge
+       asynchronously while that domain kept running. An APB reset changed
+       the access lines into the core registers between edges (a twiddle
+       write could take a partly cleared address), and a core reset changed
+       the answer lines that the live APB state machine samples (it could
+       drop waiting without pready and hang). A core reset also dropped the
+       twiddle table's write enable and address select between edges, so a
+       table write could land on another entry, and the table outlives a core
+       reset.
+     - high
+     - Each bridge half enters and leaves the AND of both resets at its own
+       clock edges (``pcv_bridge_reset_sync``, no asynchronous clear). The held
+       request and answer words have no reset. The twiddle load port takes the
+       bridge's core-side reset and loads its address and data with every
+       access. Both clocks must run in reset, 80 ns still suffices, and an
+       answer already on its way may end with OKAY up to the fourth apb_clk
+       edge (interface 6.1, specification 9).
+     - RTL assertions ``access_at_clock_edge``, ``response_at_clock_edge`` and
+       ``table_port_at_clock_edge``, active in every bench run and carried by
+       ``test=reset_sweep``, ``test=core_reset`` and ``test=apb_reset``. A copy
+       with the old bridge resets, or with the load port on the core reset,
+       fires them. They see only changes in the low half of a clock cycle.
+   * - R17
+     - Reference FFT stage 9 and a waveform build of the next pulse need
+       spectrum port 0 at the same time (five writes a cycle for four
+       ports), so waveform or spectrum words are lost.
+     - high
+     - The builder starts only when no stage 9 is running or draining, and
+       stage 9 starts only when the builder is idle, so neither loses or
+       stalls a write (specification 7.2). The RTL already held this. The
+       builder then waits about 260 cycles in back-to-back traffic, within
+       the throughput margin.
+     - Bench run ``test=basic``, case gaps: eight pulse pairs with the gap
+       swept from 1,725 to 3,664 cycles (the build ends before stage 9,
+       holds it back in five pairs, waits for it, or follows it), records
+       equal to the model, with assertion ``spectrum_port0_owner``. With
+       stage 9 no longer waiting for the builder, the assertion fails and a
+       record differs from the model, while the workload, random and lengths
+       runs still pass.
+   * - R18
+     - With setup held in APB registers and copied into the core when the
+       synchronized enable rises, an APB reset returns the setup to its
+       defaults, and an enable written at once loads them while pulse n is
+       still in progress, so its record mixes two setups.
+     - medium
+     - None needed in the design as built. SETUP, CHIRP_START and CHIRP_RATE
+       live in the core, survive an APB reset and can be written only while
+       disabled and drained, so no copy is taken at the enable. A CTRL write
+       always ends with OKAY, and 1 over 1 changes nothing (interface 5.2, 7).
+     - Bench run ``test=reenable``, outside the run list (APB reset in
+       mid-pulse and after the last sample, ENABLE written in the first APB
+       cycle after release and again while 1, records equal to the model's),
+       and ``test=apb_reset``. A copy whose setup registers take the APB reset
+       fails both.
