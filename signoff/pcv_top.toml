@@ -39,3 +39,24 @@ lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[timing.macro_pin]]
 name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM views' 0.04 ns slew limit is met by no cell of the library; the SDC's design limit applies"
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; the functional mode holds scan_en and scan_mode at 0"
+
+# ==============================================================================
+# Unread inputs
+# ==============================================================================
+
+# Registers are 32 bits at word addresses, and the block grants every access
+# whatever its protection type (interface, section 3).
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "word-addressed registers ignore the byte offset, and the block serves every protection type"
