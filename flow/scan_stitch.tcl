@@ -81,14 +81,31 @@ proc tied {net} {
     return 0
 }
 
+# Logic fed by block ports alone, a few gates deep (a reset pin, or the AND
+# of both reset pins)
+proc from_ports {net depth} {
+    if {$net eq "NULL" || $depth > 4} { return 0 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [is_scan_flop $driver]} { return 0 }
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![from_ports [$iterm getNet] [expr {$depth + 1}]]} { return 0 }
+    }
+    return 1
+}
+
 # A synchronizer's first stage takes its data from a flop of the other clock,
-# or a constant under a reset that leaves at once. The reset net is buffered
-# by the time the chains are stitched, so a constant data input alone marks a
-# reset synchronizer. No chain may end on either.
+# or a constant under a reset that leaves at once, or the reset pins through
+# logic (the bridge's synchronizers, which have no asynchronous clear). The
+# reset net is buffered by the time the chains are stitched, so a constant
+# data input alone marks a reset synchronizer. No chain may end on either.
 proc first_stage {inst} {
     set source [flop_behind [net_of $inst D]]
     if {$source ne "" && [dict get $::domain $source] ne [dict get $::domain $inst]} { return 1 }
     if {[tied [net_of $inst D]]} { return 1 }
+    if {[from_ports [net_of $inst D] 0]} { return 1 }
     foreach pin {RESET_B SET_B} {
         set net [net_of $inst $pin]
         if {$net ne "NULL" && [llength [$net getBTerms]]} { return 1 }
