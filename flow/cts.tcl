@@ -54,6 +54,14 @@ repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_repair_margin
 repair_design
+
+# The functional mode holds the scan paths still, so hold repair never sees
+# the path from a scan_in pin to its chain's first flop, which may be clocked
+# after the mean arrival that the pin's budget counts from. Each scan input
+# gets a delay cell.
+foreach port [get_ports scan_in*] {
+    insert_buffer -buffer_cell $scan_in_delay_cell -net [get_nets -of_objects $port] -buffer_name scan_in_delay
+}
 detailed_placement
 check_placement -verbose
 save_stage $out 2_repaired

@@ -52,12 +52,12 @@ proc place_sram {wrapper x y orient} {
 }
 
 # Stacks wrappers from the top down, evenly spread between the stack limits;
-# the first has port 1 up, and each next one is mirrored in y.
-proc place_column {wrappers x flip_x} {
+# the first has port 1 up unless told, and each next one is mirrored in y.
+proc place_column {wrappers x flip_x {first_up 1}} {
     set heights [lmap wrapper $wrappers { lindex [macro_size $wrapper] 1 }]
     set gap [expr {($::stack_top - $::stack_bottom - [tcl::mathop::+ {*}$heights]) / ([llength $wrappers] - 1)}]
     set top $::stack_top
-    set port1_up 1
+    set port1_up $first_up
     foreach wrapper $wrappers height $heights {
         place_sram $wrapper $x [expr {$top - $height}] [orientation $flip_x $port1_up]
         set top [expr {$top - $height - $gap}]
@@ -74,8 +74,11 @@ set placed {}
 
 # West: pulse records between the two reference spectra, next to the capture
 # writer and the reference builder; flipped so the 6-pin side faces the edge.
+# Every read port of this column faces a row channel: the north strip has room
+# for four rows only, too few for a capture strip and its repair buffers, so
+# the top spectrum memory turns its write port to it.
 set west_x   [expr {ceil(($core_x0 + $edge_keepout) / 0.46) * 0.46}]
-set west_gap [place_column {u_refspec0 u_record0 u_record1 u_refspec1} $west_x 1]
+set west_gap [place_column {u_refspec0 u_record0 u_record1 u_refspec1} $west_x 1 0]
 
 # Bank block: data pins lean towards the lane spine between the two columns.
 set bank_west_x [expr {$west_x + $record_w + $column_channel}]

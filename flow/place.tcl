@@ -48,6 +48,10 @@ save_stage $out 2_stitched
 # would fail the placement check, so they go before legalization.
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 
+# Every port meets a buffer, so that the cells behind it see a known load and
+# the ports a known driver.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -78,13 +78,28 @@ detailed_route -output_drc $out/drc.rpt -verbose 1
 save_stage $out 2_detailed
 
 # ==============================================================================
+# Repair on the extracted routes
+# ==============================================================================
+
+# Setup and hold are repaired once more on the extracted wires, and the nets
+# that the repair touched are routed again.
+extract_parasitics -ext_model_file $env(RCX_RULES)
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_repair_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out/drc_repair.rpt -verbose 1
+save_stage $out 3_repaired
+
+# ==============================================================================
 # Fill
 # ==============================================================================
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-save_stage $out 3_filled
+save_stage $out 4_filled
 write_db      $out/pcv_top.odb
 write_def     $out/pcv_top.def
 write_verilog $out/pcv_top.v

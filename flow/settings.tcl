@@ -96,12 +96,17 @@ set clock_buffers        {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew       0.25
 set clock_cluster_size   24
 set hold_repair_margin   0.10
+set scan_in_delay_cell   sky130_fd_sc_hd__dlygate4sd3_1
 
 # ==============================================================================
 # Routing and fill
 # ==============================================================================
 
-set overflow_limit       0
+# The layer adjustments hold back 45% of met1 and 35% of met2 from the global
+# router, while the detailed router has whole layers: in route_05 it cleared
+# 3,381 tracks of overflow with no violation. Detailed routing starts below
+# this limit, and a router violation fails the flow's checks all the same.
+set overflow_limit       5000
 set antenna_diode        sky130_fd_sc_hd__diode_2
 set antenna_margin       30
 set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
