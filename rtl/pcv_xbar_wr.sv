@@ -37,55 +37,56 @@ module pcv_xbar_wr #(
   localparam int TAG_IDX1  = 15;
   localparam int TAG_WORD1 = 18;
 
-  logic [7:0][3:0] bank_hits;
-  logic [3:0][3:0] spec_hits;
+  logic [LANES-1:0]      we0;
+  logic [LANES-1:0]      we1;
+  logic [LANES-1:0][2:0] index0;
+  logic [LANES-1:0][2:0] index1;
+  logic [7:0][3:0]       bank_hits;
+  logic [3:0][3:0]       spec_hits;
 
+  // Write requests of each lane
   always_comb begin
-    logic       we0;
-    logic       we1;
-    logic [2:0] index0;
-    logic [2:0] index1;
-    bank_en = '0;
-    bank_addr = '0;
-    bank_wdata = '0;
-    spec_en = '0;
-    spec_addr = '0;
-    spec_wdata = '0;
-    bank_hits = '0;
-    spec_hits = '0;
     for (int l = 0; l < LANES; l++) begin
-      we0 = out_valid[l] && out_tag[l][TAG_WE0];
-      we1 = out_valid[l] && out_tag[l][TAG_WE1];
-      index0 = out_tag[l][TAG_IDX0 +: 3];
-      index1 = out_tag[l][TAG_IDX1 +: 3];
-      lane_write[l] = we0 || we1;
+      we0[l] = out_valid[l] && out_tag[l][TAG_WE0];
+      we1[l] = out_valid[l] && out_tag[l][TAG_WE1];
+      index0[l] = out_tag[l][TAG_IDX0 +: 3];
+      index1[l] = out_tag[l][TAG_IDX1 +: 3];
+      lane_write[l] = we0[l] || we1[l];
+    end
+  end
 
-      // Banks
-      if (we0 && !out_tag[l][TAG_SPEC]) begin
-        bank_en[index0] = 1'b1;
-        bank_addr[index0] = bank_addr[index0] | out_tag[l][TAG_WORD0 +: 8];
-        bank_wdata[index0] = bank_wdata[index0] | out_x0[l];
-        bank_hits[index0] = bank_hits[index0] + 4'd1;
+  // Each bank and spectrum memory takes the OR of the requests aimed at it,
+  // one select term per lane output, so the select depth does not grow with
+  // the lane count. At most one term is live (bank_write_once, spec_write_once).
+  always_comb begin
+    logic hit0;
+    logic hit1;
+    for (int b = 0; b < 8; b++) begin
+      bank_en[b] = 1'b0;
+      bank_addr[b] = '0;
+      bank_wdata[b] = '0;
+      bank_hits[b] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        hit0 = we0[l] && !out_tag[l][TAG_SPEC] && (index0[l] == 3'(b));
+        hit1 = we1[l] && !out_tag[l][TAG_SPEC] && (index1[l] == 3'(b));
+        bank_en[b] = bank_en[b] | hit0 | hit1;
+        bank_addr[b] = bank_addr[b] | ({8{hit0}} & out_tag[l][TAG_WORD0 +: 8]) | ({8{hit1}} & out_tag[l][TAG_WORD1 +: 8]);
+        bank_wdata[b] = bank_wdata[b] | ({32{hit0}} & out_x0[l]) | ({32{hit1}} & out_x1[l]);
+        bank_hits[b] = bank_hits[b] + 4'(hit0) + 4'(hit1);
       end
-      if (we1 && !out_tag[l][TAG_SPEC]) begin
-        bank_en[index1] = 1'b1;
-        bank_addr[index1] = bank_addr[index1] | out_tag[l][TAG_WORD1 +: 8];
-        bank_wdata[index1] = bank_wdata[index1] | out_x1[l];
-        bank_hits[index1] = bank_hits[index1] + 4'd1;
-      end
-
-      // Spectrum memories
-      if (we0 && out_tag[l][TAG_SPEC]) begin
-        spec_en[index0[1:0]] = 1'b1;
-        spec_addr[index0[1:0]] = spec_addr[index0[1:0]] | out_tag[l][TAG_WORD0 +: 9];
-        spec_wdata[index0[1:0]] = spec_wdata[index0[1:0]] | out_x0[l];
-        spec_hits[index0[1:0]] = spec_hits[index0[1:0]] + 4'd1;
-      end
-      if (we1 && out_tag[l][TAG_SPEC]) begin
-        spec_en[index1[1:0]] = 1'b1;
-        spec_addr[index1[1:0]] = spec_addr[index1[1:0]] | out_tag[l][TAG_WORD1 +: 9];
-        spec_wdata[index1[1:0]] = spec_wdata[index1[1:0]] | out_x1[l];
-        spec_hits[index1[1:0]] = spec_hits[index1[1:0]] + 4'd1;
+    end
+    for (int m = 0; m < 4; m++) begin
+      spec_en[m] = 1'b0;
+      spec_addr[m] = '0;
+      spec_wdata[m] = '0;
+      spec_hits[m] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        hit0 = we0[l] && out_tag[l][TAG_SPEC] && (index0[l][1:0] == 2'(m));
+        hit1 = we1[l] && out_tag[l][TAG_SPEC] && (index1[l][1:0] == 2'(m));
+        spec_en[m] = spec_en[m] | hit0 | hit1;
+        spec_addr[m] = spec_addr[m] | ({9{hit0}} & out_tag[l][TAG_WORD0 +: 9]) | ({9{hit1}} & out_tag[l][TAG_WORD1 +: 9]);
+        spec_wdata[m] = spec_wdata[m] | ({32{hit0}} & out_x0[l]) | ({32{hit1}} & out_x1[l]);
+        spec_hits[m] = spec_hits[m] + 4'(hit0) + 4'(hit1);
       end
     end
   end
