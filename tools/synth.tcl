@@ -16,12 +16,15 @@ foreach lib $env(SRAM_LIBS) { read_liberty $lib }
 read_lef $env(TECH_LEF) $env(CELL_LEF) {*}$env(SRAM_LEFS)
 
 # Flops without a scan twin, enable flops (whose twin is slow), both-edge
-# resets, latches and the plain clock gate stay out of the netlist.
+# resets, latches and the plain clock gate stay out of the netlist, and so
+# does and2_0, whose NPC shape broke rule npc.2 beside o21ai and buf_1 cells
+# in the first routed layout.
 set_dont_use {
     sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
     sky130_fd_sc_hd__dlxt* sky130_fd_sc_hd__dlxb* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrb*
     sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdfbb*
     sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__and2_0
 }
 
 # ==============================================================================

@@ -37,5 +37,9 @@ SYNTH = gatesyn tools/synth.tcl
 # Place and route: OpenROAD Tcl stages under flow/
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# Antenna check of the routed DEF: a plain OpenROAD build, since the router's
+# own check passes nets into SRAM pins that break the rule
+CHECKER = openroad -threads $(THREADS) -no_splash -exit
+
 # Pictures: a plain OpenROAD build, which draws what the router cannot
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
