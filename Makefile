@@ -19,6 +19,7 @@ FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 PLACE_DIR     := $(FLOW_DIR)/place
 CTS_DIR       := $(FLOW_DIR)/cts
 ROUTE_DIR     := $(FLOW_DIR)/route
+ANTENNA_DIR   := $(FLOW_DIR)/antenna
 FINAL_DIR     := $(FLOW_DIR)/final
 IMAGES_DIR    := doc/images
 
@@ -27,16 +28,18 @@ FLOORPLAN := $(FLOORPLAN_DIR)/5_scan.odb
 PLACED    := $(PLACE_DIR)/placed.odb
 CTS_DB    := $(CTS_DIR)/cts.odb
 ROUTED    := $(ROUTE_DIR)/$(TOP).def
+LAID_OUT  := $(ANTENNA_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_NET := $(FINAL_DIR)/$(TOP).v
 
-.PHONY: synth floorplan place cts route finish images check_floorplan clean_flow FORCE
+.PHONY: synth floorplan place cts route antenna finish images check_floorplan clean_flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN)
 place:     $(PLACED)
 cts:       $(CTS_DB)
 route:     $(ROUTED)
+antenna:   $(LAID_OUT)
 finish:    $(FINAL_GDS) $(FINAL_NET)
 
 # ==============================================================================
@@ -151,21 +154,43 @@ $(ROUTED): $(ROUTE_DIR)/inputs.sha
 	@cat $(ROUTE_DIR)/summary.rpt
 
 # ==============================================================================
+# Antennas: the routed DEF checked by the open tools, repeaters where it fails
+# ==============================================================================
+
+ANTENNA_TCL := flow/antenna.tcl flow/antenna_check.tcl flow/views.tcl flow/settings.tcl
+
+$(ANTENNA_DIR)/inputs.sha: $(ROUTED) FORCE
+	$(call write_stamp,$(ROUTED) $(ANTENNA_TCL) $(SDC_FILES),THREADS=$(THREADS))
+
+$(LAID_OUT): $(ANTENNA_DIR)/inputs.sha
+	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$(ROUTED) \
+	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt \
+	    $(CHECKER) -log $(ANTENNA_DIR)/check.log flow/antenna_check.tcl > /dev/null
+	env $(CORNER_ENV) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb STAGE_DIR=$(ANTENNA_DIR) \
+	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt \
+	    $(PNR) -log $(ANTENNA_DIR)/antenna.log flow/antenna.tcl > /dev/null
+	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$@ \
+	    ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \
+	    $(CHECKER) -log $(ANTENNA_DIR)/check_final.log flow/antenna_check.tcl > /dev/null
+	@cat $(ANTENNA_DIR)/summary.rpt
+	@grep -h 'Found .* net violations' $(ANTENNA_DIR)/check.log $(ANTENNA_DIR)/check_final.log
+
+# ==============================================================================
 # Finish: GDS and netlist
 # ==============================================================================
 
-$(FINAL_DIR)/inputs.sha: $(ROUTED) FORCE
-	$(call write_stamp,$(ROUTED) flow/gds_merge.py,TOP=$(TOP))
+$(FINAL_DIR)/inputs.sha: $(LAID_OUT) FORCE
+	$(call write_stamp,$(LAID_OUT) flow/gds_merge.py,TOP=$(TOP))
 
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha
-	python3 flow/gds_merge.py --def $(ROUTED) --tech $(KLAYOUT_TECH) --top $(TOP) \
+	python3 flow/gds_merge.py --def $(LAID_OUT) --tech $(KLAYOUT_TECH) --top $(TOP) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(VIEW_LEFS)) \
 	    --gds $(CELL_GDS) $(addprefix --gds ,$(SRAM_GDS)) --output $@ > $(FINAL_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	@tail -1 $(FINAL_DIR)/gds.log
 
 $(FINAL_NET): $(FINAL_DIR)/inputs.sha
-	cp $(ROUTE_DIR)/$(TOP).v $@
+	cp $(ANTENNA_DIR)/$(TOP).v $@
 
 # ==============================================================================
 # Hand-off views: LEF, Liberty for each corner, SPEF, SDC, netlist, GDS
@@ -174,7 +199,7 @@ $(FINAL_NET): $(FINAL_DIR)/inputs.sha
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 CELL_LIB_TYPICAL := $(CELLS_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 HANDOFF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" SRAM_LIBS="$(VIEW_LIBS)" \
-              RCX_RULES=$(RCX_RULES) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb STAGE_DIR=$(HANDOFF_DIR)
+              RCX_RULES=$(RCX_RULES) ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb STAGE_DIR=$(HANDOFF_DIR)
 
 .PHONY: views
 views: $(HANDOFF_DIR)/pcv_top_slow.lib $(HANDOFF_DIR)/pcv_top_typical.lib $(HANDOFF_DIR)/pcv_top_fast.lib \
@@ -183,22 +208,22 @@ views: $(HANDOFF_DIR)/pcv_top_slow.lib $(HANDOFF_DIR)/pcv_top_typical.lib $(HAND
 	@ls -l $(HANDOFF_DIR)
 
 # Each corner's model is written in a session of its own
-$(HANDOFF_DIR)/pcv_top_slow.lib: $(ROUTED)
+$(HANDOFF_DIR)/pcv_top_slow.lib: $(LAID_OUT)
 	@mkdir -p $(HANDOFF_DIR)
 	env $(HANDOFF_ENV) VIEW_CORNER=slow CELL_LIB=$(CELL_LIB_SLOW) VIEW_SDC=$(FUNC_SDC) \
 	    $(PNR) -log $(HANDOFF_DIR)/slow.log flow/handoff.tcl > /dev/null
 
-$(HANDOFF_DIR)/pcv_top_typical.lib: $(ROUTED)
+$(HANDOFF_DIR)/pcv_top_typical.lib: $(LAID_OUT)
 	@mkdir -p $(HANDOFF_DIR)
 	env $(HANDOFF_ENV) VIEW_CORNER=typical CELL_LIB=$(CELL_LIB_TYPICAL) VIEW_SDC=$(FUNC_SDC) \
 	    $(PNR) -log $(HANDOFF_DIR)/typical.log flow/handoff.tcl > /dev/null
 
-$(HANDOFF_DIR)/pcv_top_fast.lib: $(ROUTED)
+$(HANDOFF_DIR)/pcv_top_fast.lib: $(LAID_OUT)
 	@mkdir -p $(HANDOFF_DIR)
 	env $(HANDOFF_ENV) VIEW_CORNER=fast CELL_LIB=$(CELL_LIB_FAST) VIEW_SDC=$(FUNC_SDC) \
 	    $(PNR) -log $(HANDOFF_DIR)/fast.log flow/handoff.tcl > /dev/null
 
-$(HANDOFF_DIR)/pcv_top_shift.sdc: $(ROUTED)
+$(HANDOFF_DIR)/pcv_top_shift.sdc: $(LAID_OUT)
 	@mkdir -p $(HANDOFF_DIR)
 	env $(HANDOFF_ENV) VIEW_CORNER=shift CELL_LIB=$(CELL_LIB_SLOW) VIEW_SDC=$(SHIFT_SDC) \
 	    $(PNR) -log $(HANDOFF_DIR)/shift.log flow/handoff.tcl > /dev/null
@@ -216,8 +241,10 @@ images: $(PLACED)
 	python3 flow/congestion_image.py --def $(PLACE_DIR)/placed.def --report $(PLACE_DIR)/congestion.rpt \
 	    $(addprefix --lef ,$(VIEW_LEFS)) --output $(IMAGES_DIR)/congestion.png
 
+CHECK_DEF ?= $(PLACE_DIR)/placed.def
+
 check_floorplan: $(PLACED)
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl \
 	    --pin-order flow/pin_order --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(VIEW_LEFS))
 
 clean_flow:

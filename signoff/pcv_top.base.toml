@@ -6,5 +6,5 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/pcv_top.v"
-def   = "build/flow/route/pcv_top.def"
+def   = "build/flow/antenna/pcv_top.def"
 gds   = "build/flow/final/pcv_top.gds"

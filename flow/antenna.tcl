@@ -1,0 +1,108 @@
+# ------------------------------------------------------------------------------
+# antenna.tcl : repeaters at the pins of nets that break an antenna rule
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/views.tcl
+
+set out $env(STAGE_DIR)
+file mkdir $out
+
+read_db $env(ROUTED_DB)
+set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+read_wire_values
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ==============================================================================
+# Violations from the check of the routed DEF
+# ==============================================================================
+
+# Report blocks: "Net: NAME", then "Pin: INSTANCE/PIN (MASTER)" and its
+# layers, a layer line marked VIOLATED when the pin breaks the rule there.
+set violations {}
+set handle [open $env(ANTENNA_REPORT)]
+set net ""
+set pin ""
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} { set pin ""; continue }
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} {
+        dict set violations "$net $pin" [list $net $pin]
+    }
+}
+close $handle
+puts "antenna: [dict size $violations] pins break a rule"
+
+# ==============================================================================
+# Repeaters
+# ==============================================================================
+
+# A strong buffer beside the pin takes the long wire on its own input, whose
+# gate area is twelve times that of an SRAM input, and drives the pin over a
+# short one.
+set repeaters {}
+if {[dict size $violations]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach {key entry} $violations {
+        lassign $entry net_name pin_name
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} { error "antenna: no pin $pin_name" }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000}]
+        lappend repeaters [insert_buffer -buffer_cell $antenna_repeater -load_pins [get_pins $pin_name] \
+            -location [list $x $y] -buffer_name antenna_repeater]
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}
+puts "antenna: [llength $repeaters] repeaters"
+
+save_stage $out antenna
+write_db      $out/pcv_top.odb
+write_def     $out/pcv_top.def
+write_verilog $out/pcv_top.v
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+proc count_markers {file} {
+    set count 0
+    if {![file exists $file]} { return $count }
+    set handle [open $file]
+    while {[gets $handle line] >= 0} { if {[string match "violation type*" $line]} { incr count } }
+    close $handle
+    return $count
+}
+
+detailed_route -check_only -output_drc $out/drc_final.rpt
+extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $out/setup_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -digits 3 > $out/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+set summary [open $out/summary.rpt w]
+puts $summary [format "setup WNS                %10.3f ns" [sta::worst_slack -max]]
+puts $summary [format "setup TNS                %10.1f ns" [sta::total_negative_slack -max]]
+puts $summary [format "hold WNS                 %10.3f ns" [sta::worst_slack -min]]
+puts $summary [format "hold TNS                 %10.1f ns" [sta::total_negative_slack -min]]
+puts $summary [format "antenna repeaters        %10d" [llength $repeaters]]
+puts $summary [format "router violations        %10d" [count_markers $out/drc_final.rpt]]
+close $summary
