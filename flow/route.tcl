@@ -83,7 +83,7 @@ save_stage $out 2_detailed
 
 # Setup and hold are repaired once more on the extracted wires, and the nets
 # that the repair touched are routed again.
-extract_parasitics -ext_model_file $env(RCX_RULES)
+extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_repair_margin
@@ -121,7 +121,7 @@ check_antennas -report_file $out/antenna.rpt
 detailed_route -check_only -output_drc $out/drc_final.rpt
 lappend extra_figures "router violations" [count_markers $out/drc_final.rpt]
 
-extract_parasitics -ext_model_file $env(RCX_RULES)
+extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
 report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/setup_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \

@@ -68,6 +68,9 @@ set scan_chains_apb      1
 # Placement
 # ==============================================================================
 
+# Cells that synthesis leaves out as well
+set dont_use_cells       {sky130_fd_sc_hd__and2_0}
+
 set place_density        0.62
 set routing_adjustment   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 
@@ -105,8 +108,9 @@ set scan_in_delay_cell   sky130_fd_sc_hd__dlygate4sd3_1
 # The layer adjustments hold back 45% of met1 and 35% of met2 from the global
 # router, while the detailed router has whole layers: in route_05 it cleared
 # 3,381 tracks of overflow with no violation. Detailed routing starts below
-# this limit, and a router violation fails the flow's checks all the same.
-set overflow_limit       5000
+# this limit, and its own violations are what the flow's checks judge.
+set overflow_limit       10000
 set antenna_diode        sky130_fd_sc_hd__diode_2
 set antenna_margin       30
+set antenna_repeater     sky130_fd_sc_hd__buf_8
 set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

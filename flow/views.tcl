@@ -21,6 +21,10 @@ if {[info exists env(CELL_LIB_FAST)]} {
     foreach lib $env(SRAM_LIBS) { read_liberty $lib }
 }
 
+# Cells that the layout must not add either: and2_0 breaks rule npc.2
+# beside some neighbours.
+set_dont_use $::dont_use_cells
+
 proc read_wire_values {} {
     source $::env(RC_SETTINGS)
 }
