@@ -17,24 +17,29 @@ ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan
 ci-function:
 	signoff run signoff/pcv_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-# Flow at full size; negative slack or overflow must stand in signoff/pending
-ci-flow: $(PLACED)
-	python3 scripts/check_flow.py --summary $(PLACE_DIR)/summary.rpt --pending signoff/pending
+# Flow at full size through detailed routing; negative slack, overflow and
+# router violations must stand in signoff/pending
+ci-flow: $(LAID_OUT)
+	python3 scripts/check_flow.py --summary $(ROUTE_DIR)/summary.rpt --pending signoff/pending
+	python3 scripts/check_flow.py --summary $(ANTENNA_DIR)/summary.rpt --pending signoff/pending
 
-# The last netlist of the flow against the RTL
-ci-equiv: $(PLACED)
+# The synthesized and the routed netlists against the RTL
+ci-equiv: $(LAID_OUT)
 	$(MAKE) -f tools/tools.mk -f tools/equiv.mk equiv NETLIST=$(NETLIST)
-	$(MAKE) -f tools/tools.mk -f tools/equiv.mk equiv-placed PLACED_DB=$(PLACED)
+	$(MAKE) -f tools/tools.mk -f tools/equiv.mk equiv-placed PLACED_DB=$(ANTENNA_DIR)/$(TOP).odb \
+	    PLACED_NETLIST=build/equiv/routed/$(TOP).v
 
 # Constraints and taps of the placed level in every mode and corner
 ci-early: $(PLACED)
 	signoff run signoff/pcv_top.toml --early $(PLACE_DIR)/placed.def --out $(CI_DIR)/early
 
-ci-floorplan: check_floorplan
+# Floorplan, pins, layers and chains of the routed layout
+ci-floorplan: $(LAID_OUT)
+	$(MAKE) check_floorplan CHECK_DEF=$(LAID_OUT)
 
-# Every chain of the placed netlist flushed in shift mode
-ci-scan: $(PLACED)
-	python3 scripts/scan_shift.py --def $(PLACE_DIR)/placed.def
+# Every chain of the routed netlist flushed in shift mode
+ci-scan: $(LAID_OUT)
+	python3 scripts/scan_shift.py --def $(LAID_OUT)
 
 # ==============================================================================
 # Model and unit benches
@@ -55,8 +60,27 @@ unit:
 
 .PHONY: signoff
 
-signoff: finish
-	signoff run signoff/pcv_top.toml --out build/signoff/full
-	$(MAKE) check_floorplan
-	python3 scripts/scan_shift.py --def $(ROUTED)
-	$(MAKE) -f tools/tools.mk -f tools/equiv.mk equiv-placed PLACED_DB=$(ROUTE_DIR)/$(TOP).odb EQUIV_NAME=routed
+signoff: finish views
+	status=0; \
+	signoff run signoff/pcv_top.toml -j $(THREADS) --record --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	exit $$status
+
+# The own scripts on the laid-out level: floorplan, pins, layers and chains,
+# the scan shift, clock latency and skew with the SRAM clock pins, the
+# butterfly bound at the bank pins of the final netlist, and its equivalence
+LAYOUT_REPORTS := build/flow/reports
+
+.PHONY: layout-checks
+layout-checks: $(LAID_OUT) $(FINAL_NET)
+	@mkdir -p $(LAYOUT_REPORTS)
+	$(MAKE) --no-print-directory check_floorplan CHECK_DEF=$(LAID_OUT) > $(LAYOUT_REPORTS)/floorplan.rpt
+	python3 scripts/scan_shift.py --def $(LAID_OUT) > $(LAYOUT_REPORTS)/scan_shift.rpt
+	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
+	    SRAM_LIBS="$(VIEW_LIBS)" RCX_RULES=$(RCX_RULES) FUNC_SDC=$(FUNC_SDC) \
+	    ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb REPORT_DIR=$(LAYOUT_REPORTS) \
+	    $(PNR) -log $(LAYOUT_REPORTS)/clock_report.log scripts/clock_report.tcl > /dev/null
+	$(MAKE) --no-print-directory bench-pins PINS_DESIGN=$(FINAL_NET) PINS_DEFINES=-DPCV_NETLIST \
+	    PINS_BUILD=build/bench/pins_final > $(LAYOUT_REPORTS)/butterfly_bound.rpt
+	$(MAKE) -f tools/tools.mk -f tools/equiv.mk equiv-placed PLACED_DB=$(ANTENNA_DIR)/$(TOP).odb \
+	    PLACED_NETLIST=build/equiv/routed/$(TOP).v > $(LAYOUT_REPORTS)/equiv.rpt

@@ -106,11 +106,21 @@ def read_def(path):
             "use": use.group(1) if use else "SIGNAL",
         }
 
-    for statement in section("NETS").split(";"):
+    nets = section("NETS")
+    for statement in nets.split(";"):
         match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
         if match:
+            connections = match.group(2).split("+")[0]
             design["nets"][unescape(match.group(1))] = [
-                (unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
+                (unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+
+    # Layers of the routed signal wires, if the layout is routed
+    design["wire_layers"] = {}
+    for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", nets):
+        design["wire_layers"][layer] = design["wire_layers"].get(layer, 0) + 1
+    vias_to_met5 = len(re.findall(r"M4M5", nets))
+    if vias_to_met5:
+        design["wire_layers"]["met5"] = design["wire_layers"].get("met5", 0) + vias_to_met5
     return design
 
 
@@ -171,6 +181,8 @@ def main():
     cell_area = 0.0
     for name, (master, *_rest) in design["components"].items():
         if name in macros or "WELLTAP" in classes.get(master, "") or master.endswith("tapvpwrvgnd_1"):
+            continue
+        if "SPACER" in classes.get(master, ""):
             continue
         width, height = sizes[master]
         cell_area += width * height
@@ -256,13 +268,17 @@ def main():
     report.check(all(pin["layer"] == "met5" for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")),
                  "supply pins on met5 only")
 
-    # Layers in the flow settings
+    # Layers in the flow settings, and of the routed wires
     report.check(settings.get("signal_layers") == "met1-met4", f"signal layers {settings.get('signal_layers')}")
+    if design["wire_layers"]:
+        above = {layer: count for layer, count in design["wire_layers"].items() if layer not in SIGNAL_LAYERS | {"li1"}}
+        report.check(not above, f"routed signal wires on {', '.join(sorted(design['wire_layers']))}"
+                     + (f": {sum(above.values())} segments above met4" if above else ", none above met4"))
     low, high = settings.get("clock_layers", "").split("-")
     report.check({low, high} <= SIGNAL_LAYERS, f"clock layers {settings.get('clock_layers')}")
 
     # Scan chains: scan_in[k] through SCD and Q to scan_out[k], across the
-    # buffers and inverters that repair puts on the way
+    # buffers, inverters and delay cells that repair puts on the way
     components = design["components"]
     outputs = {}
     for net, pins in design["nets"].items():
@@ -272,7 +288,7 @@ def main():
 
     def is_repeater(inst):
         master = components.get(inst, ("",))[0]
-        return re.match(r"sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv)", master) is not None
+        return re.match(r"sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)", master) is not None
 
     def next_stop(net, port):
         queue, seen = [net], set()
