@@ -74,11 +74,8 @@ set placed {}
 
 # West: pulse records between the two reference spectra, next to the capture
 # writer and the reference builder; flipped so the 6-pin side faces the edge.
-# Every read port of this column faces a row channel: the north strip has room
-# for four rows only, too few for a capture strip and its repair buffers, so
-# the top spectrum memory turns its write port to it.
 set west_x   [expr {ceil(($core_x0 + $edge_keepout) / 0.46) * 0.46}]
-set west_gap [place_column {u_refspec0 u_record0 u_record1 u_refspec1} $west_x 1 0]
+set west_gap [place_column {u_refspec0 u_record0 u_record1 u_refspec1} $west_x 1]
 
 # Bank block: data pins lean towards the lane spine between the two columns.
 set bank_west_x [expr {$west_x + $record_w + $column_channel}]
