@@ -80,7 +80,7 @@ set core_rule [expr {$cell_area / $core_utilization + $macro_halo_area}]
 # By the macro columns: west 2 kB column, two bank columns around the spine,
 # east 2 kB column, with keep-outs at both edges and a channel between columns.
 set width_fit  [expr {2 * $edge_keepout + 2 * $record_w + 2 * $bank_w + 2 * $column_channel + $spine_least}]
-set height_fit [expr {$band_height + $band_channel + 4 * $record_h + 3 * $row_channel_least + $edge_keepout}]
+set height_fit [expr {$band_height + $band_channel + 4 * $record_h + 3 * $row_channel_least + $north_keepout}]
 
 set core_w [expr {sqrt($core_rule * $core_aspect)}]
 if {$core_w < $width_fit}                { set core_w $width_fit }

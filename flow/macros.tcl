@@ -25,7 +25,7 @@ set core_x1  [expr {[$core_box xMax] / double($dbu)}]
 set core_y1  [expr {[$core_box yMax] / double($dbu)}]
 
 # Macro tops stay below the north keep-out, bottoms above the band channel
-set stack_top    [expr {$core_y1 - $edge_keepout}]
+set stack_top    [expr {$core_y1 - $north_keepout}]
 set stack_bottom [expr {$core_y0 + $band_height + $band_channel}]
 
 # A macro's bottom edge with its top edge on the routing-friendly grid, moved

@@ -14,12 +14,15 @@ set die_margin           10.0
 # Keep-outs in um
 set macro_halo           20.0
 set edge_keepout         30.0
+# The top macros stand further from the north edge, so that the read capture
+# strips of their port 1 get eleven rows instead of five.
+set north_keepout        50.0
 set column_channel       70.0
 set row_channel_least    60.0
 set spine_least          549.0
 
 # Pass-through band along the south edge, and the channel above it
-set band_height          300.0
+set band_height          280.0
 set band_channel         60.0
 set band_density         0.60
 
