@@ -52,6 +52,14 @@ foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 # the ports a known driver.
 buffer_ports -inputs -outputs
 
+# A net that keeps a port's name after the port moved to its buffer would
+# read as that port in the written netlist, so it is renamed.
+foreach net [$block getNets] {
+    if {![llength [$net getBTerms]] && [$block findBTerm [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_core"
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

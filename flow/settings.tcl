@@ -15,14 +15,15 @@ set die_margin           10.0
 set macro_halo           20.0
 set edge_keepout         30.0
 # The top macros stand further from the north edge, so that the read capture
-# strips of their port 1 get eleven rows instead of five.
-set north_keepout        50.0
+# strips of their port 1 get eleven rows instead of five. The 20.7 um more
+# is three steps of the macro row grid, which the band gives up.
+set north_keepout        50.7
 set column_channel       70.0
 set row_channel_least    60.0
 set spine_least          549.0
 
 # Pass-through band along the south edge, and the channel above it
-set band_height          280.0
+set band_height          279.3
 set band_channel         60.0
 set band_density         0.60
 
@@ -109,10 +110,11 @@ set scan_in_delay_cell   sky130_fd_sc_hd__dlygate4sd3_1
 # ==============================================================================
 
 # The layer adjustments hold back 45% of met1 and 35% of met2 from the global
-# router, while the detailed router has whole layers: in route_05 it cleared
-# 3,381 tracks of overflow with no violation. Detailed routing starts below
-# this limit, and its own violations are what the flow's checks judge.
-set overflow_limit       10000
+# router, while the detailed router has whole layers: it cleared 3,381 tracks
+# of overflow in route_05 and 5,051 in route_08 with no violation. Detailed
+# routing starts below this limit, and its own violations are what the
+# flow's checks judge.
+set overflow_limit       20000
 set antenna_diode        sky130_fd_sc_hd__diode_2
 set antenna_margin       30
 set antenna_repeater     sky130_fd_sc_hd__buf_8
