@@ -60,3 +60,37 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "word-addressed registers ignore the byte offset, and the block serves every protection type"
+
+# ==============================================================================
+# Clock-domain crossings (interface, section 6; specification, section 9)
+# ==============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.ctrl_enable_q", "u_bridge.answer_toggle", "u_bridge.drained_q", "u_bridge.event_seen",
+          "u_bridge.event_toggle", "u_bridge.request_toggle", "u_bridge.u_enable_sync.stage2"]
+reason = "toggle handshake of the bridge, the enable and drained levels and the event toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.request_hold_write", "u_bridge.request_hold_wdata", "u_bridge.request_hold_strb",
+          "u_bridge.request_hold_addr", "u_bridge.answer_rdata", "u_bridge.answer_error"]
+reason = "request and answer words held still from before their toggle until after it has been synchronized, and loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_passthru.u_stage*_reset_sync.stage*"]
+reason = "core reset, asserted at once and released through two-flop synchronizers in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "APB reset, asserted at once and released through a two-flop synchronizer in apb_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n", "core_rst_n"]
+to     = ["u_bridge.u_apb_reset_sync.u_sync.stage1", "u_bridge.u_core_reset_sync.u_sync.stage1"]
+reason = "the AND of both resets enters each half of the bridge through a two-flop synchronizer of that half's clock, on assertion as on release"
