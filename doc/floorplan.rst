@@ -46,39 +46,41 @@ halos. At 55% the outline follows from the cell area A as
 The macro columns set a second bound. Across the core they need
 
     2 x 30 (edge keep-outs) + 2 x 683.10 (2 kB columns) + 2 x 479.78 (bank columns)
-    + 2 x 70 (column channels) + 450 (spine) = 2975.8 um
+    + 2 x 70 (column channels) + 549 (spine) = 3074.8 um
 
 and from south to north the west column needs
 
-    300 (band) + 60 (band channel) + 4 x 416.54 + 3 x 60 (row channels) + 30 (keep-out) = 2236.2 um
+    279.3 (band) + 60 (band channel) + 4 x 416.54 + 3 x 60 (row channels) + 50.7 (north keep-out) = 2236.2 um
 
-The core is the larger of the two bounds at an aspect ratio of 4:3, with its
-width rounded up to the 0.46 um site and its height to the 2.72 um row. The
-die adds 10.12 um in x and 10.88 um in y on each side.
+The spine width is the one that the 7 mm2 limit leaves at the height of the
+west column. At 455 um the spine overflowed at both lane counts (runs
+place_12 to place_16); at 549 um two lanes route (place_17 and route_05).
+The core takes both bounds, which gives a core aspect of 1.374, within 5% of
+4:3, with its width rounded up to the 0.46 um site and its height to the
+2.72 um row. The die adds 10.12 um in x and 10.88 um in y on each side.
 
 2.2 Result
 ----------
 
-The synthesis at LANES = 4 gives the figures below. The outline
-is set by the macro columns, not by the 55% rule, because the cell area is
-smaller than planned.
+The synthesis at LANES = 2 gives the figures below. The outline is set by
+the macro columns, not by the 55% rule, because the cell area is far smaller
+than planned.
 
 =================================== ==================
 Figure                              Value
 =================================== ==================
-Cell area with scan flops (A)       0.773 mm2
-Core by the 55% rule                5.433 mm2
-Core                                2981.72 x 2238.56 um (6.675 mm2)
-Die                                 3001.96 x 2260.32 um (6.785 mm2)
-Starting utilization                29.2%
-Utilization after placement         35.3%
+Cell area with scan flops (A)       0.584 mm2
+Core by the 55% rule                5.090 mm2
+Core                                3075.10 x 2238.56 um (6.884 mm2)
+Die                                 3095.34 x 2260.32 um (6.996 mm2)
+Starting utilization                20.5%
 =================================== ==================
 
 The planned 55% outline (about 2830 x 2120 um) cannot hold the columns: its
 width leaves about 324 um for the spine after the keep-outs and channels, and
-its height is 116 um short of the west column above the band. The outline
-above is the smallest 4:3 rectangle that holds the planned columns, and it
-stays within the 7 mm2 limit.
+its height is 116 um short of the west column above the band. The starting
+utilization therefore misses 55%, and the miss is listed in the pending
+items.
 
 3. Regions
 ==========
@@ -173,6 +175,13 @@ Band channel                       65
 Every macro has a 20 um halo, in which no rows are made. A macro side that
 faces a core edge closer than 31 um takes its halo up to that edge, so every
 pinned edge keeps at least 30 um to the core edge with no cells in it. The
+top macros stand 50.7 um below the north edge, three steps of the 6.9 um row
+grid more than the other edges, so that their port 1 capture strips get
+eleven rows (route_08 missed setup by 1.49 ns at ``u_bank4`` with five). The
+measurement slot has no rows but a 40 um strip at its top and bottom for the
+capture strips of ``u_twiddle`` port 0 and ``u_refspec3`` port 1, so that
+the measurement stays beside the banks and only the result stream crosses
+the east bank column (runs/place_12.rst). The
 band and the row channels carry partial blockages (60% and 50% density)
 during global placement only, so that the pass-through, the read capture
 registers and their wires keep room.
