@@ -29,15 +29,33 @@ place_11                  placement  +0.23    0         n/a     34,042     n/a  
 route_02                  global rt. -1.46    -196      -0.14   30,260     n/a   n/a        `route_01.rst`_
 cts_05                    clock tree -0.27    -0.9      +0.10   n/a        n/a   n/a        `cts_01.rst`_
 route_04                  global rt. -2.11    -523      -0.17   29,572     n/a   n/a        `route_01.rst`_
+place_12                  placement  +0.09    0         n/a     80,811     n/a   0.982      `place_12.rst`_
+place_13                  placement  +0.29    0         n/a     37,081     n/a   0.958      `place_12.rst`_
+place_14                  placement  +0.16    0         n/a     38,226     n/a   0.948      `place_12.rst`_
+synth_03                  synthesis  n/a      n/a       n/a     n/a        n/a   0.540      `place_12.rst`_
+place_15                  placement  +0.20    0         n/a     15,388     n/a   0.736      `place_12.rst`_
+place_16                  placement  +0.33    0         n/a     12,046     n/a   0.734      `place_12.rst`_
+place_17                  placement  +0.34    0         n/a     3,563      n/a   0.725      `place_12.rst`_
+cts_07                    clock tree +0.21    0         +0.10   n/a        n/a   n/a        `route_05.rst`_
+route_05                  routed     -0.32    -13.5     +0.07   3,381      0     0.776      `route_05.rst`_
+signoff_01                sign-off   -0.31    n/a       -0.14   n/a        15    0.776      `route_05.rst`_
+place_18                  placement  +0.36    0         n/a     17,576     n/a   0.752      `route_05.rst`_
+route_06                  global rt. -1.57    -125      -0.01   11,491     n/a   n/a        `route_05.rst`_
+place_19                  placement  +0.29    0         n/a     8,422      n/a   0.741      `route_05.rst`_
+place_20                  placement  +0.29    0         n/a     7,328      n/a   0.739      `route_05.rst`_
+place_21                  placement  n/a      n/a       n/a     2,686      n/a   n/a        `route_05.rst`_
+route_07                  routed     +0.03    0         +0.10   3,049      0     n/a        `route_05.rst`_
 ========================= ========== ======== ========= ======= ========== ===== ========== ======================
 
-Area is the standard-cell area without taps (at synthesis without scan
-flops). Setup is at the slow corner, with ideal clocks before the clock tree;
-hold is judged at the fast corner from the clock tree on. Overflow is global
-route overflow in tracks. The clock tree runs cts_01 to cts_03 start from the
-placement of place_05, cts_04 from that of place_09. The global route rows
-give timing on global routes before the route stage's repair; their clock
-tree figures are in their record.
+Area is the standard-cell area without taps (at synthesis without scan flops).
+Setup is at the slow corner, with ideal clocks before the clock tree; hold is
+judged at the fast corner from the clock tree on. Overflow is global route
+overflow in tracks. DRC is the router's violation count, and for a sign-off
+row the count of the sign-off command's DRC markers. Routed rows before
+route_08 give timing from global-route estimates. The clock tree runs cts_01
+to cts_03 start from the placement of place_05, cts_04 from that of place_09.
+The global route rows give timing on global routes before the route stage's
+repair; their clock tree figures are in their record.
 
 .. _synth_01.rst: synth_01.rst
 .. _place_01.rst: place_01.rst
@@ -45,3 +63,5 @@ tree figures are in their record.
 .. _place_03.rst: place_03.rst
 .. _cts_01.rst: cts_01.rst
 .. _route_01.rst: route_01.rst
+.. _place_12.rst: place_12.rst
+.. _route_05.rst: route_05.rst
