@@ -3,6 +3,7 @@
   "files": [
     "rtl/pcv_apb.sv",
     "rtl/pcv_bfly.sv",
+    "rtl/pcv_bridge_reset_sync.sv",
     "rtl/pcv_capture.sv",
     "rtl/pcv_cdc_bridge.sv",
     "rtl/pcv_clock_gate.sv",
