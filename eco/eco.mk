@@ -8,9 +8,9 @@ ECO_PATCH  := eco/pcv_round_half_even.patch
 ECO_BENCH_PATCH := eco/bench_half_even.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
 
-.PHONY: eco eco-src eco-lane eco-bench eco-synth eco-layout eco-dry-run
+.PHONY: eco eco-src eco-lane eco-bench eco-synth eco-layout eco-dry-run eco-finish eco-scan eco-equiv
 
-eco: eco-lane eco-bench eco-layout
+eco: eco-lane eco-bench eco-layout eco-finish
 
 # ==============================================================================
 # Patched copy
@@ -19,14 +19,18 @@ eco: eco-lane eco-bench eco-layout
 # The copy holds the project's sources with the patch applied, the expected
 # records rounded half to even and the lane vectors of the ECO revision. The
 # design file beside it names the copy's files from the project root.
+# ECO_ROOT names the checkout whose RTL the base layout was built from, where
+# that is not this one.
+ECO_ROOT ?= .
+
 eco-src:
 	@mkdir -p $(ECO_SRC)
-	rsync -a --delete --exclude /build --exclude /.git --exclude __pycache__ ./ $(ECO_SRC)/
+	rsync -a --delete --exclude /build --exclude /.git --exclude __pycache__ $(ECO_ROOT)/ $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $(ECO_BENCH_PATCH)
 	cd $(ECO_SRC) && python3 model/gen_cases.py --rounding half_even > /dev/null
 	rsync -a --delete tests/cases/eco/bfly/ $(ECO_SRC)/tests/cases/bfly/
-	jq --arg root $(ECO_SRC) -f eco/design.jq design.json > $(ECO_DESIGN)
+	jq --arg root $(ECO_SRC) -f eco/design.jq $(ECO_SRC)/design.json > $(ECO_DESIGN)
 
 # ==============================================================================
 # Testbenches on the copy
@@ -97,24 +101,52 @@ $(ECO_NETLIST): $(ECO_PATCH) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 # The router writes the base netlist, find_patch.py turns it into an edit
 # list checked against the ECO revision, and the router applies the list.
 # The dry run does the same on the placed database, without routing.
-ROUTED_DB  ?= build/flow/route/routed.odb
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_DRY    := $(ECO_DIR)/dry_run
+ROUTED_DB   ?= build/flow/route/pcv_top.odb
+ECO_LAYOUT  := $(ECO_DIR)/layout
+ECO_DRY     := $(ECO_DIR)/dry_run
+ECO_DRY_DB  ?= $(PLACED)
+ECO_FINAL   := $(ECO_DIR)/final
+ECO_GDS     := $(ECO_FINAL)/$(TOP).gds
 
 define eco_stage
 	@mkdir -p $(2)
-	env $(FLOW_ENV) BASE_DB=$(1) STAGE_DIR=$(2) ECO_STEP=netlist ECO_ROUTE=$(3) \
+	env $(CORNER_ENV) BASE_DB=$(1) STAGE_DIR=$(2) ECO_STEP=netlist ECO_ROUTE=$(3) \
 	    $(PNR) -log $(2)/netlist.log flow/eco.tcl > /dev/null
 	python3 eco/find_patch.py --netlist $(2)/base.v --liberty $(CELL_LIB_SLOW) \
 	    --reference $(ECO_NETLIST) --out $(2)/edits.txt > $(2)/find_patch.log
 	@tail -1 $(2)/find_patch.log
-	env $(FLOW_ENV) BASE_DB=$(1) STAGE_DIR=$(2) ECO_STEP=apply ECO_ROUTE=$(3) ECO_EDITS=$(2)/edits.txt \
-	    $(PNR) -log $(2)/eco.log flow/eco.tcl > /dev/null
-	@cat $(2)/eco_cells.rpt | grep -v '^moved'
+	env $(CORNER_ENV) BASE_DB=$(1) STAGE_DIR=$(2) ECO_STEP=apply ECO_ROUTE=$(3) ECO_EDITS=$(2)/edits.txt \
+	    $(PNR) -log $(2)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(2)/eco.log; exit 1; }
+	@grep -v '^moved' $(2)/eco_cells.rpt
 endef
 
 eco-layout: $(ECO_NETLIST) $(ROUTED_DB) $(VIEW_LIBS) $(VIEW_LEFS)
 	$(call eco_stage,$(ROUTED_DB),$(ECO_LAYOUT),1)
 
-eco-dry-run: $(ECO_NETLIST) $(PLACED) $(VIEW_LIBS) $(VIEW_LEFS)
-	$(call eco_stage,$(PLACED),$(ECO_DRY),0)
+eco-dry-run: $(ECO_NETLIST) $(ECO_DRY_DB) $(VIEW_LIBS) $(VIEW_LEFS)
+	$(call eco_stage,$(ECO_DRY_DB),$(ECO_DRY),0)
+
+# GDS of the ECO revision, merged as the base revision's
+eco-finish: $(ECO_GDS)
+
+$(ECO_GDS): $(ECO_LAYOUT)/eco.def flow/gds_merge.py
+	@mkdir -p $(ECO_FINAL)
+	python3 flow/gds_merge.py --def $(ECO_LAYOUT)/eco.def --tech $(KLAYOUT_TECH) --top $(TOP) \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(VIEW_LEFS)) \
+	    --gds $(CELL_GDS) $(addprefix --gds ,$(SRAM_GDS)) --output $@ > $(ECO_FINAL)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL)/gds.log; exit 1; }
+	cp $(ECO_LAYOUT)/eco.v $(ECO_FINAL)/$(TOP).v
+	@tail -1 $(ECO_FINAL)/gds.log
+
+# ==============================================================================
+# Checks of the ECO layout
+# ==============================================================================
+
+# Every scan chain traced and shifted through the ECO layout
+eco-scan: $(ECO_LAYOUT)/eco.def
+	python3 scripts/scan_shift.py --def $(ECO_LAYOUT)/eco.def --out $(ECO_DIR)/scan
+
+# The routed ECO netlist proved equal to the patched RTL
+eco-equiv: $(ECO_LAYOUT)/eco.v
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv NETLIST=$(ECO_LAYOUT)/eco.v EQUIV_NAME=eco \
+	    RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" LANES=$(LANES)

@@ -12,8 +12,11 @@ import sys
 from collections import defaultdict
 
 LANE_PREFIX = re.compile(r"^(u_transform\.g_lane\[(\d+)\]\.u_lane\.)u_round\.")
-SOURCE_FLOP = re.compile(r"\.u_lane\.(x0_s4|x1_s4|step_s4|x1_enable_s4|valid_s4)(?:\[(\d+)\])?\$")
+SOURCE_FLOP = re.compile(r"\.u_lane\.(x0_s4|x1_s4|x0_low_s4|x1_low_s4|step_s4|x1_enable_s4|valid_s4"
+                         r"|product_s3|forward_s3)(?:\[(\d+)\])?\$")
 XW = 33
+LOW = 14
+KEPT = XW - LOW
 VECTORS = 8192
 MASK = (1 << VECTORS) - 1
 
@@ -186,13 +189,25 @@ def component(rng, step):
     return max(-(1 << (XW - 1)), min((1 << (XW - 1)) - 1, value))
 
 
+def product(rng):
+    # The low bits are all clear in a quarter of the values, or hold one bit
+    value = rng.randrange(1 << XW)
+    choice = rng.randrange(4)
+    if choice == 0:
+        value &= ~((1 << LOW) - 1)
+    elif choice == 1:
+        value = (value & ~((1 << LOW) - 1)) | (1 << rng.randrange(LOW))
+    return value
+
+
 def stimulus(seed):
     rng = random.Random(seed)
     rows = []
     for _ in range(VECTORS):
         step = rng.randrange(4)
         rows.append({"step": step, "x1_enable": rng.randint(0, 1), "valid": rng.randint(0, 1),
-                     "x": [component(rng, step) for _ in range(4)]})
+                     "x": [component(rng, step) for _ in range(4)],
+                     "product": [product(rng), product(rng)], "forward": rng.randint(0, 1)})
     return rows
 
 
@@ -214,6 +229,11 @@ def expected(row):
     }
 
 
+def sticky_expected(row):
+    low = [int(value & ((1 << LOW) - 1) != 0) for value in row["product"]]
+    return {"x0_low_s4": [bit & (1 - row["forward"]) for bit in low], "x1_low_s4": low}
+
+
 def pack(bits):
     value = 0
     for index, bit in enumerate(bits):
@@ -230,9 +250,16 @@ def input_values(netlist, inputs, rows):
             raise SystemExit("find_patch: unexpected input %s of the rounding stage" % net)
         kind, index = match.group(1), int(match.group(2) or 0)
         if kind in ("x0_s4", "x1_s4"):
-            part = (0 if kind == "x0_s4" else 2) + index // XW
-            bit = index % XW
+            part = (0 if kind == "x0_s4" else 2) + index // KEPT
+            bit = LOW + index % KEPT
             column = [(row["x"][part] >> bit) & 1 for row in rows]
+        elif kind in ("x0_low_s4", "x1_low_s4"):
+            part = (0 if kind == "x0_low_s4" else 2) + index
+            column = [int(row["x"][part] & ((1 << LOW) - 1) != 0) for row in rows]
+        elif kind == "product_s3":
+            column = [(row["product"][index // XW] >> (index % XW)) & 1 for row in rows]
+        elif kind == "forward_s3":
+            column = [row["forward"] for row in rows]
         elif kind == "step_s4":
             column = [(row["step"] >> index) & 1 for row in rows]
         elif kind == "x1_enable_s4":
@@ -255,9 +282,23 @@ def targets(netlist, prefix):
     return flops
 
 
+def sticky_targets(netlist, prefix):
+    flops = {}
+    for name, (master, pins) in netlist.instances.items():
+        match = re.match(re.escape(prefix) + r"(x[01]_low_s4)\[(\d)\]\$", name)
+        if match and netlist.sequential(name) and "D" in pins:
+            flops[name] = (match.group(1), int(match.group(2)), netlist.source(pins["D"]))
+    return flops
+
+
 def flop_signatures(rows):
     wanted = [expected(row) for row in rows]
     return lambda port, bit: pack([(entry[port] >> bit) & 1 for entry in wanted])
+
+
+def sticky_signatures(rows):
+    wanted = [sticky_expected(row) for row in rows]
+    return lambda port, bit: pack([entry[port][bit] for entry in wanted])
 
 
 # -----------------------------------------------------------------------------
@@ -288,7 +329,42 @@ def source_nets(netlist, prefix):
 POINTS = (("sum",), ("half",), ("sum", "half"))
 
 
-def lane_patch(netlist, prefix, lane, rows, edits, points):
+def sticky_flops(netlist, prefix, reference, sources, cell, edits):
+    # Four new stage-4 flops hold whether any bit below bit 14 of a post-adder
+    # component is set. A bit pattern and its negation have the same lowest
+    # set bit, so each is the OR of the product's low bits, and x0 is zero in
+    # a forward butterfly.
+    names = {}
+    for kind in ("x0_low_s4", "x1_low_s4"):
+        for index in range(2):
+            wanted = "%s%s[%d]$" % (prefix, kind, index)
+            found = [name for name in (reference.instances if reference else ()) if name.startswith(wanted)]
+            names[(kind, index)] = found[0] if found else wanted + "_DFF_P_"
+    sticky = {}
+    base = prefix + "eco_sticky"
+    forward = sources[("forward_s3", 0)]
+    for index in range(2):
+        bits = [sources[("product_s3", index * XW + bit)] for bit in range(LOW)]
+        tag = "%s%d_" % (base, index)
+        groups = []
+        for group, first in enumerate(range(0, LOW, 4)):
+            pins = dict(zip("ABCD", bits[first:first + 4]))
+            master = "sky130_fd_sc_hd__or%d_1" % len(pins)
+            groups.append(tag + "or%d" % group)
+            cell(groups[-1], master, X=groups[-1], **pins)
+        low = tag + "any"
+        cell(low, "sky130_fd_sc_hd__or4_1", X=low, **dict(zip("ABCD", groups)))
+        cell(tag + "x0", "sky130_fd_sc_hd__and2b_1", A_N=forward, B=low, X=tag + "x0")
+        for kind, data in (("x0_low_s4", tag + "x0"), ("x1_low_s4", low)):
+            name = names[(kind, index)]
+            output = "%s%s[%d]" % (prefix, kind, index)
+            cell(name, "sky130_fd_sc_hd__sdfxtp_1", D=data, Q=output)
+            edits.append("flop %s %s%s[" % (name, prefix, kind.replace("_low", "")))
+            sticky[(kind, index)] = output
+    return sticky
+
+
+def lane_patch(netlist, prefix, reference, rows, edits, points):
     flops = targets(netlist, prefix)
     order, inputs = netlist.cone([net for _, _, net in flops.values()])
     values = netlist.simulate(order, input_values(netlist, inputs, rows))
@@ -300,18 +376,26 @@ def lane_patch(netlist, prefix, lane, rows, edits, points):
     added = []
 
     def cell(name, master, **pins):
-        added.append(base + name)
-        edits.append("cell %s%s %s" % (base, name, master))
+        added.append(name)
+        edits.append("cell %s %s" % (name, master))
         for pin, net in pins.items():
-            edits.append("connect %s%s %s %s" % (base, name, pin, net))
+            edits.append("connect %s %s %s" % (name, pin, net))
 
-    cell("step_any", "sky130_fd_sc_hd__or2_4", A=step[0], B=step[1], X=base + "step_any")
-    cell("step_three", "sky130_fd_sc_hd__and2_4", A=step[0], B=step[1], X=base + "step_three")
+    def round_cell(name, master, **pins):
+        cell(base + name, master, **pins)
+
+    sticky = sticky_flops(netlist, prefix, reference, sources, cell, edits)
+
+    # The step flops already carry the whole rounding stage, so the new cells
+    # take a buffered copy of each bit.
+    for bit in range(2):
+        round_cell("step%d" % bit, "sky130_fd_sc_hd__buf_4", A=step[bit], X=base + "step%d" % bit)
+    step = [base + "step0", base + "step1"]
 
     for part in range(4):
         kind = "x0_s4" if part < 2 else "x1_s4"
-        offset = (part % 2) * XW
-        x = [sources[(kind, offset + bit)] for bit in range(19)]
+        x = {bit: sources[(kind, (part % 2) * KEPT + bit - LOW)] for bit in range(LOW, LOW + 5)}
+        low = sticky[("x0_low_s4" if part < 2 else "x1_low_s4", part % 2)]
         signatures, lsb = component_signatures(rows, part)
         direct, inverse = [], []
         for point in points:
@@ -321,41 +405,56 @@ def lane_patch(netlist, prefix, lane, rows, edits, points):
         direct, inverse = roots(netlist, direct, inverse)
         if not direct and not inverse:
             return None
-        lsb_nets = [net for net in values if values[net] == lsb]
 
+        # Bits 14 to 16 fall below the half bit as the step grows, so sticky
+        # is s1 & (x14 | x15 | s0 & x16) | s0 & x14 | low. Two levels straight
+        # from the flops keep it off the path through the increment.
         tag = "%d_" % part
-        low = []
-        for group, bits in enumerate(((0, 1, 2, 3), (4, 5, 6, 7), (8, 9, 10, 11))):
-            low.append(base + tag + "low%d" % group)
-            cell(tag + "low%d" % group, "sky130_fd_sc_hd__or4_4",
-                 A=x[bits[0]], B=x[bits[1]], C=x[bits[2]], D=x[bits[3]], X=low[-1])
-        low.append(base + tag + "low3")
-        cell(tag + "low3", "sky130_fd_sc_hd__or2_4", A=x[12], B=x[13], X=low[-1])
-        cell(tag + "sticky", "sky130_fd_sc_hd__or4_4", A=low[0], B=low[1], C=low[2], D=low[3],
-             X=base + tag + "sticky")
-        cell(tag + "masked", "sky130_fd_sc_hd__a222oi_1", A1=base + "step_any", A2=x[14],
-             B1=step[1], B2=x[15], C1=base + "step_three", C2=x[16], Y=base + tag + "masked")
-        if lsb_nets:
-            lsb_net = lsb_nets[0]
-        else:
-            lsb_net = base + tag + "lsb"
-            cell(tag + "lsb", "sky130_fd_sc_hd__mux4_1", A0=x[15], A1=x[16], A2=x[17], A3=x[18],
-                 S0=step[0], S1=step[1], X=lsb_net)
-        cell(tag + "tie", "sky130_fd_sc_hd__nor3b_2", A=lsb_net, B=base + tag + "sticky",
-             C_N=base + tag + "masked", Y=base + tag + "tie")
+        round_cell(tag + "wide", "sky130_fd_sc_hd__a211o_1", A1=step[0], A2=x[16], B1=x[14], C1=x[15],
+                   X=base + tag + "wide")
+        round_cell(tag + "sticky", "sky130_fd_sc_hd__a221o_1", A1=step[1], A2=base + tag + "wide",
+                   B1=step[0], B2=x[14], C1=low, X=base + tag + "sticky")
 
-        # Every copy of the increment point is cleared on a tie with an even
-        # quotient, and an inverted copy is set.
+        # The quotient's lowest bit, from the stage's own scaling mux where
+        # it has one that no increment point feeds
+        patched = set(direct) | set(inverse)
+        lsb_net = None
+        for net in sorted(net for net in values if values[net] == lsb and net not in inputs):
+            order, _ = netlist.cone([net])
+            behind = {pins[pin] for name in order for pin, (master, pins) in [(pin, netlist.instances[name])
+                      for pin in netlist.cells[netlist.instances[name][0]]["outputs"]] if pin in pins}
+            if not behind & patched:
+                lsb_net = net
+                break
+        if lsb_net is None:
+            lsb_net = base + tag + "lsb"
+            round_cell(tag + "lsb", "sky130_fd_sc_hd__mux4_2", A0=x[15], A1=x[16], A2=x[17], A3=x[18],
+                       S0=step[0], S1=step[1], X=lsb_net)
+
+        # Every copy of the increment point keeps its value only where the
+        # quotient is odd or a bit below the half bit is set, and an inverted
+        # copy likewise. One gate then lies on the stage's path.
         for index, net in enumerate(direct):
             new = base + tag + "even%d" % index
-            cell(tag + "even%d" % index, "sky130_fd_sc_hd__and2b_2", A_N=base + tag + "tie", B=net, X=new)
-            edits.append("move_loads %s %s %s" % (net, new, base + tag + "even%d" % index))
+            round_cell(tag + "even%d" % index, "sky130_fd_sc_hd__o21a_2", A1=lsb_net, A2=base + tag + "sticky",
+                       B1=net, X=new)
+            edits.append("move_loads %s %s %s" % (net, new, new))
             check_loads(netlist, net, cone_cells)
         for index, net in enumerate(inverse):
             new = base + tag + "odd%d" % index
-            cell(tag + "odd%d" % index, "sky130_fd_sc_hd__or2_2", A=net, B=base + tag + "tie", X=new)
-            edits.append("move_loads %s %s %s" % (net, new, base + tag + "odd%d" % index))
+            round_cell(tag + "odd%d" % index, "sky130_fd_sc_hd__o21bai_2", A1=lsb_net, A2=base + tag + "sticky",
+                       B1_N=net, Y=new)
+            edits.append("move_loads %s %s %s" % (net, new, new))
             check_loads(netlist, net, cone_cells)
+
+    # A net may not share its name with a cell, which simulators refuse
+    for index, line in enumerate(edits):
+        fields = line.split()
+        if fields[0] == "connect" and fields[3] in added:
+            fields[3] += "_out"
+        elif fields[0] == "move_loads" and fields[2] in added:
+            fields[2] += "_out"
+        edits[index] = " ".join(fields)
     return flops, added
 
 
@@ -404,8 +503,8 @@ def apply_edits(instances, cells, edits):
     return patched
 
 
-def check(netlist, prefix, flops, rows, label):
-    signature = flop_signatures(rows)
+def check(netlist, prefix, flops, rows, label, signature=None):
+    signature = signature or flop_signatures(rows)
     order, inputs = netlist.cone([net for _, _, net in flops.values()])
     values = netlist.simulate(order, input_values(netlist, inputs, rows))
     wrong = []
@@ -416,19 +515,26 @@ def check(netlist, prefix, flops, rows, label):
     return wrong
 
 
-def write_cone(netlist, flops, path, module):
-    # The stage's logic between the source flops and the D pins of its own
-    # flops, as a module whose ports are named after the flops
-    order, inputs = netlist.cone([net for _, _, net in flops.values()])
+def port(name):
+    return re.sub(r"\W", "_", name)
 
-    def port(name):
-        return re.sub(r"\W", "_", name)
 
+def cone_inputs(netlist, flops):
+    _, inputs = netlist.cone([net for _, _, net in flops.values()])
     names = {}
     for net in inputs:
         driver, pin = netlist.driver[net]
         match = SOURCE_FLOP.search(driver)
         names[net] = port("%s_%s_%s" % (match.group(1), match.group(2) or 0, pin))
+    return names
+
+
+def write_cone(netlist, flops, path, module, ports):
+    # The logic between the source flops and the D pins of the given flops,
+    # as a module whose ports are named after the flops. Both sides of a
+    # proof get the same inputs, used or not.
+    order, inputs = netlist.cone([net for _, _, net in flops.values()])
+    names = cone_inputs(netlist, flops)
     outputs = {}
     for name, (kind, bit, net) in flops.items():
         outputs[port("%s_%d" % (kind, bit))] = net
@@ -440,7 +546,7 @@ def write_cone(netlist, flops, path, module):
         return names.get(net) or "n_" + port(net)
 
     lines = ["module %s (" % module,
-             ",\n".join(["  input %s" % names[net] for net in sorted(inputs)]
+             ",\n".join(["  input %s" % name for name in sorted(ports)]
                         + ["  output %s" % name for name in sorted(outputs)]),
              ");"]
     wires = set()
@@ -506,34 +612,46 @@ def main():
     cones = args.cones or os.path.dirname(os.path.abspath(args.out))
 
     rows = stimulus(args.seed)
+    sticky_signature = sticky_signatures(rows)
     edits, failures, total = [], 0, 0
     for lane, prefix in enumerate(prefixes):
         before = check(netlist, prefix, targets(netlist, prefix), rows, "base")
         if not before:
             raise SystemExit("find_patch: %s already rounds half to even" % prefix)
+        if sticky_targets(netlist, prefix):
+            raise SystemExit("find_patch: %s already has its sticky flops" % prefix)
         if reference:
             reference_flops = targets(reference, prefix)
+            reference_sticky = sticky_targets(reference, prefix)
             failures += len(check(reference, prefix, reference_flops, rows, "reference"))
-            reference_cone = os.path.join(cones, "reference_lane%d.v" % lane)
-            write_cone(reference, reference_flops, reference_cone, "reference")
+            failures += len(check(reference, prefix, reference_sticky, rows, "reference", sticky_signature))
 
         # Each way of patching is simulated first, then proved
         for points in POINTS:
             lane_edits = []
-            found = lane_patch(netlist, prefix, lane, rows, lane_edits, points)
+            found = lane_patch(netlist, prefix, reference, rows, lane_edits, points)
             if found is None:
                 continue
             flops, added = found
             patched = Netlist(apply_edits(instances, cells, lane_edits), assigns, cells)
+            sticky = sticky_targets(patched, prefix)
             label = "+".join(points)
             if check(patched, prefix, flops, rows, label):
                 continue
+            if check(patched, prefix, sticky, rows, "sticky", sticky_signature):
+                raise SystemExit("find_patch: the sticky flops of %s are wrong" % prefix)
             if reference:
-                patched_cone = os.path.join(cones, "patched_lane%d.v" % lane)
-                write_cone(patched, flops, patched_cone, "patched")
-                log = os.path.join(cones, "proof_lane%d_%s.log" % (lane, label))
-                proved = prove(args.liberty, patched_cone, reference_cone, log)
-                print("%-9s %s %s" % ("proof", prefix, "holds" if proved else "fails, see " + log))
+                proved = True
+                for part, ours, theirs in (("round", flops, reference_flops), ("sticky", sticky, reference_sticky)):
+                    ports = set(cone_inputs(patched, ours).values()) | set(cone_inputs(reference, theirs).values())
+                    patched_cone = os.path.join(cones, "patched_lane%d_%s.v" % (lane, part))
+                    reference_cone = os.path.join(cones, "reference_lane%d_%s.v" % (lane, part))
+                    write_cone(patched, ours, patched_cone, "patched", ports)
+                    write_cone(reference, theirs, reference_cone, "reference", ports)
+                    log = os.path.join(cones, "proof_lane%d_%s_%s.log" % (lane, part, label))
+                    holds = prove(args.liberty, patched_cone, reference_cone, log)
+                    print("%-9s %s %s %s" % ("proof", prefix, part, "holds" if holds else "fails, see " + log))
+                    proved = proved and holds
                 if not proved:
                     continue
             break
@@ -542,10 +660,15 @@ def main():
         edits += lane_edits
         total += len(added)
 
-        # The sticky OR sits by the low bits' flops and drives the long wire
+        # The OR of the product's low bits sits by the product flops and
+        # drives the long wire. The rest follows the rounding stage.
         for name in added:
-            side = " sources" if re.search(r"_(low\d|sticky)$", name) else ""
-            edits.append("near %s %s%s" % (name, prefix + "u_round.", side))
+            if "eco_sticky" in name:
+                edits.append("near %s %sproduct_s3[ sources" % (name, prefix))
+            elif re.search(r"eco_step\d$", name):
+                edits.append("near %s %sstep_s4[ sources" % (name, prefix))
+            else:
+                edits.append("near %s %su_round." % (name, prefix))
 
     with open(args.out, "w") as handle:
         handle.write("# generated by eco/find_patch.py from %s\n" % args.netlist)

@@ -20,12 +20,12 @@ if {$env(ECO_STEP) eq "netlist"} {
     exit
 }
 
+set route      $env(ECO_ROUTE)
+set cell_limit 400
+
+set ::clock_tree_built $route
 read_sdc $env(FUNC_SDC)
 read_wire_values
-
-set route       $env(ECO_ROUTE)
-set cell_limit  400
-set fill_cells  {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustment {
@@ -33,18 +33,36 @@ foreach {layer adjustment} $routing_adjustment {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Setup is at the slow corner and hold at the fast corner, as in the route stage.
+proc timing_figures {} {
+    if {$::route} {
+        extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    } else {
+        estimate_parasitics -placement
+    }
+    list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]
+}
+
+# Fill, decap and tap cells have no signal pin and are left out of the counts.
+proc is_physical {inst} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { return 0 }
+    }
+    return 1
+}
+
 # ==============================================================================
 # Start state
 # ==============================================================================
 
-estimate_parasitics -placement
-set wns_before [sta::worst_slack -max]
+lassign [timing_figures] wns_before tns_before hold_before hold_tns_before
 report_checks -path_delay max -group_path_count 5 -format end > $out/setup_ends_before.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $out/hold_ends_before.rpt
 
 set start {}
 foreach inst [$block getInsts] {
-    set location [$inst getLocation]
-    dict set start [$inst getName] [list {*}$location [$inst getOrient] [$inst getPlacementStatus]]
+    if {[is_physical $inst]} continue
+    dict set start [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
 if {$route} {
@@ -57,14 +75,24 @@ if {$route} {
 # ==============================================================================
 
 # Edit lines: cell NAME MASTER, connect NAME PIN NET, move_loads NET NEW KEEP,
-# near NAME PREFIX [sources], remove NAME. Names come unescaped from the
-# netlist.
+# near NAME PREFIX [sources], flop NAME PREFIX, remove NAME. Names come
+# unescaped from the netlist.
 proc odb_name {name} { string map {[ \\[ ] \\]} $name }
 proc under {inst prefix} { expr {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} }
+proc in_rounding_stage {inst} { string match u_transform.g_lane*.u_lane.u_round.* [string map {\\ {}} [$inst getName]] }
 
-proc net_named {name} {
-    set net [$::block findNet $name]
+proc inst_named {name} {
+    set inst [$::block findInst [odb_name $name]]
+    if {$inst eq "NULL"} { set inst [$::block findInst $name] }
+    if {$inst eq "NULL"} { error "eco: no instance $name" }
+    return $inst
+}
+
+proc net_named {name {create 1}} {
+    set net [$::block findNet [odb_name $name]]
+    if {$net eq "NULL"} { set net [$::block findNet $name] }
     if {$net eq "NULL"} {
+        if {!$create} { error "eco: no net $name" }
         set net [odb::dbNet_create $::block [odb_name $name]]
     }
     return $net
@@ -76,6 +104,7 @@ set removed    {}
 set touched    {}
 set anchors    {}
 set by_sources {}
+set stages     {}
 
 set edits [open $env(ECO_EDITS)]
 while {[gets $edits line] >= 0} {
@@ -92,16 +121,15 @@ while {[gets $edits line] >= 0} {
         }
         connect {
             lassign $fields - name pin net_name
-            set inst [$block findInst $name]
-            set net  [net_named $net_name]
-            [$inst findITerm $pin] connect $net
+            set net [net_named $net_name]
+            [[inst_named $name] findITerm $pin] connect $net
             dict set touched [$net getName] $net
         }
         move_loads {
             lassign $fields - old_name new_name keep
-            set old  [$block findNet $old_name]
+            set old  [net_named $old_name 0]
             set new  [net_named $new_name]
-            set keep [[$block findInst $keep] getName]
+            set keep [[inst_named $keep] getName]
             foreach iterm [$old getITerms] {
                 if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq $keep} continue
                 $iterm disconnect
@@ -112,12 +140,16 @@ while {[gets $edits line] >= 0} {
         }
         near {
             lassign $fields - name prefix side
-            set name [[$block findInst $name] getName]
+            set name [[inst_named $name] getName]
             dict set anchors $name $prefix
             if {$side eq "sources"} { dict set by_sources $name 1 }
         }
+        flop {
+            lassign $fields - name prefix
+            dict set stages [[inst_named $name] getName] $prefix
+        }
         remove {
-            set inst [$block findInst [lindex $fields 1]]
+            set inst [inst_named [lindex $fields 1]]
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL"} { dict set touched [$net getName] $net }
@@ -145,13 +177,14 @@ foreach prefix [lsort -unique [dict values $anchors]] {
         incr y [lindex [$inst getLocation] 1]
         incr count
     }
+    if {!$count} { error "eco: no placed cell under $prefix" }
     dict set centres $prefix [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# The new cells start at the centre of their rounding stage, and then move
-# for a few rounds to the mean of the cells on their nets. A cell marked
-# sources follows only the cells that drive its inputs, so that it sits by
-# them and drives the long wire itself, and the other cells do not follow it.
+# The new cells start at the centre of their anchor, and then move for a few
+# rounds to the mean of the cells on their nets. A cell marked sources follows
+# only the cells that drive its inputs, so that it sits by them and drives the
+# long wire itself, and the other cells do not follow it.
 set sources {}
 foreach inst $added {
     set follow_inputs [dict exists $by_sources [$inst getName]]
@@ -204,11 +237,11 @@ check_placement -verbose
 # New flops: clock and scan
 # ==============================================================================
 
-# A new flop takes the clock net of the nearest flop of its rounding stage and
-# enters the scan chain just ahead of it.
+# A new flop takes the clock leaf and scan enable of the nearest scan flop of
+# its own pipeline stage, and enters that flop's scan chain just ahead of it.
 foreach inst $added {
-    if {![[$inst getMaster] isSequential]} continue
-    set prefix [dict get $anchors [$inst getName]]
+    if {![dict exists $stages [$inst getName]]} continue
+    set prefix [dict get $stages [$inst getName]]
     set best ""
     set best_distance 0
     foreach other [$block getInsts] {
@@ -221,105 +254,166 @@ foreach inst $added {
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "eco: no scan flop beside [$inst getName]" }
+    if {$best eq ""} { error "eco: no scan flop under $prefix for [$inst getName]" }
 
-    [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
-    [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+    set clock  [[$best findITerm CLK] getNet]
+    set enable [[$best findITerm SCE] getNet]
+    [$inst findITerm CLK] connect $clock
+    [$inst findITerm SCE] connect $enable
     set scan_in [[$best findITerm SCD] getNet]
     [$best findITerm SCD] disconnect
     [$inst findITerm SCD] connect $scan_in
     set q_net [[$inst findITerm Q] getNet]
-    if {$q_net eq "NULL"} {
-        set q_net [odb::dbNet_create $block "[$inst getName]_scan_q"]
-        [$inst findITerm Q] connect $q_net
-    }
     [$best findITerm SCD] connect $q_net
-    foreach net [list $scan_in $q_net [[$best findITerm CLK] getNet]] {
+    foreach net [list $clock $enable $scan_in $q_net] {
         dict set touched [$net getName] $net
     }
-    puts "eco: [$inst getName] clocked and scanned beside [$best getName]"
+    puts [format "eco: %s on %s, scanned ahead of %s, %.1f um away" [$inst getName] [$clock getName] \
+              [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 # ==============================================================================
 # Disturbance
 # ==============================================================================
 
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start $name]} continue
-    lassign [dict get $start $name] x y orient
-    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { lappend moved $name }
+# Cells that are new, moved or of another size than at the start
+proc disturbance {} {
+    set ::added   {}
+    set ::moved   {}
+    set ::resized {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[is_physical $inst]} continue
+        if {![dict exists $::start $name]} {
+            lappend ::added $inst
+            continue
+        }
+        lassign [dict get $::start $name] x y orient master
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { lappend ::moved $name }
+        if {[[$inst getMaster] getName] ne $master} { lappend ::resized $name }
+    }
+    set summary [open $::out/eco_cells.rpt w]
+    puts $summary [format "cells added      %6d" [llength $::added]]
+    puts $summary [format "cells removed    %6d" [llength $::removed]]
+    puts $summary [format "cells moved      %6d" [llength $::moved]]
+    puts $summary [format "cells resized    %6d" [llength $::resized]]
+    puts $summary [format "nets touched     %6d" [dict size $::touched]]
+    foreach name $::moved { puts $summary "moved $name" }
+    close $summary
+    puts [format "eco: %d added, %d removed, %d moved, %d resized" \
+              [llength $::added] [llength $::removed] [llength $::moved] [llength $::resized]]
+    if {[llength $::added] + [llength $::removed] + [llength $::moved] > $::cell_limit} {
+        error "eco: cells added, removed or moved above $::cell_limit"
+    }
 }
-
-set changed [expr {[llength $added] + [llength $removed] + [llength $moved]}]
-set summary [open $out/eco_cells.rpt w]
-puts $summary [format "cells added      %6d" [llength $added]]
-puts $summary [format "cells removed    %6d" [llength $removed]]
-puts $summary [format "cells moved      %6d" [llength $moved]]
-puts $summary [format "nets touched     %6d" [dict size $touched]]
-foreach name $moved { puts $summary "moved $name" }
-close $summary
-puts [format "eco: %d added, %d removed, %d moved" [llength $added] [llength $removed] [llength $moved]]
-if {$changed > $cell_limit} {
-    error "eco: $changed cells added, removed or moved, above $cell_limit"
-}
+disturbance
 
 # ==============================================================================
 # Routing
 # ==============================================================================
 
 # Every net whose pins changed or moved loses its wires and is routed again.
-if {$route} {
-    foreach name $moved {
-        foreach iterm [[$block findInst $name] getITerms] {
+proc touch_cells {names} {
+    foreach name $names {
+        foreach iterm [[$::block findInst $name] getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL"} { dict set touched [$net getName] $net }
+            if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
         }
     }
-    foreach net [dict values $touched] {
+}
+
+proc route_touched {} {
+    foreach net [dict values $::touched] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental -congestion_report_file $out/congestion.rpt
+    global_route -end_incremental -congestion_report_file $::out/congestion.rpt
 
-    lassign [split $signal_layers -] bottom_layer top_layer
+    lassign [split $::signal_layers -] bottom_layer top_layer
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $out/drc.rpt -verbose 1
+        -output_drc $::out/drc.rpt -verbose 1
 
     # Rerouted nets can break antenna rules again
     for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-        repair_antennas -iterations 5 -ratio_margin 30
+        repair_antennas $::antenna_diode -iterations 5 -ratio_margin $::antenna_margin
         detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-            -output_drc $out/drc.rpt -verbose 1
+            -output_drc $::out/drc.rpt -verbose 1
+    }
+}
+
+if {$route} {
+    touch_cells $moved
+    route_touched
+
+    # Setup is repaired on the extracted wires within the rounding stages and
+    # the new cells alone: every other cell is kept as it is, and no cell
+    # moves for timing, so the clock tree stays.
+    extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+    if {[sta::worst_slack -max] < 0} {
+        set kept {}
+        foreach inst [$block getInsts] {
+            if {[in_rounding_stage $inst] || ![dict exists $start [$inst getName]] || [is_physical $inst]} continue
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
+        global_route -start_incremental
+        repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_last_gasp \
+            -skip_placing_again
+        foreach inst $kept { $inst setDoNotTouch 0 }
+
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start [$inst getName]]} continue
+            if {[[$inst getMaster] getName] ne [lindex [dict get $start [$inst getName]] 3]} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        check_placement -verbose
+
+        disturbance
+        touch_cells [concat $moved $resized [lmap inst $added { $inst getName }]]
+        route_touched
     }
 
     filler_placement $fill_cells
     global_connect
+    check_placement -verbose
 }
+
+set diodes [llength [lmap inst $added { expr {[string match *diode* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
+disturbance
 
 # ==============================================================================
 # Timing and results
 # ==============================================================================
 
-if {$route} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
-}
-set wns_after [sta::worst_slack -max]
+lassign [timing_figures] wns_after tns_after hold_after hold_tns_after
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup_ends.rpt
-set eco_nets [get_nets -quiet -hierarchical *u_round.eco_*]
-if {[llength $eco_nets]} {
-    report_checks -path_delay max -through $eco_nets -group_path_count 8 -digits 3 > $out/eco_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $out/hold_ends.rpt
+set eco_pins [get_pins -quiet -of_objects [get_cells -quiet [list *.eco_* *_low_s4*]]]
+if {[llength $eco_pins]} {
+    report_checks -path_delay max -through $eco_pins -group_path_count 8 -digits 3 > $out/eco_paths.rpt
+    report_checks -path_delay min -through $eco_pins -group_path_count 8 -digits 3 > $out/eco_hold_paths.rpt
 }
 
 set summary [open $out/eco_cells.rpt a]
+puts $summary [format "antenna diodes   %6d" $diodes]
 puts $summary [format "setup WNS before %9.3f ns" $wns_before]
 puts $summary [format "setup WNS after  %9.3f ns" $wns_after]
+puts $summary [format "setup TNS before %9.2f ns" $tns_before]
+puts $summary [format "setup TNS after  %9.2f ns" $tns_after]
+puts $summary [format "hold WNS before  %9.3f ns" $hold_before]
+puts $summary [format "hold WNS after   %9.3f ns" $hold_after]
 close $summary
 
 write_db      $out/eco.odb
 write_def     $out/eco.def
 write_verilog $out/eco.v
+
+if {$route} {
+    check_antennas -report_file $out/antenna.rpt
+    detailed_route -check_only -output_drc $out/drc_final.rpt
+}

@@ -16,13 +16,14 @@ gds   = "build/eco/final/pcv_top.gds"
 # ==============================================================================
 
 # The ECO rewires the rounding stage of every lane, so the netlist and logic
-# change. The new cells are legalized with every base cell locked. Each lane
-# gains four flops on its existing clock leaf, which the clock tree counts.
+# change. The new cells are legalized with every base cell locked, so only
+# the clock tree sees them: each lane gains four sticky flops on an existing
+# clock leaf.
 [frozen]
-start  = "build/flow/route/pcv_top.def"
+start  = "build/flow/antenna/pcv_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_transform.g_lane*.u_lane.u_round.eco_*", "u_transform.g_lane*.u_lane.x*_low_s4*"]
-reason = "the half-to-even cells of each lane's rounding stage and its four sticky flops are new, placed in free sites beside the lane"
+except = ["u_transform.g_lane*.u_lane.x*_low_s4*"]
+reason = "the four sticky flops of each lane are new sinks on the clock leaf of their own stage-4 registers"
 
 # ==============================================================================
 # Disturbance
