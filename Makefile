@@ -263,5 +263,5 @@ include ci.mk
 # ECO revision
 # ==============================================================================
 
-ROUTED_DB ?= build/flow/route/pcv_top.odb
+ROUTED_DB ?= $(ANTENNA_DIR)/$(TOP).odb
 include eco/eco.mk

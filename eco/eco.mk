@@ -101,7 +101,7 @@ $(ECO_NETLIST): $(ECO_PATCH) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 # The router writes the base netlist, find_patch.py turns it into an edit
 # list checked against the ECO revision, and the router applies the list.
 # The dry run does the same on the placed database, without routing.
-ROUTED_DB   ?= build/flow/route/pcv_top.odb
+ROUTED_DB   ?= build/flow/antenna/pcv_top.odb
 ECO_LAYOUT  := $(ECO_DIR)/layout
 ECO_DRY     := $(ECO_DIR)/dry_run
 ECO_DRY_DB  ?= $(PLACED)
