@@ -24,6 +24,10 @@ SRAM_LEFS     := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 RC_SETTINGS   := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 RCX_RULES     := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 KLAYOUT_TECH  := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+# The antenna check reads the platform's LEF views, whose cell antenna values
+# the sign-off command judges by; the kit's own views passed 27 nets that fail.
+CHECK_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CHECK_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 CELL_GDS      := $(CELLS_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS      := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 
