@@ -160,16 +160,16 @@ $(ROUTED): $(ROUTE_DIR)/inputs.sha
 ANTENNA_TCL := flow/antenna.tcl flow/antenna_check.tcl flow/views.tcl flow/settings.tcl
 
 $(ANTENNA_DIR)/inputs.sha: $(ROUTED) FORCE
-	$(call write_stamp,$(ROUTED) $(ANTENNA_TCL) $(SDC_FILES),THREADS=$(THREADS))
+	$(call write_stamp,$(ROUTED) $(ANTENNA_TCL) $(SDC_FILES),THREADS=$(THREADS) CHECK=$(CHECK_TECH_LEF) $(CHECK_CELL_LEF))
 
 $(LAID_OUT): $(ANTENNA_DIR)/inputs.sha
-	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$(ROUTED) \
+	env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$(ROUTED) \
 	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt \
 	    $(CHECKER) -log $(ANTENNA_DIR)/check.log flow/antenna_check.tcl > /dev/null
 	env $(CORNER_ENV) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb STAGE_DIR=$(ANTENNA_DIR) \
 	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt \
 	    $(PNR) -log $(ANTENNA_DIR)/antenna.log flow/antenna.tcl > /dev/null
-	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$@ \
+	env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$@ \
 	    ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \
 	    $(CHECKER) -log $(ANTENNA_DIR)/check_final.log flow/antenna_check.tcl > /dev/null
 	@cat $(ANTENNA_DIR)/summary.rpt
