@@ -86,33 +86,39 @@ test or run that covers it. A row marked open has no landed test or run yet.
      - A 300 um lane spine holds two lanes, not four.
      - high
      - About 450 um of spine at four lanes, magnitude units beside the read
-       crossbar.
-     - Run place_11 (runs/place_03.rst, section 6): spine rows 51% full, but
-       10,913 tracks of global route overflow in the spine. Still failing,
-       listed as open.
+       crossbar. Four lanes overflowed in every floorplan tried, so LANES is
+       2 with a 549 um spine (specification 1.1).
+     - Runs place_11 to place_17 (runs/place_03.rst, runs/place_12.rst):
+       at four lanes 30,000 tracks of overflow or more; at two lanes and
+       549 um the spine rows are 47% full and route_09 routes with no router
+       violation (runs/route_08.rst).
    * - R10
      - A 200 um pass-through band overflows.
      - high
-     - A band of about 300 um with a 60 um channel above it.
-     - Run place_11: 3,473 tracks of overflow in the band and 2,792 in its
-       channel, still failing and listed as open. The pin-order check of both
-       edges passes in ``scripts/check_floorplan.py`` (CI).
+     - A band of about 280 um with a 60 um channel above it.
+     - Run route_09: 3,628 tracks of global route overflow in the band and
+       843 in its channel at placement, all cleared by the detailed router
+       with no violation; the pass-through's two stages meet setup and hold
+       at every corner in the sign-off run signoff_02. The pin-order check of
+       both edges passes on the routed DEF (``scripts/check_floorplan.py``).
    * - R11
      - Macros flush with the core edge block their own pins.
      - high
-     - At least 30 um between a pinned macro edge and the core edge.
+     - At least 30 um between a pinned macro edge and the core edge, 50.7 um
+       at the north edge.
      - Floorplan check of keep-outs in CI (``scripts/check_floorplan.py``),
-       seen to fail on a macro 0.02 um inside a channel. Zero router
-       violations at every SRAM pin is open until detailed routing runs.
+       seen to fail on a macro 0.02 um inside a channel. Run route_09: the
+       detailed router ends with no violation at any pin, SRAM pins
+       included, and the sign-off run's DRC and LVS checks are in
+       runs/route_08.rst.
    * - R12
      - The 55% outline is smaller than the region sums.
      - high
      - A region-by-region area budget, and the first placement decides.
-     - Runs place_01 to place_11 (runs/place_03.rst): the planned columns
-       need a 6.675 mm2 core, above the 55% rule's 5.46 mm2, so the outline
-       follows the columns (6.785 mm2 die, 29.7% starting utilization by the
-       project's script). The overflow of every channel is in the run
-       records. Open.
+     - Runs place_01 to place_17: the planned columns with a routable spine
+       need a 6.884 mm2 core, above the 55% rule's 5.09 mm2, so the outline
+       follows the columns and the 7 mm2 limit (6.996 mm2 die, 20.5%
+       starting utilization). The miss stands in the pending items.
    * - R13
      - Butterfly cycle 3 misses the slow corner by 0.8 ns.
      - high
