@@ -88,26 +88,28 @@ items.
 3.1 Columns and channels
 ------------------------
 
-The table gives each region from west to east, with the cell area that the
-placement put there (setup repair included).
+The table gives each region with the cell area that the placement of
+place_23 put there (setup repair included) and the global route overflow of
+that placement, from ``build/flow/place/regions.rpt``.
 
-============================== ====================== ============ ==============
-Region                         Size (um)              Area (mm2)   Cells (mm2)
-============================== ====================== ============ ==============
-West edge keep-out             30.4 x 1844.8          0.056        0
-West column                    683.1 x 1844.8         1.260        0.014
-West column channel            69.9 x 1844.8          0.129        0.026
-Bank columns (two)             2 x 479.8 x 1844.8     1.770        0.037
-Lane spine                     455.2 x 1844.8         0.840        0.389
-East column channel            69.9 x 1844.8          0.129        0.036
-East column with the slot      683.1 x 1844.8         1.260        0.214
-East edge keep-out             30.4 x 1844.8          0.056        0
-North strip                    2981.7 x 33.7          0.101        0.011
-Band channel                   2981.7 x 65            0.179        0.042
-Pass-through band              2981.7 x 300           0.895        0.208
-============================== ====================== ============ ==============
+================================== ============== ==============
+Region                             Cells (mm2)    Overflow
+================================== ============== ==============
+Lane spine                         0.444          3,260
+West column channel                0.010          191
+East column channel                0.036          0
+Row channels, bank columns         0.027          2,622
+Row channels, west column          0.011          818
+Row channels, east column          0.002          0
+Measurement slot (its two strips)  0.015          0
+North strip                        0.024          7
+Band channel                       0.042          843
+Pass-through band                  0.157          3,628
+Over macros                        0              53
+================================== ============== ==============
 
-The spine rows (415 um between the halos) are 51% full. The band is 23% full.
+The spine rows (509 um between the halos) are 47% full, the band 18%. The
+detailed router cleared the whole overflow with no violation (route_09).
 
 3.2 Placement regions
 ---------------------
@@ -126,13 +128,13 @@ synthesized cell area (scan flops included) before repair.
 Region                        Contents                                     Cells    Cells     Room      Fill   Made
                                                                                     (mm2)     (mm2)
 ============================= ============================================ ======== ========= ========= ====== ======
-Spine, south to north edge    lanes, crossbars, sequencer, twiddle unit,   43,788   0.440     0.930     47%    no
+Spine, south to north edge    lanes, crossbars, sequencer, twiddle unit,   25,539   0.264     1.139     23%    no
                               magnitude units, reduction, mainlobe walk
-Band east of the spine        measurement control, interpolation,          13,399   0.140     0.367     38%    no
+Band east of the spine        measurement control, interpolation,          13,725   0.140     0.342     41%    no
                               division, decibel conversion, result FIFO
-Band under the west column    capture writer, reference builder            12,520   0.118     0.217     54%    no
-Band ends, 60 um each         pass-through stage 1 (west), stage 2 (east)  2 x 266  2 x 0.007 2 x 0.018 39%    yes
-Capture strips (22)           read capture registers and their first gates 66-81    0.001     0.003     14-40% yes
+Band under the west column    capture writer, reference builder            13,007   0.120     0.202     59%    no
+Band ends, 60 um each         pass-through stage 1 (west), stage 2 (east)  2 x 270  2 x 0.007 2 x 0.017 42%    yes
+Capture strips (22)           read capture registers and their first gates 66       0.001     0.004-8   14-30% yes
 ============================= ============================================ ======== ========= ========= ====== ======
 
 A capture strip lies just outside the halo along the data pins of its port,
@@ -144,8 +146,9 @@ pin's load limit is about 30 fF.
 The spine is the binding region. The SRAM views block met1 to met4 over 97%
 of their area and met5 belongs to the grid, so every wire between the spine
 and the outer columns runs through the three row channels of a bank column,
-the north strip or the band. Free placement fills the spine rows to 51%,
-and both the spine and the bank row channels overflow.
+the north strip or the band. At four lanes free placement filled the spine
+rows to 51% and both the spine and the bank row channels overflowed beyond
+what the router could clear; at two lanes and a 549 um spine they route.
 
 3.3 Channel widths
 ------------------
@@ -165,7 +168,7 @@ Bank column rows                   86.2
 East column, refspec2 to refspec3  59.6
 Measurement slot                   683.1 x 514.7
 Between columns                    70
-Spine                              455.2
+Spine                              548.6
 Band channel                       65
 ================================== ============
 
@@ -266,28 +269,23 @@ flop earlier. ``scripts/check_floorplan.py`` traces every chain from
 8. Placement results
 ====================
 
-The figures below are at the slow corner (ss, 100 C, 1.60 V) with ideal
-clocks, scan flops, 5% derates, 10% on the SRAMs and 0.30 ns of setup
-uncertainty, after setup repair. The SRAM timing is typical-only, so all
-figures on SRAM paths are estimates. The table compares the placement with
-the units held to the spine (place_05) with the free placement that is kept
-(place_11).
+The figures below are at the slow corner (ss, 100 C, 1.60 V) with scan
+flops, 5% derates, 10% on the SRAMs and 0.30 ns of setup uncertainty. The
+SRAM timing is typical-only, so all figures on SRAM paths are estimates. The
+table compares the free placement at four lanes (place_11) with the one kept
+at two lanes (place_23), whose layout routes as route_09.
 
 ================================== =========== ===========
-Figure                             Spine held  Free
+Figure                             place_11    place_23
 ================================== =========== ===========
-Setup WNS (ns)                     -0.81       +0.23
-Setup TNS (ns)                     -108        0
-Global route overflow (tracks)     95,299      34,042
-Overflow in the spine              40,206      10,913
-Overflow in the bank row channels  21,273      12,554
-Spine rows filled                  70%         51%
+Lanes, spine width                 4, 455 um   2, 549 um
+Setup WNS, ideal clocks (ns)       +0.23       +0.50
+Global route overflow (tracks)     34,042      11,211
+Overflow in the spine              10,913      3,260
+Overflow in the bank row channels  12,554      2,622
+Spine rows filled                  51%         47%
+Router violations after routing    not routed  0
 ================================== =========== ===========
-
-Global route overflows in both. The spine and the row channels of the bank
-columns cannot carry the four lanes with their crossbars and the measurement
-at this outline, and detailed routing cannot start until they are relieved,
-by a wider spine or fewer lanes.
 
 .. image:: images/congestion.png
    :width: 600
