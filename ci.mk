@@ -20,8 +20,10 @@ ci-function:
 # Flow at full size through detailed routing; negative slack, overflow and
 # router violations must stand in signoff/pending
 ci-flow: $(LAID_OUT)
-	python3 scripts/check_flow.py --summary $(ROUTE_DIR)/summary.rpt --pending signoff/pending
-	python3 scripts/check_flow.py --summary $(ANTENNA_DIR)/summary.rpt --pending signoff/pending
+	python3 scripts/check_flow.py --summary $(ROUTE_DIR)/summary.rpt --pending signoff/pending \
+	    --require "setup WNS" "global route overflow" "router violations"
+	python3 scripts/check_flow.py --summary $(ANTENNA_DIR)/summary.rpt --pending signoff/pending \
+	    --require "setup WNS" "hold WNS" "router violations"
 
 # The synthesized and the routed netlists against the RTL
 ci-equiv: $(LAID_OUT)

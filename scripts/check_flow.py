@@ -37,27 +37,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--summary", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--require", nargs="+", default=["setup WNS", "global route overflow"],
+                        help="figures that the summary must hold")
     args = parser.parse_args()
 
     figures = read_summary(args.summary)
     pending = read_pending(args.pending)
 
     # Figure, bound, pending key
-    rules = [
+    checks = [
         ("setup WNS", lambda value: value >= 0.0, "flow_setup"),
         ("global route overflow", lambda value: value == 0, "flow_overflow"),
-    ]
-    optional = [
         ("hold WNS", lambda value: value >= 0.0, "flow_hold"),
         ("router violations", lambda value: value == 0, "flow_drc"),
         ("unrouted nets", lambda value: value == 0, "flow_unrouted"),
     ]
 
     failed = False
-    for name, good, key in rules + optional:
+    for name, good, key in checks:
         matches = [figure for figure in figures if figure.startswith(name)]
         if not matches:
-            if (name, good, key) in rules:
+            if name in args.require:
                 print(f"FAIL {name}: not in {args.summary}")
                 failed = True
             continue
