@@ -15,15 +15,14 @@ gds   = "build/eco/final/pcv_top.gds"
 # Frozen base layout
 # ==============================================================================
 
-# The ECO rewires the rounding stage of every lane, so the netlist and logic
-# change. The new cells are legalized with every base cell locked, so only
-# the clock tree sees them: each lane gains four sticky flops on an existing
-# clock leaf.
+# The ECO rewires the rounding stage of every lane and adds four sticky flops
+# to each lane on an existing clock leaf. Cells outside the rounding stages
+# keep their places.
 [frozen]
 start  = "build/flow/antenna/pcv_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_transform.g_lane*.u_lane.x*_low_s4*"]
-reason = "the four sticky flops of each lane are new sinks on the clock leaf of their own stage-4 registers"
+except = ["u_transform.g_lane*.u_lane.u_round.*", "u_transform.g_lane*.u_lane.x*_low_s4*"]
+reason = "the rounding stage of each lane is edited, and legalizing its new gates may move a few of its own cells; the four sticky flops of each lane are new sinks on the clock leaf of their stage-4 registers"
 
 # ==============================================================================
 # Disturbance
