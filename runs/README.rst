@@ -45,6 +45,15 @@ place_19                  placement  +0.29    0         n/a     8,422      n/a  
 place_20                  placement  +0.29    0         n/a     7,328      n/a   0.739      `route_05.rst`_
 place_21                  placement  n/a      n/a       n/a     2,686      n/a   n/a        `route_05.rst`_
 route_07                  routed     +0.03    0         +0.10   3,049      0     n/a        `route_05.rst`_
+place_22                  placement  n/a      n/a       n/a     4,563      n/a   n/a        `route_08.rst`_
+route_08                  routed     -1.49    -6.2      +0.12   5,051      0     n/a        `route_08.rst`_
+place_23                  placement  +0.50    0         n/a     11,211     n/a   0.726      `route_08.rst`_
+cts_08                    clock tree -0.43    -1.4      +0.10   n/a        n/a   n/a        `route_08.rst`_
+route_09                  routed     +0.01    0         +0.11   11,517     0     n/a        `route_08.rst`_
+signoff_02                sign-off   stopped  n/a       n/a     n/a        n/a   n/a        `route_08.rst`_
+signoff_03                sign-off   +0.06    0         +0.11   n/a        0     0.765      `route_08.rst`_
+route_10                  routed     -0.45    -1.4      -0.01   11,517     0     n/a        `route_08.rst`_
+eco_01                    ECO        -0.01    -0.02     +0.11   n/a        0     n/a        `eco_01.rst`_
 ========================= ========== ======== ========= ======= ========== ===== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -65,3 +74,5 @@ repair; their clock tree figures are in their record.
 .. _route_01.rst: route_01.rst
 .. _place_12.rst: place_12.rst
 .. _route_05.rst: route_05.rst
+.. _route_08.rst: route_08.rst
+.. _eco_01.rst: eco_01.rst

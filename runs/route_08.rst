@@ -69,3 +69,51 @@ after its first checks, once the antenna failure was known. Passed: lock,
 design, size, structure, equiv, crossings, placement, coverage and bench.
 Failed: antenna (27 nets, above). Not reached: the other checks, which
 signoff_03 ran on the final layout.
+
+4. Sign-off run signoff_03
+==========================
+
+signoff_03 is the whole sign-off run on route_09 with its 27 antenna
+repeaters, in both modes at the slow, typical and fast corners. Its verdict
+line::
+
+    SIGNOFF FAIL pcv_top-base (not signed off): 27 passed; failed: clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Timing is met everywhere (slack, 45 of 45 items: setup +0.064 ns, hold
++0.111 ns, with the SRAM paths as estimates on typical-only views), DRC and
+LVS are clean, and so are antennas, crossings, equiv, rtl, gatesim, bench,
+coverage, mutants, power (337 mW, an estimate), IR drop, grid, routing and
+the macros. The failing lines::
+
+    fail slew/func/ss_100C_1v60: 160 pins over; worst antenna_repeater39942/A
+         3.083 ns (at most 0.75), ANTENNA_118/DIODE 3.083 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 26 pins over; worst rebuffer7699/Y
+         674.3 fF (at most 360.7), rebuffer8872/Y 519 fF (at most 360.7)
+    fail capacitance/func/ff_n40C_1v95: 19 pins over; worst
+         u_record0.u_macro/dout1[14] 46.6 fF (at most 27.56)
+    fail port_skew/func/ss_100C_1v60/core_clk: 0.55264 ns (at most 0.5),
+         u_passthru.stage1_valid$_DFF_PP0_/CLK at 5.472, mean 6.024
+    fail slew/func/tt_025C_1v80: 295.71 ps (at most 150),
+         u_capture.wr_data[14]$_DFF_P_/CLK; 23 of 9619 pins over
+
+The same slew, load and clock lines fail in the shift mode. The slew and
+load misses sit on nets that the antenna stage and the route stage's last
+setup repair changed after the last repair of slew and load: a repeater's
+input takes the whole long wire from a driver sized for a short one.
+
+The own scripts on this layout (``make layout-checks``, reports in
+build/flow/reports): the floorplan check passes (26.8% final utilization,
+no signal wire above met4, 16 chains of 16), the scan shift simulation
+flushes all 16 chains (9,619 flops, no mismatch), and the clock report times
+every SRAM clock pin and read capture register (core_clk latency 4.9 to 5.8 ns
+at the slow corner with derates, apb_clk 2.66 to 2.98 ns).
+
+5. route_10
+===========
+
+route_10 added a slew and load repair after the route stage's last setup
+repair and after the antenna repeaters. The antenna stage's repair, on
+global-route estimates, left setup at -0.449 ns and hold at -0.009 ns after
+extraction, so both changes were taken back, and route_09 stays the base
+layout. Its slew and load misses are open.
