@@ -172,9 +172,8 @@ outcome in the same form as section 1.
        in the workload run: 344,064 in-place writes, each exactly 8 edges
        after its read, and no read of a word with its write in flight
        (``FIGURE butterfly_read_to_write 8``). With a write register added
-       it reports 9 and fails. The monitor also binds to the flat netlist,
-       but no netlist run has passed yet, so the figure on the final netlist
-       is open.
+       it reports 9 and fails. On the laid-out netlist of route_09 the
+       same run passes with the same figures (``make layout-checks``).
    * - R16
      - Either reset pin cleared the far half of the clock-domain bridge
        asynchronously while that domain kept running. An APB reset changed
