@@ -48,82 +48,67 @@ were legalized, so no base cell moved.
 2. Results
 ==========
 
-Setup is at the slow corner and hold at the fast corner, on extracted
-parasitics, before and after the ECO.
+The ECO ran on the base layout of route_09 with its antenna repeaters, the
+layout of the sign-off run signoff_03. Setup is at the slow corner and hold
+at the fast corner, on extracted wires, before and after the ECO
+(``build/eco/layout/eco_cells.rpt``).
 
 =================================== ============ ============
 Figure                              Base         ECO
 =================================== ============ ============
 Cells added                         n/a          61
-Cells moved or resized              n/a          0
-Nets rerouted by the ECO            n/a          180
-Setup WNS (ns)                      -1.487       -1.487
-Setup TNS (ns)                      -6.24        -14.43
-Setup endpoints below 0, sign-off   not run      54
-Hold WNS (ns)                       +0.124       +0.124
+Cells moved                         n/a          3
+Cells resized                       n/a          18
+Nets touched                        n/a          240
+Setup WNS (ns)                      +0.006       -0.012
+Setup TNS (ns)                      0            -0.02
+Hold WNS (ns)                       +0.113       +0.113
 Router violations                   0            0
-Antenna diodes added                n/a          0
 =================================== ============ ============
 
-The worst setup miss is the base revision's own, at the port 1 capture of
-``u_bank4``. The ECO adds one gate to the paths from the step registers
-through the increment point to ``u_round.out_max``, which had little slack
-in the base layout, and those paths now miss by up to 0.37 ns::
+The three moved cells belong to lane 0's rounding stage, shifted by the
+legalization of the new gates beside them; the frozen check allows the
+rounding stages to move and lists the new flops as new clock-tree sinks.
 
-    u_transform.g_lane[0].u_lane.step_s4[0]$_DFF_P_/Q          6.208
-    u_transform.g_lane[0].u_lane.u_round._2145_/Y (o21ai_0)    8.049
-    u_transform.g_lane[0].u_lane.u_round.eco_2_odd0/Y          8.400
-    u_transform.g_lane[0].u_lane.u_round.out_max[0]/D          14.28   slack -0.366
+3. Sign-off run eco_signoff_01
+==============================
 
-A repair of setup limited to the rounding stages, with every other cell kept
-and no cell moved, was tried on the extracted wires. The repair took itself
-back, since the base revision's own misses left it worse overall. The worst
-hold slack through a new cell is +0.232 ns.
+The whole sign-off run of the variant eco on this layout::
 
-3. Checks
-=========
+    SIGNOFF FAIL pcv_top-eco (not signed off): 28 passed; failed: clocks,
+    electrical, record; not applicable: rebuilt, levels, faults
 
-The lane testbench and the top-level testbench (12 runs) pass on the patched
-RTL. The scan shift simulation traced 9,627 scan flops on 16 chains and
-shifted every chain without a mismatch, on a trial of the same ECO script on
-an earlier base layout.
+Timing is met in both modes at every corner (slack, 45 of 45 items: setup
++0.065 ns, hold +0.111 ns), DRC and LVS are clean, mutants and gatesim pass
+on the patched RTL and netlist, and
+frozen (7 of 7: ports, pins, pin order, outline, clock tree and placement,
+with the rounding stages and the new flops excepted), eco_cells (64, the 61
+added and 3 moved cells, against 400), antenna, crossings, equiv, rtl, LVS, routing, IR drop and the bench on
+the patched RTL pass. The failures are those of the base revision, with more
+slew misses (187 pins at the slow corner against 160), the ECO's own on the
+long wires that its small OR gates drive::
 
-The whole sign-off run of the variant eco passed design, size, bench,
-coverage, gatesim, frozen (8 clock tree changes, the new flops), placement,
-grid, macros, routing, lvs, parasitics, corners, power, ir, sdc, constrained
-and exceptions. eco_cells is 61 against the limit of 400. The rtl and equiv
-checks prove every register of the ECO netlist, the new flops and the
-rounding stages included, but two. Those two, and the other failures below,
-stand the same in the base layout::
-
-    FAIL  structure  fail drivers: ... not listed under [[allow]] what = "drivers": scan_out[0]
-    FAIL  equiv      fail registers: 2 of 9627 registers' next states differ from the
-                     synthesised netlist: u_refgen.u_vector.stage_value[0][50], [51]
-    FAIL  rtl        fail registers: 2 of 9601 registers' next states differ from the RTL:
-                     u_refgen.u_vector.stage_value[0][50], u_refgen.u_vector.stage_value[0][51]
-    FAIL  crossings  fail unlisted/func: 100 crossings with no [[crossing]] entry
-    FAIL  antenna    fail nets: 19 nets break an antenna rule: net10511 on met4 ...
-    FAIL  slack      fail setup/func/ss_100C_1v60: -1.4739 ns ... u_bank4.p1_rdata[21]
-                     fail recovery/func/ss_100C_1v60: -0.37363 ns ... u_transform.u_seq.spec_rd_en[0]
-    FAIL  clocks     fail port_skew/func/ss_100C_1v60/core_clk: 0.64766 ns ... u_passthru.stage1_valid
-    FAIL  electrical fail slew/func/ss_100C_1v60: 777 pins over; worst
-                     u_transform.g_lane[1].u_lane.x1_low_s4[1]$_DFF_P_/D 1.544 ns (at most 0.75)
-
-The two registers take their data from an internal net named ``scan_out[0]``
-in the base layout, which the netlist read from the DEF joins to the port of
-that name. The 19 antenna nets have the same wires in both layouts.
+    fail slew/func/ss_100C_1v60: 187 pins over; worst antenna_repeater39942/A
+         3.091 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 28 pins over; worst rebuffer7699/Y
+         675.1 fF (at most 360.7)
+    fail port_skew/func/ss_100C_1v60/core_clk: 0.55369 ns (at most 0.5),
+         u_passthru.stage1_valid$_DFF_PP0_/CLK
+    fail slew/func/tt_025C_1v80: 295.71 ps (at most 150),
+         u_capture.wr_data[14]$_DFF_P_/CLK; 23 of 9627 pins over
 
 4. Open
 =======
 
-The electrical failure is partly the ECO's own: 21 of the slew misses at the
-slow corner lie on the new sticky logic, where ``or4_1`` and ``and2b_1``
-drive the long wires from the product registers to the new flops, and the
-x0 gate loads ``forward_s3`` with a long wire. Stronger drivers there
-(``or4_4``, ``and2b_4``, and a buffer on ``forward_s3``) passed the stage
-proofs but were not laid out. The setup misses through ``u_round.out_max``
-also remain. A patch point nearer the registers, or sizing of the buffers
-between the stage's cells, which belong to no module, may recover them. The
-drc, mutants, faults and record checks had not ended when this record was
-written, and the routed ECO netlist was not proved against the patched RTL
-with the project's own equivalence flow.
+The slew misses on the new sticky logic (``or4_1`` and ``and2b_1`` drive the
+long wires from the product registers to the new flops) and the small setup
+miss through ``u_round.out_max`` remain as far as the run above shows them.
+Stronger drivers there (``or4_4``, ``and2b_4`` and a buffer on
+``forward_s3``) passed the stage proofs but were not laid out. The scan
+shift simulation and the equivalence proof of the routed ECO netlist against
+the patched RTL (``make eco-scan``, ``make eco-equiv``) were not run on this
+layout; the sign-off run's rtl and equiv checks cover the netlist.
+
+The record check failed because the run was made without ``--record``, so
+runs/signoff.csv has no row for the variant eco; the next whole run of the
+variant writes it.
