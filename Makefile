@@ -5,7 +5,7 @@
 include tools/tools.mk
 
 TOP   := pcv_top
-LANES ?= 2
+LANES ?= 4
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC  := constraints/func.sdc

@@ -290,8 +290,8 @@ Read of RECORD_COUNT while a record leaves         Either value; the order is fr
 =============
 
 With back-to-back pulses of 512 samples and res_ready held high, the block
-takes at most 19,200/LANES core_clk cycles per pulse in steady state, 9,600
-cycles at two lanes, or 11,000 pulses a second.
+takes at most 19,200/LANES core_clk cycles per pulse in steady state, about
+4,800 cycles at four lanes, or 22,000 pulses a second.
 
 9. Test mode
 ============

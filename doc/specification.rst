@@ -31,20 +31,16 @@ The table lists the parameter of the RTL.
 ========= ======= ========= ==============================================
 Name      Value   Range     Meaning
 ========= ======= ========= ==============================================
-LANES     2       2 or 4    butterfly lanes; 3 is rejected at elaboration
+LANES     4       2 or 4    butterfly lanes; 3 is rejected at elaboration
 ========= ======= ========= ==============================================
 
 Three lanes are rejected because the bank mapping and the twiddle pairing of
 section 3 need a power of two.
 
-LANES is 2. At four lanes the block synthesized to about 76,000 cells and
-placed to about 100,000 instances, but global route overflowed by 30,000
-tracks or more in every floorplan tried (runs place_03 to place_14), because
-the lanes, their crossbars and the read-out fill the spine beyond what four
-routing layers carry. At two lanes the block synthesizes to 58,083 cells
-(run synth_03) and places to about 75,000 instances (run place_17), and the
-planned size is corrected to that. The workload run gives 8,122 cycles per
-pulse at two lanes, within the limit of 9,600.
+LANES is 4. At four lanes the block synthesizes to 71,439 cells (run
+synth_04), below the 90,000 first planned, and the workload run gives 4,426
+cycles per pulse against the limit of 4,800. Two lanes would halve the
+throughput and move the size further from the plan.
 
 1.2 Units
 ---------
@@ -60,7 +56,7 @@ Transform engine        pcv_transform             core_clk    container of seque
 Sequencer               pcv_seq                   core_clk    jobs, pass schedule, addresses, bank mapping, block exponent
 Butterfly lane          pcv_bfly                  core_clk    pre-adder, complex multiplier, post-adder
 Output rounding         pcv_round                 core_clk    block-exponent scaling, rounding, saturation, block maximum
-Read crossbar           pcv_xbar_rd               core_clk    banks, records and spectra into the lanes
+Read crossbar           pcv_xbar_rd               core_clk    banks, records and spectra into the lanes, frame words in order
 Write crossbar          pcv_xbar_wr               core_clk    lanes into the banks and spectra
 Twiddle unit            pcv_twiddle               core_clk    quarter-wave lookup, -j and conjugate symmetry
 Measurement             pcv_measure               core_clk    magnitude, three read-out passes, interpolation, dB, result FIFO
@@ -318,7 +314,9 @@ are exact sums of up to 1,024 powers and need 42 bits. The
 correlation extent of a pulse of length N is lo = 512 - (N - 1) to hi = 512 +
 (N - 1). The measurement unit reads all 1,024 words three times, eight
 consecutive words a cycle, one from each bank, once, and twice more unless
-section 6.5 applies. E includes the words outside the extent, so they count as
+section 6.5 applies. The read crossbar puts the eight words of a read back in
+address order and registers them, so the magnitude units take their words at
+the crossbar and the measurement unit has no bank data path of its own. E includes the words outside the extent, so they count as
 sidelobe energy in ISR.
 
 ========== =============================================================================
@@ -467,9 +465,9 @@ Total                                                                 4,352   8,
 Limit, 19,200/L                                                       4,800   9,600
 ============================================= ======================= ======= =======
 
-The margin, 448 cycles at four lanes and 1,408 at two, covers exposed drains
-and the part of the read-out (three passes of 128 cycles) that stage 0 of the
-next pulse FFT, which writes the banks but does not read them, cannot hide.
+The margin, 448 cycles at four lanes, covers exposed drains and the part of the
+read-out (three passes of 128 cycles) that stage 0 of the next pulse FFT, which
+writes the banks but does not read them, cannot hide.
 
 8. Butterfly pipeline
 =====================

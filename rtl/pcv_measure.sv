@@ -21,7 +21,8 @@ module pcv_measure (
   // Bank port 1
   output logic             rd_en,
   output logic [7:0]       rd_word,
-  input  logic [7:0][31:0] bank_rdata,
+  output logic [2:0]       rd_rotation,
+  input  logic [7:0][31:0] bank_word,
   output logic             readout_done,
 
   // Results
@@ -132,30 +133,9 @@ module pcv_measure (
     tag_group <= {tag_group[4:1], rd_word[6:0]};
   end
 
-  // Unscramble: word i of group g lies in bank i ^ rotation(g)
-  logic [2:0]       rotation;
-  logic [7:0][31:0] swap_1;
-  logic [7:0][31:0] swap_2;
-  logic [7:0][31:0] swap_4;
-  logic [7:0][31:0] word_q;
-
-  assign rotation = tag_group[2][2:0] ^ tag_group[2][5:3] ^ {2'b00, tag_group[2][6]};
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      swap_1[i] = rotation[0] ? bank_rdata[i ^ 1] : bank_rdata[i];
-    end
-    for (int i = 0; i < 8; i++) begin
-      swap_2[i] = rotation[1] ? swap_1[i ^ 2] : swap_1[i];
-    end
-    for (int i = 0; i < 8; i++) begin
-      swap_4[i] = rotation[2] ? swap_2[i ^ 4] : swap_2[i];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    word_q <= swap_4;
-  end
+  // Word i of group g lies in bank i ^ rotation(g). The read crossbar puts
+  // the words back in order, and its register is stage 3.
+  assign rd_rotation = tag_group[2][2:0] ^ tag_group[2][5:3] ^ {2'b00, tag_group[2][6]};
 
   // Magnitude squared
   logic [7:0][31:0] power;
@@ -163,7 +143,7 @@ module pcv_measure (
   for (genvar i = 0; i < 8; i++) begin : g_power
     pcv_measure_power u_power (
       .clk   (clk),
-      .word  (word_q[i]),
+      .word  (bank_word[i]),
       .power (power[i])
     );
   end

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module pcv_top #(
-  parameter int LANES = 2
+  parameter int LANES = 4
 ) (
   // Clocks and resets
   input  logic         core_clk,
@@ -327,6 +327,8 @@ module pcv_top #(
   logic [9:0]       ms_short_len;
   logic             ms_rd_en;
   logic [7:0]       ms_rd_word;
+  logic [2:0]       ms_rd_rotation;
+  logic [7:0][31:0] ms_bank_word;
   logic             ms_readout_done;
   logic             ms_empty;
 
@@ -407,6 +409,8 @@ module pcv_top #(
     .ms_short_len    (ms_short_len),
     .ms_rd_en        (ms_rd_en),
     .ms_rd_word      (ms_rd_word),
+    .ms_rd_rotation  (ms_rd_rotation),
+    .ms_bank_word    (ms_bank_word),
     .ms_readout_done (ms_readout_done),
     .ms_empty        (ms_empty),
     .twl_en          (twl_en),
@@ -468,7 +472,8 @@ module pcv_top #(
     .short_len    (ms_short_len),
     .rd_en        (ms_rd_en),
     .rd_word      (ms_rd_word),
-    .bank_rdata   (bank_p1_rdata),
+    .rd_rotation  (ms_rd_rotation),
+    .bank_word    (ms_bank_word),
     .readout_done (ms_readout_done),
     .res_data     (res_data),
     .res_valid    (res_valid),

@@ -53,6 +53,8 @@ module pcv_transform #(
   output logic [9:0]       ms_short_len,
   input  logic             ms_rd_en,
   input  logic [7:0]       ms_rd_word,
+  input  logic [2:0]       ms_rd_rotation,
+  output logic [7:0][31:0] ms_bank_word,
   input  logic             ms_readout_done,
   input  logic             ms_empty,
 
@@ -236,20 +238,22 @@ module pcv_transform #(
   pcv_xbar_rd #(
     .LANES (LANES)
   ) u_xbar_rd (
-    .clk          (clk),
-    .bank_rdata   (bank_p1_rdata),
-    .rec_p0_rdata (rec_p0_rdata),
-    .rec_p1_rdata (rec_p1_rdata),
-    .spec_rdata   (spec_p1_rdata),
-    .a_src        (xr_a_src),
-    .a_zero       (xr_a_zero),
-    .b_bank       (xr_b_bank),
-    .b_zero       (xr_b_zero),
-    .rec_sel      (xr_rec),
-    .ref_mem      (xr_ref_mem),
-    .lane_a       (lane_a),
-    .lane_b       (lane_b),
-    .ref_rdata    (ref_rdata)
+    .clk           (clk),
+    .bank_rdata    (bank_p1_rdata),
+    .rec_p0_rdata  (rec_p0_rdata),
+    .rec_p1_rdata  (rec_p1_rdata),
+    .spec_rdata    (spec_p1_rdata),
+    .a_src         (xr_a_src),
+    .a_zero        (xr_a_zero),
+    .b_bank        (xr_b_bank),
+    .b_zero        (xr_b_zero),
+    .rec_sel       (xr_rec),
+    .ref_mem       (xr_ref_mem),
+    .meas_rotation (ms_rd_rotation),
+    .lane_a        (lane_a),
+    .lane_b        (lane_b),
+    .ref_rdata     (ref_rdata),
+    .meas_word     (ms_bank_word)
   );
 
   pcv_twiddle #(

@@ -20,13 +20,17 @@ module pcv_xbar_rd #(
   input  logic [LANES-1:0]      b_zero,
   input  logic                  rec_sel,
   input  logic [LANES-1:0][1:0] ref_mem,
+  input  logic [2:0]            meas_rotation,
 
   // Lane operands, cycle c+3
   output logic [LANES-1:0][31:0] lane_a,
   output logic [LANES-1:0][31:0] lane_b,
 
   // Spectrum words for the twiddle unit, cycle c+2
-  output logic [LANES-1:0][31:0] ref_rdata
+  output logic [LANES-1:0][31:0] ref_rdata,
+
+  // Frame words in address order for the measurement, cycle c+3
+  output logic [7:0][31:0]       meas_word
 );
 
   logic [LANES-1:0][31:0] a_word;
@@ -54,6 +58,27 @@ module pcv_xbar_rd #(
       b_word[l] = b_zero[l] ? 32'd0 : bank_rdata[b_bank[l]];
       ref_rdata[l] = spec_rdata[ref_mem[l]];
     end
+  end
+
+  // Measurement unscramble
+  logic [7:0][31:0] swap_1;
+  logic [7:0][31:0] swap_2;
+  logic [7:0][31:0] swap_4;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      swap_1[i] = meas_rotation[0] ? bank_rdata[i ^ 1] : bank_rdata[i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      swap_2[i] = meas_rotation[1] ? swap_1[i ^ 2] : swap_1[i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      swap_4[i] = meas_rotation[2] ? swap_2[i ^ 4] : swap_2[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    meas_word <= swap_4;
   end
 
   // Lane input registers

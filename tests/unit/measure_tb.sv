@@ -41,6 +41,8 @@ module measure_tb;
   logic             rd_en;
   logic [7:0]       rd_word;
   logic [7:0][31:0] bank_rdata;
+  logic [2:0]       rd_rotation;
+  logic [7:0][31:0] bank_word;
   logic             readout_done;
   logic [63:0]      res_data;
   logic             res_valid;
@@ -64,7 +66,8 @@ module measure_tb;
     .short_len    (short_len),
     .rd_en        (rd_en),
     .rd_word      (rd_word),
-    .bank_rdata   (bank_rdata),
+    .rd_rotation  (rd_rotation),
+    .bank_word    (bank_word),
     .readout_done (readout_done),
     .res_data     (res_data),
     .res_valid    (res_valid),
@@ -121,6 +124,13 @@ module measure_tb;
       for (int b = 0; b < 8; b++) begin
         bank_rdata[b] <= $urandom;
       end
+    end
+  end
+
+  // Read crossbar: word i from bank i ^ rotation, registered
+  always @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      bank_word[i] <= bank_rdata[3'(i) ^ rd_rotation];
     end
   end
 
