@@ -7,7 +7,7 @@ include tools/tools.mk
 endif
 
 TOP       ?= pcv_top
-LANES     ?= 2
+LANES     ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # ==============================================================================
