@@ -100,11 +100,15 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 FLOORPLAN_TCL := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl \
                  flow/views.tcl flow/settings.tcl flow/pin_order
 
+# ARRANGEMENT and DIE_AREA (mm2) override the settings for a trial floorplan
+ARRANGEMENT ?=
+DIE_AREA    ?=
+
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
-	$(call write_stamp,$(NETLIST) $(FLOORPLAN_TCL) $(SDC_FILES),THREADS=$(THREADS))
+	$(call write_stamp,$(NETLIST) $(FLOORPLAN_TCL) $(SDC_FILES),THREADS=$(THREADS) ARRANGEMENT=$(ARRANGEMENT) DIE_AREA=$(DIE_AREA))
 
 $(FLOORPLAN): $(FLOORPLAN_DIR)/inputs.sha $(VIEW_LIBS) $(VIEW_LEFS)
-	env $(FLOW_ENV) NETLIST=$(NETLIST) STAGE_DIR=$(FLOORPLAN_DIR) \
+	env $(FLOW_ENV) NETLIST=$(NETLIST) STAGE_DIR=$(FLOORPLAN_DIR) ARRANGEMENT=$(ARRANGEMENT) DIE_AREA=$(DIE_AREA) \
 	    $(PNR) -log $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 	@cat $(FLOORPLAN_DIR)/outline.rpt
 
@@ -244,7 +248,8 @@ images: $(PLACED)
 CHECK_DEF ?= $(PLACE_DIR)/placed.def
 
 check_floorplan: $(PLACED)
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(FLOORPLAN_DIR)/5_scan.def \
+	    --settings flow/settings.tcl \
 	    --pin-order flow/pin_order --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(VIEW_LEFS))
 
 clean_flow:

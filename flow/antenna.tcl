@@ -62,6 +62,16 @@ if {[dict size $violations]} {
         lappend repeaters [insert_buffer -buffer_cell $antenna_repeater -load_pins [get_pins $pin_name] \
             -location [list $x $y] -buffer_name antenna_repeater]
     }
+
+    # A repeater takes the long wire on its own input, so the driver of that
+    # wire and the timing behind it are repaired again, in this order, before
+    # the nets are routed.
+    set_dont_touch $repeaters
+    estimate_parasitics -global_routing
+    repair_design
+    repair_timing -setup -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_repair_margin
+    unset_dont_touch $repeaters
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

@@ -18,35 +18,32 @@ foreach inst [$block getInsts] {
 }
 proc box {wrapper side} { lindex [dict get $::boxes $wrapper] [lsearch {x0 y0 x1 y1} $side] }
 
-set band_top     [expr {$core_y0 + $band_height}]
-set stack_bottom [tcl::mathfunc::min {*}[lmap wrapper [dict keys $boxes] { box $wrapper y0 }]]
-set stack_top    [tcl::mathfunc::max {*}[lmap wrapper [dict keys $boxes] { box $wrapper y1 }]]
-set columns [dict create \
-    "west column"  [list [box u_record0 x0] [box u_record0 x1]] \
-    "bank columns" [list [box u_bank0 x0] [box u_bank4 x1]] \
-    "east column"  [list [box u_refspec2 x0] [box u_refspec2 x1]]]
+# Row heights from the macro rows, south to north
+set row1_top [box u_record1 y1]
+set row2_y0  [box u_bank6 y0]
+set row2_top [box u_bank6 y1]
+set row3_y0  [box u_bank0 y0]
+set row3_top [box u_bank0 y1]
+set row4_y0  [box u_record0 y0]
+set banks_x0 [tcl::mathfunc::min {*}[lmap wrapper {u_bank0 u_bank2 u_bank4 u_bank6} { box $wrapper x0 }]]
+set banks_x1 [tcl::mathfunc::max {*}[lmap wrapper {u_bank1 u_bank3 u_bank5 u_bank7} { box $wrapper x1 }]]
 
 # The named region of a point, in um
 proc region_of {x y} {
-    if {$y < $::band_top}     { return "band" }
-    if {$y < $::stack_bottom} { return "band channel" }
-    if {$y > $::stack_top}    { return "north strip" }
-    if {$x > [box u_bank0 x1] && $x < [box u_bank4 x0]} { return "spine" }
-    if {$x > [box u_record0 x1] && $x < [box u_bank0 x0]} { return "west column channel" }
-    if {$x > [box u_bank4 x1] && $x < [box u_refspec2 x0]} { return "east column channel" }
-    if {$x > [box u_refspec2 x0] && $y > [box u_refspec3 y1] && $y < [box u_twiddle y0]} { return "measurement slot" }
-    dict for {column span} $::columns {
-        lassign $span left right
-        if {$x >= $left && $x <= $right} {
-            foreach wrapper [dict keys $::boxes] {
-                if {$x >= [box $wrapper x0] && $x <= [box $wrapper x1] && $y >= [box $wrapper y0] && $y <= [box $wrapper y1]} {
-                    return "over macros"
-                }
-            }
-            return "row channels, $column"
+    foreach wrapper [dict keys $::boxes] {
+        if {$x >= [box $wrapper x0] && $x <= [box $wrapper x1] && $y >= [box $wrapper y0] && $y <= [box $wrapper y1]} {
+            return "over macros"
         }
     }
-    return "edge strips"
+    if {$y < [box u_record1 y0]} { return "pass-through strip" }
+    if {$y < $::row1_top}        { return "south row gaps" }
+    if {$y < $::row2_y0}         { return "south row channel" }
+    if {$y > $::row4_y0 + 1.0}   { return [expr {$y > [box u_record0 y1] ? "north channel" : "north row gaps"}] }
+    if {$y > $::row3_top}        { return "north row channel" }
+    if {$x < $::banks_x0 || $x > $::banks_x1} { return "lane band ends" }
+    if {$x > [box u_bank1 x1] && $x < [box u_bank4 x0]} { return "centre column" }
+    if {$y > $::row2_top && $y < $::row3_y0} { return "lane rows" }
+    return "between banks"
 }
 
 proc value_or {values key default} {
@@ -88,9 +85,6 @@ foreach inst [$block getInsts] {
     dict set cell_area $region [expr {[value_or $cell_area $region 0.0] + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
 
-set spine_area [expr {([box u_bank4 x0] - [box u_bank0 x1] - 2 * $macro_halo) * ($stack_top - $stack_bottom)}]
-set band_area  [expr {($core_x1 - $core_x0) * $band_height}]
-
 set summary [open $out/regions.rpt w]
 puts $summary [format "%-32s %10s %10s %12s" region "overflow" "gcells" "cell um2"]
 foreach region [lsort [dict keys [dict merge $overflow $cell_area]]] {
@@ -98,6 +92,4 @@ foreach region [lsort [dict keys [dict merge $overflow $cell_area]]] {
         [value_or $gcells $region 0] [value_or $cell_area $region 0.0]]
 }
 puts $summary [format "%-32s %10d" "total" $total_overflow]
-puts $summary [format "spine density (rows)             %9.1f %%" [expr {100.0 * [value_or $cell_area spine 0.0] / $spine_area}]]
-puts $summary [format "band density                     %9.1f %%" [expr {100.0 * [value_or $cell_area band 0.0] / $band_area}]]
 close $summary

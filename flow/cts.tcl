@@ -36,7 +36,9 @@ clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_cluster_size
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_sink_slew $clock_sink_slew
 detailed_placement
 save_stage $out 1_tree
 

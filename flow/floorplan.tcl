@@ -74,61 +74,73 @@ foreach inst [$block getInsts] {
 # Outline
 # ==============================================================================
 
-# By the utilization rule
+# By the utilization rule, or a die area given for a trial of a larger outline
 set core_rule [expr {$cell_area / $core_utilization + $macro_halo_area}]
+if {[info exists env(DIE_AREA)] && $env(DIE_AREA) ne ""} {
+    set die_area_um2 [expr {$env(DIE_AREA) * 1e6}]
+}
+if {$die_area_um2 > 0} {
+    set core_rule [expr {pow(sqrt($die_area_um2 / $core_aspect) - 2 * $die_margin, 2) * $core_aspect}]
+}
+if {[info exists env(ARRANGEMENT)] && $env(ARRANGEMENT) ne ""} {
+    set arrangement $env(ARRANGEMENT)
+}
+# The halos as placed reach the core edge where a macro lies within the
+# keep-out, so the core grows until the starting utilization holds.
+set extra_area 0.0
+while 1 {
+    set site_w    0.46
+    set row_h     2.72
+    set core_w    [expr {ceil(sqrt(($core_rule + $extra_area) * $core_aspect) / $site_w) * $site_w}]
+    set core_h    [expr {ceil($core_w / $core_aspect / $row_h) * $row_h}]
+    set margin_x  [expr {ceil($die_margin / $site_w) * $site_w}]
+    set margin_y  [expr {ceil($die_margin / $row_h) * $row_h}]
+    set die_w     [expr {$core_w + 2 * $margin_x}]
+    set die_h     [expr {$core_h + 2 * $margin_y}]
 
-# By the macro columns: west 2 kB column, two bank columns around the spine,
-# east 2 kB column, with keep-outs at both edges and a channel between columns.
-set width_fit  [expr {2 * $edge_keepout + 2 * $record_w + 2 * $bank_w + 2 * $column_channel + $spine_least}]
-set height_fit [expr {$band_height + $band_channel + 4 * $record_h + 3 * $row_channel_least + $north_keepout}]
+    if {$die_w * $die_h > $outline_limit_um2} {
+        error [format "outline %.0f x %.0f um exceeds %.2f mm2" $die_w $die_h [expr {$outline_limit_um2 / 1e6}]]
+    }
 
-set core_w [expr {sqrt($core_rule * $core_aspect)}]
-if {$core_w < $width_fit}                { set core_w $width_fit }
-if {$core_w < $height_fit * $core_aspect} { set core_w [expr {$height_fit * $core_aspect}] }
+    set report [open $out/outline.rpt w]
+    puts $report [format "cell area with scan flops   %12.0f um2" $cell_area]
+    puts $report [format "macro area with halos       %12.0f um2" $macro_halo_area]
+    puts $report [format "core by %.0f%% utilization    %12.0f um2" [expr {100 * $core_utilization}] $core_rule]
+    puts $report [format "arrangement                 %12s" $arrangement]
+    puts $report [format "core                        %8.2f x %8.2f um" $core_w $core_h]
+    puts $report [format "die                         %8.2f x %8.2f um (%.3f mm2)" $die_w $die_h [expr {$die_w * $die_h / 1e6}]]
+    close $report
 
-set site_w    0.46
-set row_h     2.72
-set core_w    [expr {ceil($core_w / $site_w) * $site_w}]
-set core_h    [expr {ceil($core_w / $core_aspect / $row_h) * $row_h}]
-set margin_x  [expr {ceil($die_margin / $site_w) * $site_w}]
-set margin_y  [expr {ceil($die_margin / $row_h) * $row_h}]
-set die_w     [expr {$core_w + 2 * $margin_x}]
-set die_h     [expr {$core_h + 2 * $margin_y}]
-set start_util [expr {$cell_area / ($core_w * $core_h - $macro_halo_area)}]
+    initialize_floorplan -site unithd \
+        -die_area  [list 0 0 $die_w $die_h] \
+        -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
 
-if {$die_w * $die_h > $outline_limit_um2} {
-    error [format "outline %.0f x %.0f um exceeds %.2f mm2" $die_w $die_h [expr {$outline_limit_um2 / 1e6}]]
+    make_tracks li1  -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+    make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+    make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+    make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+    make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+    make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+
+    source flow/macros.tcl
+    if {$die_area_um2 > 0 || $cell_area / $free_area <= $core_utilization + 0.0005} break
+    set extra_area [expr {$extra_area + $cell_area / $core_utilization - $free_area}]
+    foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+    foreach inst [dict values $macros] {
+        odb::dbBox_destroy [$inst getHalo]
+        $inst setPlacementStatus NONE
+    }
 }
 
-set report [open $out/outline.rpt w]
-puts $report [format "cell area with scan flops   %12.0f um2" $cell_area]
-puts $report [format "macro area with halos       %12.0f um2" $macro_halo_area]
-puts $report [format "core by %.0f%% utilization    %12.0f um2" [expr {100 * $core_utilization}] $core_rule]
-puts $report [format "width for the macro columns %12.1f um" $width_fit]
-puts $report [format "height for the macro stack  %12.1f um" $height_fit]
-puts $report [format "core                        %8.2f x %8.2f um" $core_w $core_h]
-puts $report [format "die                         %8.2f x %8.2f um (%.3f mm2)" $die_w $die_h [expr {$die_w * $die_h / 1e6}]]
-puts $report [format "starting utilization        %12.1f %%" [expr {100 * $start_util}]]
+set report [open $out/outline.rpt a]
+puts $report [format "free core area              %12.0f um2" $free_area]
+puts $report [format "starting utilization        %12.1f %%" [expr {100.0 * $cell_area / $free_area}]]
 close $report
-
-initialize_floorplan -site unithd \
-    -die_area  [list 0 0 $die_w $die_h] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
-
-make_tracks li1  -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
-make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
-make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
-make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
-make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
-make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
-
-save_stage $out 1_outline
 
 # ==============================================================================
 # Later steps
 # ==============================================================================
 
-source flow/macros.tcl
 save_stage $out 2_macros
 
 source flow/pins.tcl

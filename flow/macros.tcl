@@ -1,15 +1,14 @@
 # ------------------------------------------------------------------------------
-# macros.tcl : SRAM columns, orientations, halos and blockages
+# macros.tcl : SRAM rows, orientations, halos and blockages
 # ------------------------------------------------------------------------------
 
 # Pins of the SRAM views, as drawn (orientation N): port 0 (read-write) on the
 # south edge with its address on the west edge, port 1 (read) on the north
-# edge with its address on the east edge. Data pins lie left of centre. The
-# 2 kB view has 10 pins on its west edge and 6 on its east edge.
+# edge with its address on the east edge. Data pins lie left of centre.
 #
-# A column flipped left to right turns its west side east. Rows alternate
-# between port 1 up and port 1 down, so that two port 0 edges share a write
-# channel and two port 1 edges share a read channel.
+# Every bank's port 1 faces the lane rows, and its port 0 faces the channel
+# towards the next macro row. A macro flipped left to right has its data pins
+# right of centre, which turns them towards the middle of a row.
 
 proc orientation {flip_x port1_up} {
     if {$flip_x} { return [expr {$port1_up ? "MY" : "R180"}] }
@@ -24,22 +23,20 @@ set core_y0  [expr {[$core_box yMin] / double($dbu)}]
 set core_x1  [expr {[$core_box xMax] / double($dbu)}]
 set core_y1  [expr {[$core_box yMax] / double($dbu)}]
 
-# Macro tops stay below the north keep-out, bottoms above the band channel
-set stack_top    [expr {$core_y1 - $north_keepout}]
-set stack_bottom [expr {$core_y0 + $band_height + $band_channel}]
+lassign [macro_size u_twiddle] table_w table_h
 
-# A macro's bottom edge with its top edge on the routing-friendly grid, moved
-# inwards if the grid would put it past the stack limits.
+# A macro's top edge sits about 0.8 um above a multiple of 6.9 um, which
+# routed clean on this kit, so the bottom edge is moved to the nearest such
+# place.
 proc snap_bottom {y height} {
     set step $::macro_row_step
-    set off  $::macro_row_offset
-    set top  [expr {round(($y + $height - $off) / $step) * $step + $off}]
-    if {$top > $::stack_top + 1e-6}                  { set top [expr {$top - $step}] }
-    if {$top - $height < $::stack_bottom - 0.005}    { set top [expr {$top + $step}] }
+    set top  [expr {round(($y + $height - $::macro_row_offset) / $step) * $step + $::macro_row_offset}]
     expr {$top - $height}
 }
 
 proc snap_x {x} { expr {round($x / 0.46) * 0.46} }
+
+set placed {}
 
 proc place_sram {wrapper x y orient} {
     set inst [dict get $::macros $wrapper]
@@ -51,88 +48,127 @@ proc place_sram {wrapper x y orient} {
     dict set ::placed $wrapper [list $x $y [expr {$x + $w}] [expr {$y + $h}] $orient]
 }
 
-# Stacks wrappers from the top down, evenly spread between the stack limits;
-# the first has port 1 up unless told, and each next one is mirrored in y.
-proc place_column {wrappers x flip_x {first_up 1}} {
-    set heights [lmap wrapper $wrappers { lindex [macro_size $wrapper] 1 }]
-    set gap [expr {($::stack_top - $::stack_bottom - [tcl::mathop::+ {*}$heights]) / ([llength $wrappers] - 1)}]
-    set top $::stack_top
-    set port1_up $first_up
-    foreach wrapper $wrappers height $heights {
-        place_sram $wrapper $x [expr {$top - $height}] [orientation $flip_x $port1_up]
-        set top [expr {$top - $height - $gap}]
-        set port1_up [expr {!$port1_up}]
+# A row spread between x0 and x1 with equal gaps, data pins leaning towards
+# the middle
+proc spread_row {wrappers x0 x1 y port1_up} {
+    set widths [lmap wrapper $wrappers { lindex [macro_size $wrapper] 0 }]
+    set gap [expr {($x1 - $x0 - [tcl::mathop::+ {*}$widths]) / ([llength $wrappers] - 1)}]
+    set x $x0
+    set middle [expr {($::core_x0 + $::core_x1) / 2.0}]
+    foreach wrapper $wrappers width $widths {
+        place_sram $wrapper $x $y [orientation [expr {$x + $width / 2.0 < $middle}] $port1_up]
+        set x [expr {$x + $width + $gap}]
     }
     return $gap
 }
 
-set placed {}
-
-# ==============================================================================
-# Columns, west to east
-# ==============================================================================
-
-# West: pulse records between the two reference spectra, next to the capture
-# writer and the reference builder; flipped so the 6-pin side faces the edge.
-set west_x   [expr {ceil(($core_x0 + $edge_keepout) / 0.46) * 0.46}]
-set west_gap [place_column {u_refspec0 u_record0 u_record1 u_refspec1} $west_x 1]
-
-# Bank block: data pins lean towards the lane spine between the two columns.
-set bank_west_x [expr {$west_x + $record_w + $column_channel}]
-set east_x      [expr {floor(($core_x1 - $edge_keepout - $record_w) / 0.46) * 0.46}]
-set bank_east_x [expr {$east_x - $column_channel - $bank_w}]
-set bank_gap    [place_column {u_bank0 u_bank1 u_bank2 u_bank3} $bank_west_x 1]
-place_column {u_bank4 u_bank5 u_bank6 u_bank7} $bank_east_x 0
-set spine_w [expr {$bank_east_x - $bank_west_x - $bank_w}]
-
-# East: reference spectra at the bottom, the measurement slot above them, and
-# the twiddle table at the top, aligned to the spine side of the column.
-place_sram u_refspec2 $east_x $stack_bottom [orientation 0 0]
-place_sram u_refspec3 $east_x [expr {$stack_bottom + $record_h + $west_gap}] [orientation 0 1]
-place_sram u_twiddle  $east_x [expr {$stack_top - $bank_h}] [orientation 0 1]
-
-set slot_y0 [expr {[lindex [dict get $placed u_refspec3] 3] + $macro_halo}]
-set slot_y1 [expr {[lindex [dict get $placed u_twiddle] 1] - $macro_halo}]
-
-# The slot below the twiddle table holds no rows. The magnitude units, the
-# walk and the reduction then stay beside the banks that they read, and only
-# the result stream crosses the east bank column. Its top keeps rows for the
-# twiddle table's port 0 capture strip and its bottom that of the spectrum
-# memory's port 1.
-set slot_rows_y0 [expr {$slot_y0 + $slot_open}]
-set slot_rows_y1 [expr {$slot_y1 - $slot_open}]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_y0 [expr {[$box yMin] / double($dbu)}]
-    set row_y1 [expr {[$box yMax] / double($dbu)}]
-    if {$row_y1 <= $slot_rows_y0 || $row_y0 >= $slot_rows_y1} continue
-    set row_x0 [expr {[$box xMin] / double($dbu)}]
-    set row_x1 [expr {[$box xMax] / double($dbu)}]
-    if {$row_x1 <= $east_x} continue
-    set site    [$row getSite]
-    set origin  [$row getOrigin]
-    set orient  [$row getOrient]
-    set name    [$row getName]
-    set spacing [$row getSpacing]
-    odb::dbRow_destroy $row
-    if {$row_x0 < $east_x} {
-        set sites [expr {int(floor(([to_dbu $east_x] - [lindex $origin 0]) / double($spacing)))}]
-        odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
+# A row packed from x with the macro gap, data pins leaning towards centre_x
+proc packed_row {wrappers x y port1_up centre_x} {
+    foreach wrapper $wrappers {
+        set width [lindex [macro_size $wrapper] 0]
+        place_sram $wrapper $x $y [orientation [expr {$x + $width / 2.0 < $centre_x}] $port1_up]
+        set x [expr {$x + $width + $::macro_gap}]
     }
+    expr {$x - $::macro_gap}
 }
 
+# ==============================================================================
+# Macro rows, south to north
+# ==============================================================================
+
+# Four macro rows: the 2 kB memories along the south and north edges and the
+# two bank rows between them, whose port 1 edges face the lane rows. The
+# pass-through strip lies under the south row, and the channel above the north
+# row takes that row's port 0.
+set row1_y [expr {$core_y0 + $pass_strip}]
+set row2_y [expr {$row1_y + $record_h + $row_channel}]
+set row4_y [expr {$core_y1 - $north_channel - $record_h}]
+set row3_y [expr {$row4_y - $row_channel - $bank_h}]
+set lane_y0 [expr {$row2_y + $bank_h}]
+set lane_y1 $row3_y
+if {$lane_y1 - $lane_y0 < 2 * $macro_halo + 20.0} {
+    error [format "lane rows of %.1f um do not fit between the bank rows" [expr {$lane_y1 - $lane_y0}]]
+}
+
+# The south row leaves the pass-through registers and their pins room at
+# both ends.
+# In the hub arrangement both rows are packed towards the west instead.
+set south_x0 [expr {$core_x0 + $pass_width + $pass_clearance + $macro_halo}]
+set south_x1 [expr {$core_x1 - $pass_width - $pass_clearance - $macro_halo}]
+set north_x0 [expr {$core_x0 + $edge_keepout}]
+set north_x1 [expr {$core_x1 - $edge_keepout}]
+if {$arrangement eq "hub"} {
+    set south_x1 [expr {$south_x0 + 3 * $record_w + 2 * $macro_gap}]
+    set north_x1 [expr {$north_x0 + 3 * $record_w + 2 * $macro_gap}]
+}
+set south_gap [spread_row {u_record1 u_refspec2 u_refspec3} $south_x0 $south_x1 $row1_y 1]
+
+# The blocks arrangement puts the twiddle table into the north row where it
+# fits, which leaves the column between the bank blocks whole.
+set north_row {u_record0 u_refspec0 u_refspec1}
+set table_in_row 0
+if {$arrangement eq "blocks" && $north_x1 - $north_x0 - 3 * $record_w - $table_w >= 3 * $macro_gap} {
+    set north_row {u_record0 u_refspec0 u_twiddle u_refspec1}
+    set table_in_row 1
+}
+set north_gap [spread_row $north_row $north_x0 $north_x1 $row4_y 0]
+
+switch $arrangement {
+    band {
+        # One lane band between two rows of four banks, which start at the
+        # west keep-out. The band's east end holds the twiddle table and
+        # further logic.
+        set bank_x [expr {$core_x0 + $edge_keepout}]
+        set bank_x1 [packed_row {u_bank4 u_bank5 u_bank6 u_bank7} $bank_x $row2_y 1 [expr {$bank_x + 2 * $bank_w + $macro_gap / 2.0}]]
+        packed_row {u_bank0 u_bank1 u_bank2 u_bank3} $bank_x $row3_y 0 [expr {$bank_x + 2 * $bank_w + $macro_gap / 2.0}]
+        set table_x [expr {$core_x1 - $edge_keepout - $table_w}]
+        place_sram u_twiddle $table_x [expr {($lane_y0 + $lane_y1 - $table_h) / 2.0}] [orientation 0 1]
+    }
+    blocks {
+        # Two blocks of 2 x 2 banks, each with its own lane strip, at the west
+        # and east keep-outs. The column between them holds the crossbars, with
+        # the twiddle table at its top.
+        set west_x [expr {$core_x0 + $edge_keepout}]
+        set east_x [expr {$core_x1 - $edge_keepout - 2 * $bank_w - $macro_gap}]
+        set west_centre [expr {$west_x + 2 * $bank_w + $macro_gap}]
+        packed_row {u_bank2 u_bank3} $west_x $row2_y 1 $west_centre
+        packed_row {u_bank0 u_bank1} $west_x $row3_y 0 $west_centre
+        packed_row {u_bank6 u_bank7} $east_x $row2_y 1 $east_x
+        packed_row {u_bank4 u_bank5} $east_x $row3_y 0 $east_x
+        set column_x0 [expr {$west_x + 2 * $bank_w + $macro_gap}]
+        set column_x1 $east_x
+        if {!$table_in_row} {
+            place_sram u_twiddle [expr {($column_x0 + $column_x1 - $table_w) / 2.0}] \
+                [expr {$row3_y + $bank_h - $table_h}] [orientation 0 0]
+        }
+    }
+    hub {
+        # Both bank rows and both 2 kB rows packed from the west keep-out, so
+        # that one column along the east edge holds the crossbars, the lanes
+        # and the measurement, with the twiddle table at the band's height.
+        set bank_x [expr {$core_x0 + $edge_keepout}]
+        packed_row {u_bank4 u_bank5 u_bank6 u_bank7} $bank_x $row2_y 1 $core_x1
+        packed_row {u_bank0 u_bank1 u_bank2 u_bank3} $bank_x $row3_y 0 $core_x1
+        set table_x [expr {$core_x1 - $edge_keepout - $table_w}]
+        place_sram u_twiddle $table_x [expr {($lane_y0 + $lane_y1 - $table_h) / 2.0}] [orientation 0 1]
+    }
+    default { error "unknown arrangement $arrangement" }
+}
+
+# ==============================================================================
+# Report
+# ==============================================================================
+
 set report [open $out/macros.rpt w]
-puts $report [format "spine width           %8.1f um" $spine_w]
-puts $report [format "west row channel      %8.1f um" $west_gap]
-puts $report [format "bank row channel      %8.1f um" $bank_gap]
-puts $report [format "measurement slot      %8.1f x %.1f um" $record_w [expr {$slot_y1 - $slot_y0}]]
-puts $report [format "slot without rows     %8.1f to %.1f um" $slot_rows_y0 $slot_rows_y1]
+puts $report [format "arrangement           %8s" $arrangement]
+puts $report [format "pass-through strip    %8.1f um" $pass_strip]
+puts $report [format "lane rows             %8.1f to %.1f um (%.1f um)" $lane_y0 $lane_y1 [expr {$lane_y1 - $lane_y0}]]
+puts $report [format "south row gap         %8.1f um" $south_gap]
+puts $report [format "north row gap         %8.1f um" $north_gap]
 foreach wrapper [lsort -dictionary [dict keys $placed]] {
     lassign [dict get $placed $wrapper] x0 y0 x1 y1 orient
     puts $report [format "%-12s %-5s %9.2f %9.2f %9.2f %9.2f" $wrapper $orient $x0 $y0 $x1 $y1]
 }
-close $report
-if {$spine_w < $spine_least - 1.0} { puts "Warning: spine of $spine_w um is below $spine_least um" }
 
 # ==============================================================================
 # Blockages
@@ -140,28 +176,34 @@ if {$spine_w < $spine_least - 1.0} { puts "Warning: spine of $spine_w um is belo
 
 # Halos: 20 um, but a macro side that faces a core edge within the keep-out
 # takes its halo up to that edge, so that no rows lie between them.
+set halo_boxes {}
 foreach wrapper [dict keys $placed] {
     lassign [dict get $placed $wrapper] x0 y0 x1 y1
     set reach [expr {$edge_keepout + 1.0}]
     set left   [expr {$x0 - $core_x0 < $reach ? $x0 - $core_x0 : $macro_halo}]
     set right  [expr {$core_x1 - $x1 < $reach ? $core_x1 - $x1 : $macro_halo}]
+    set bottom [expr {$y0 - $core_y0 < $reach ? $y0 - $core_y0 : $macro_halo}]
     set top    [expr {$core_y1 - $y1 < $reach ? $core_y1 - $y1 : $macro_halo}]
-    odb::dbBox_create [dict get $macros $wrapper] [to_dbu $left] [to_dbu $macro_halo] [to_dbu $right] [to_dbu $top]
+    odb::dbBox_create [dict get $macros $wrapper] [to_dbu $left] [to_dbu $bottom] [to_dbu $right] [to_dbu $top]
+    lappend halo_boxes [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] [expr {$x1 + $right}] [expr {$y1 + $top}]]
 }
 
-# Partial: the band and the channels between stacked macros keep room for the
-# pass-through, the read capture registers and their wires.
+# Starting utilization over the core without the macros and their halos
+set blocked 0.0
+foreach box $halo_boxes {
+    lassign $box x0 y0 x1 y1
+    set blocked [expr {$blocked + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $blocked}]
+puts $report [format "free core area        %8.0f um2" $free_area]
+puts $report [format "starting utilization  %8.1f %%" [expr {100.0 * $cell_area / $free_area}]]
+close $report
+
+# Partial: the pass-through strip keeps room for its wires.
 proc partial_blockage {x0 y0 x1 y1 density} {
     set blockage [odb::dbBlockage_create $::block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
     $blockage setMaxDensity [expr {100.0 * $density}]
 }
 
-partial_blockage $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $band_height}] $band_density
-
-foreach {upper lower} {u_refspec0 u_record0 u_record0 u_record1 u_record1 u_refspec1
-                       u_bank0 u_bank1 u_bank1 u_bank2 u_bank2 u_bank3
-                       u_bank4 u_bank5 u_bank5 u_bank6 u_bank6 u_bank7 u_refspec3 u_refspec2} {
-    lassign [dict get $placed $upper] ux0 uy0 ux1
-    lassign [dict get $placed $lower] lx0 ly0 lx1 ly1
-    partial_blockage [expr {min($ux0, $lx0)}] $ly1 [expr {max($ux1, $lx1)}] $uy0 $row_channel_density
-}
+partial_blockage [expr {$core_x0 + $pass_width}] $core_y0 [expr {$core_x1 - $pass_width}] \
+    [expr {$core_y0 + $pass_strip - $macro_halo}] $pass_strip_density

@@ -19,9 +19,9 @@ proc expand_ports {words} {
 set track_pitch  [dict create met2 0.46 met3 0.68]
 set track_offset [dict create met2 0.23 met3 0.34]
 
-# Band pins keep 10 um from the band's top and bottom
-set band_from [expr {$core_y0 + 10.0}]
-set band_to   [expr {$core_y0 + $band_height - 10.0}]
+# Pass-through pins start 5 um above the south edge of the core
+set strip_from [expr {$core_y0 + 5.0}]
+set strip_to   [expr {$core_y0 + 5.0 + $pass_pin_span}]
 
 set order [open $pin_order_file]
 set placed_ports {}
@@ -30,9 +30,9 @@ while {[gets $order line] >= 0} {
     if {$line eq "" || [string index $line 0] eq "#"} continue
 
     set edge [lindex $line 0]
-    if {[lindex $line 1] eq "band"} {
-        set from $band_from
-        set to   $band_to
+    if {[lindex $line 1] eq "strip"} {
+        set from $strip_from
+        set to   $strip_to
         set words [lrange $line 2 end]
     } else {
         set length [expr {$edge in {west east} ? $die_h : $die_w}]

@@ -25,37 +25,17 @@ foreach inst [$block getInsts] {
 }
 proc edge {wrapper side} { lindex [dict get $::macro_boxes $wrapper] [lsearch {x0 y0 x1 y1} $side] }
 
-set band_top [expr {$core_y0 + $band_height}]
+set strip_top [expr {$core_y0 + $pass_strip}]
 
 # ==============================================================================
 # Unit regions
 # ==============================================================================
 
-# Each unit has a region for its budget; the settings name the regions that
-# are made for placement.
-
-# Lanes, crossbars, sequencer, twiddle unit and the measurement front end
-# (magnitude units, peak and energy reduction, mainlobe walk) fill the spine
-# from the south edge to the north edge.
-set spine_x0 [expr {[edge u_bank0 x1] + $macro_halo}]
-set spine_x1 [expr {[edge u_bank4 x0] - $macro_halo}]
-dict set region_boxes spine [list [list $spine_x0 $core_y0 $spine_x1 $core_y1]]
-
-# The pass-through registers stand at the two ends of the band, beside their pins.
-dict set region_boxes pass_west [list [list $core_x0 $core_y0 [expr {$core_x0 + $pass_width}] $band_top]]
-dict set region_boxes pass_east [list [list [expr {$core_x1 - $pass_width}] $core_y0 $core_x1 $band_top]]
-
-# Capture writer and reference builder: the band under the west column. The
-# channel beside the column is left to the wires of the records and spectra.
-dict set region_boxes west [list \
-    [list [expr {$core_x0 + $pass_width}] [expr {$core_y0 + $west_band_floor}] [edge u_bank0 x0] $band_top]]
-
-# The rest of the measurement belongs in the band east of the spine, which the
-# spine reaches without crossing a bank column. The SRAMs block met1 to met4,
-# so every wire between the spine and the east column runs through the bank
-# row channels, and the 300 or so result bits of the walk and the reduction
-# overflow them on their way to the measurement slot.
-dict set region_boxes measure [list [list $spine_x1 $core_y0 [expr {$core_x1 - $pass_width}] $band_top]]
+# The pass-through registers stand at the two ends of the pass-through strip,
+# beside their pins.
+set pass_top [expr {$core_y0 + $pass_pin_span + 10.0}]
+dict set region_boxes pass_west [list [list $core_x0 $core_y0 [expr {$core_x0 + $pass_width}] $pass_top]]
+dict set region_boxes pass_east [list [list [expr {$core_x1 - $pass_width}] $core_y0 $core_x1 $pass_top]]
 
 # ==============================================================================
 # Read capture regions
@@ -78,7 +58,7 @@ proc pin_span {inst pattern} {
 }
 
 # Free height beyond a macro edge, up to the facing macro (halved) or the core
-# edge or band, in um
+# edge, in um
 proc room_beyond {wrapper upward} {
     set x0 [edge $wrapper x0]
     set x1 [edge $wrapper x1]
@@ -91,7 +71,7 @@ proc room_beyond {wrapper upward} {
             if {$gap < $limit} { set limit $gap }
         }
     } else {
-        set limit [expr {[edge $wrapper y0] - $::macro_halo - $::band_top}]
+        set limit [expr {[edge $wrapper y0] - $::macro_halo - $::core_y0}]
         foreach other [dict keys $::macro_boxes] {
             if {[edge $other x1] <= $x0 || [edge $other x0] >= $x1 || [edge $other y1] > [edge $wrapper y0]} continue
             set gap [expr {([edge $wrapper y0] - [edge $other y1] - 2 * $::macro_halo) / 2.0}]
@@ -100,6 +80,10 @@ proc room_beyond {wrapper upward} {
     }
     return $limit
 }
+
+# Row edges at or beyond a height, in um
+proc row_above {y} { expr {$::core_y0 + ceil(($y - $::core_y0) / 2.72 - 1e-6) * 2.72} }
+proc row_below {y} { expr {$::core_y0 + floor(($y - $::core_y0) / 2.72 + 1e-6) * 2.72} }
 
 foreach wrapper [dict keys $macro_insts] {
     set inst [dict get $macro_insts $wrapper]
@@ -110,14 +94,19 @@ foreach wrapper [dict keys $macro_insts] {
         set x0 [expr {max($core_x0, $pin_x0 - $capture_margin)}]
         set x1 [expr {min($core_x1, $pin_x1 + $capture_margin)}]
         set upward [expr {abs($pin_y - [edge $wrapper y1]) < abs($pin_y - [edge $wrapper y0])}]
+        # The strip holds whole rows only, and a shallow strip is made wider
+        # so that it keeps room for about twice its cells.
         set depth [expr {min($capture_depth, [room_beyond $wrapper $upward] - 0.2)}]
         if {$upward} {
-            set y0 [expr {[edge $wrapper y1] + $macro_halo}]
-            set y1 [expr {$y0 + $depth}]
+            set y0 [row_above [expr {[edge $wrapper y1] + $macro_halo}]]
+            set y1 [row_below [expr {[edge $wrapper y1] + $macro_halo + $depth}]]
         } else {
-            set y1 [expr {[edge $wrapper y0] - $macro_halo}]
-            set y0 [expr {$y1 - $depth}]
+            set y1 [row_below [expr {[edge $wrapper y0] - $macro_halo}]]
+            set y0 [row_above [expr {[edge $wrapper y0] - $macro_halo - $depth}]]
         }
+        set widen [expr {max(0.0, ($capture_room / max($y1 - $y0, 2.72) - ($x1 - $x0)) / 2.0)}]
+        set x0 [expr {max($core_x0, $x0 - $widen)}]
+        set x1 [expr {min($core_x1, $x1 + $widen)}]
         dict set region_boxes "${wrapper}_p$port" [list [list $x0 $y0 $x1 $y1]]
     }
 }
@@ -132,10 +121,6 @@ proc region_of_name {name} {
     switch -regexp -matchvar match -- $name {
         {^u_passthru\.(stage1_|u_stage1_gate)}                     { return pass_west }
         {^u_passthru\.}                                            { return pass_east }
-        {^u_transform\.}                                           { return spine }
-        {^u_measure\.(g_power\[|u_reduce\.|u_walk\.|word_q|max_mask_q|sum_mask_q)} { return spine }
-        {^u_measure\.}                                             { return measure }
-        {^u_(refgen|capture)\.}                                    { return west }
         {^(u_bank[0-7]|u_record[01]|u_refspec[0-3]|u_twiddle)\.p([01])_r} {
             return "[lindex $match 1]_p[lindex $match 2]"
         }
@@ -152,7 +137,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set wrapper [lindex [split [$inst getName] .] 0]
-        dict set member $inst [expr {[string match u_bank* $wrapper] ? "spine" : "free"}]
+        dict set member $inst free
         lappend level $inst
     } elseif {[$master isSequential] || [string match *sdlclkp* [$master getName]]} {
         dict set member $inst [region_of_name [$inst getName]]

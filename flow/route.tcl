@@ -81,10 +81,12 @@ save_stage $out 2_detailed
 # Repair on the extracted routes
 # ==============================================================================
 
-# Setup and hold are repaired once more on the extracted wires, and the nets
-# that the repair touched are routed again.
+# Slew, load, setup and hold are repaired once more on the extracted wires,
+# slew and load first so that the timing repair sees the final drivers, and
+# the nets that the repair touched are routed again.
 extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement

@@ -6,36 +6,36 @@
 # Floorplan
 # ==============================================================================
 
+set arrangement          band
 set core_utilization     0.55
-set core_aspect          1.375
+# On met1 to met4 a final 68% routed clean on this kit and 74% did not
+set final_utilization_limit 0.72
+set core_aspect          1.334
+set die_area_um2         0
 set outline_limit_um2    7000000
 set die_margin           10.0
 
-# Keep-outs in um
+# Keep-outs and channels in um. A channel between macro rows has 20 um of
+# cell rows between the two halos.
 set macro_halo           20.0
 set edge_keepout         30.0
-# The top macros stand further from the north edge, so that the read capture
-# strips of their port 1 get eleven rows instead of five. The 20.7 um more
-# is three steps of the macro row grid, which the band gives up.
-set north_keepout        50.7
-set column_channel       70.0
-set row_channel_least    60.0
-set spine_least          549.0
+set macro_gap            60.0
+set row_channel          60.0
+set north_channel        50.0
 
-# Pass-through band along the south edge, and the channel above it
-set band_height          279.3
-set band_channel         60.0
-set band_density         0.60
-
-# Rows kept at the top and bottom of the measurement slot, for the read
-# capture strips of the macros above and below it (um)
-set slot_open            40.0
-set row_channel_density  0.50
+# Pass-through strip along the south edge. Its 265 wires and the 40 port 0
+# pins of each south row macro need 305 tracks, about 127 um at 2.4 usable
+# tracks per um (met3 and part of met1). The pins take 181 um at the met3
+# pitch beside the register columns.
+set pass_strip           127.0
+set pass_strip_density   0.20
+set pass_pin_span        181.0
+# The south row keeps this much more room beside the register columns, where
+# the pass-through pins turn into the strip
+set pass_clearance       40.0
 
 # Macro top edges sit about 0.8 um above a multiple of 6.9 um, which routed
-# clean on this kit; other offsets overflowed at the pin edge. At 0.80 the
-# lowest 2 kB macros end 0.02 um inside the band channel, and one grid step up
-# closes the row channel above them to 12.7 um, which gets no rows.
+# clean on this kit; other offsets overflowed at the pin edge.
 set macro_row_step       6.9
 set macro_row_offset     0.82
 
@@ -83,14 +83,14 @@ set routing_adjustment   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 # ==============================================================================
 
 # Regions made for placement (the others are budgets only), the width of the
-# pass-through register strips at the band's ends, the floor of the west
-# region above the band's south edge, and the strips that hold the read
-# capture registers beside each port's data pins (um).
+# pass-through register strips at the ends of the pass-through strip, and the
+# strips that hold the read capture registers beside each port's data pins
+# (um).
 set placement_regions    {pass_west pass_east u_*_p?}
 set pass_width           60.0
-set west_band_floor      0.0
 set capture_margin       10.0
 set capture_depth        20.0
+set capture_room         2400.0
 
 # ==============================================================================
 # Clock tree and timing repair
@@ -102,6 +102,11 @@ set clock_root_buffer    sky130_fd_sc_hd__clkbuf_16
 set clock_buffers        {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew       0.25
 set clock_cluster_size   24
+# Clock pins must see at most 150 ps at the typical corner. The tree is built
+# at the slow corner, about 1.5 times slower, and leaves of short span keep
+# the wire behind each leaf buffer short.
+set clock_cluster_diameter 60
+set clock_sink_slew      0.22
 set hold_repair_margin   0.10
 set scan_in_delay_cell   sky130_fd_sc_hd__dlygate4sd3_1
 

@@ -38,8 +38,8 @@ def read_pin_order(path):
         if not words:
             continue
         edge = words[0]
-        if words[1] == "band":
-            span, ports = "band", words[2:]
+        if words[1] == "strip":
+            span, ports = "strip", words[2:]
         else:
             span, ports = (float(words[1]), float(words[2])), words[3:]
         expanded = []
@@ -144,6 +144,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--floorplan-def", help="floorplan DEF for the starting utilization")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -177,21 +178,41 @@ def main():
     report.check(abs(aspect / (4.0 / 3.0) - 1.0) <= 0.05,
                  f"core aspect {aspect:.4f}, west-east long side (about 4:3, within 5%)")
 
-    # Utilization by the plan: cell area over the core less macros and halos
-    cell_area = 0.0
-    for name, (master, *_rest) in design["components"].items():
-        if name in macros or "WELLTAP" in classes.get(master, "") or master.endswith("tapvpwrvgnd_1"):
-            continue
-        if "SPACER" in classes.get(master, ""):
-            continue
-        width, height = sizes[master]
-        cell_area += width * height
-    halo_area = sum((x1 - x0 + 2 * halo) * (y1 - y0 + 2 * halo) for _, x0, y0, x1, y1, _ in macros.values())
+    # Utilization by the plan: cell area over the core less macros and their
+    # halos, which reach the core edge where a macro lies within the keep-out
+    def halo_box(x0, y0, x1, y1):
+        reach = keepout + 1.0
+        return (core_x0 if x0 - core_x0 < reach else x0 - halo,
+                core_y0 if y0 - core_y0 < reach else y0 - halo,
+                core_x1 if core_x1 - x1 < reach else x1 + halo,
+                core_y1 if core_y1 - y1 < reach else y1 + halo)
+
+    def cell_area_of(components, skip_buffers=False):
+        area = 0.0
+        for name, (master, *_rest) in components.items():
+            if name in macros or "WELLTAP" in classes.get(master, "") or master.endswith("tapvpwrvgnd_1"):
+                continue
+            if "SPACER" in classes.get(master, "") or master not in sizes:
+                continue
+            width, height = sizes[master]
+            area += width * height
+        return area
+
+    halo_area = 0.0
+    for _, x0, y0, x1, y1, _ in macros.values():
+        hx0, hy0, hx1, hy1 = halo_box(x0, y0, x1, y1)
+        halo_area += (hx1 - hx0) * (hy1 - hy0)
     free = (core_x1 - core_x0) * (core_y1 - core_y0) - halo_area
-    utilization = cell_area / free
-    report.check(utilization <= number(settings, "core_utilization") + 0.005,
-                 f"utilization {100 * utilization:.1f}% of the core less macros and halos, "
-                 f"at most {100 * number(settings, 'core_utilization'):.0f}%")
+    target = number(settings, "core_utilization")
+    if args.floorplan_def:
+        start = cell_area_of(read_def(args.floorplan_def)["components"]) / free
+        report.check(abs(start - target) <= 0.005,
+                     f"starting utilization {100 * start:.1f}% of the core less macros and halos "
+                     f"(floorplan with scan flops), target {100 * target:.0f}%")
+    final = cell_area_of(design["components"]) / free
+    limit = number(settings, "final_utilization_limit")
+    report.check(final <= limit, f"final utilization {100 * final:.1f}% of the core less macros and halos, "
+                 f"at most {100 * limit:.0f}%")
 
     # Macros: count, orientation, side, keep-outs
     report.check(len(macros) == 15, f"{len(macros)} SRAM macros")
@@ -203,13 +224,13 @@ def main():
             flipped = (x0 + x1) / 2 < centre_x
             report.check((orient in FLIPPED_X) == flipped,
                          f"{name} {'flipped' if flipped else 'unflipped'} in x, so its "
-                         f"{'6-pin side faces the edge' if '2kbyte' in master else 'data pins face the spine'}")
+                         f"data pins leaning towards the middle")
         gaps = {"west": x0 - core_x0, "east": core_x1 - x1, "north": core_y1 - y1}
         for edge, gap in gaps.items():
             if gap < keepout + halo:
                 report.check(gap >= keepout - 0.01, f"{name} {gap:.1f} um from the {edge} core edge, at least {keepout:.0f}")
-        band_top = core_y0 + number(settings, "band_height") + number(settings, "band_channel")
-        report.check(y0 >= band_top - 0.01, f"{name} above the band and its channel ({y0:.1f} >= {band_top:.1f} um)")
+        strip_top = core_y0 + number(settings, "pass_strip")
+        report.check(y0 >= strip_top - 0.01, f"{name} above the pass-through strip ({y0:.1f} >= {strip_top:.1f} um)")
     names = sorted(macros)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
