@@ -22,7 +22,8 @@ TECH_LEF      := $(CELLS_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF      := $(CELLS_DIR)/lef/sky130_fd_sc_hd.lef
 SRAM_LEFS     := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 RC_SETTINGS   := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-RCX_RULES     := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# The kit's rules for the slow corner, which the sign-off extraction also reads
+RCX_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 KLAYOUT_TECH  := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 # The antenna check reads the platform's LEF views, whose cell antenna values
 # the sign-off command judges by; the kit's own views passed 27 nets that fail.
