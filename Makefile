@@ -133,7 +133,7 @@ $(PLACED): $(PLACE_DIR)/inputs.sha
 CTS_TCL := flow/cts.tcl flow/views.tcl flow/settings.tcl
 
 $(CTS_DIR)/inputs.sha: $(PLACED) FORCE
-	$(call write_stamp,$(PLACED) $(CTS_TCL) $(SDC_FILES),THREADS=$(THREADS))
+	$(call write_stamp,$(PLACED) $(CTS_TCL) $(SDC_FILES),THREADS=$(THREADS) RCX=$(RCX_RULES))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
 	env $(CORNER_ENV) PLACED_DB=$(PLACED) STAGE_DIR=$(CTS_DIR) \
@@ -150,7 +150,7 @@ ROUTE_TCL := flow/route.tcl flow/congestion.tcl flow/views.tcl flow/settings.tcl
 OVERFLOW_LIMIT ?=
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
-	$(call write_stamp,$(CTS_DB) $(ROUTE_TCL) $(SDC_FILES),THREADS=$(THREADS) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT))
+	$(call write_stamp,$(CTS_DB) $(ROUTE_TCL) $(SDC_FILES),THREADS=$(THREADS) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) RCX=$(RCX_RULES))
 
 $(ROUTED): $(ROUTE_DIR)/inputs.sha
 	env $(CORNER_ENV) CTS_DB=$(CTS_DB) STAGE_DIR=$(ROUTE_DIR) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) \
@@ -164,7 +164,7 @@ $(ROUTED): $(ROUTE_DIR)/inputs.sha
 ANTENNA_TCL := flow/antenna.tcl flow/antenna_check.tcl flow/views.tcl flow/settings.tcl
 
 $(ANTENNA_DIR)/inputs.sha: $(ROUTED) FORCE
-	$(call write_stamp,$(ROUTED) $(ANTENNA_TCL) $(SDC_FILES),THREADS=$(THREADS) CHECK=$(CHECK_TECH_LEF) $(CHECK_CELL_LEF))
+	$(call write_stamp,$(ROUTED) $(ANTENNA_TCL) $(SDC_FILES),THREADS=$(THREADS) CHECK=$(CHECK_TECH_LEF) $(CHECK_CELL_LEF) RCX=$(RCX_RULES))
 
 $(LAID_OUT): $(ANTENNA_DIR)/inputs.sha
 	env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$(ROUTED) \

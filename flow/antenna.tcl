@@ -68,8 +68,8 @@ if {[dict size $violations]} {
     # the nets are routed.
     set_dont_touch $repeaters
     estimate_parasitics -global_routing
-    repair_design
-    repair_timing -setup -skip_pin_swap
+    repair_design -case_ports -slew_margin $final_slew_margin -cap_margin $final_cap_margin
+    repair_timing -setup -skip_pin_swap -setup_margin $final_setup_margin
     repair_timing -hold -hold_margin $hold_repair_margin
     unset_dont_touch $repeaters
     detailed_placement

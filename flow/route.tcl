@@ -84,11 +84,18 @@ save_stage $out 2_detailed
 # Slew, load, setup and hold are repaired once more on the extracted wires,
 # slew and load first so that the timing repair sees the final drivers, and
 # the nets that the repair touched are routed again.
+# The sign-off extraction reads the wires up to 0.14 ns slower on the longest
+# paths and slews higher, so this repair keeps margins, and includes the nets
+# of the scan enable, which case analysis holds in the functional mode.
 extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
+repair_design -case_ports -slew_margin $final_slew_margin -cap_margin $final_cap_margin
+repair_timing -setup -skip_pin_swap -setup_margin $final_setup_margin
 repair_timing -hold -hold_margin $hold_repair_margin
+
+# Hold cells at the pass-through inputs drove their flops with slews over the
+# limit, so slew and load are repaired once more after them.
+repair_design -case_ports -slew_margin $final_slew_margin -cap_margin $final_cap_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/drc_repair.rpt -verbose 1

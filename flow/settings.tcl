@@ -6,12 +6,14 @@
 # Floorplan
 # ==============================================================================
 
-set arrangement          band
+set arrangement          blocks
 set core_utilization     0.55
 # On met1 to met4 a final 68% routed clean on this kit and 74% did not
 set final_utilization_limit 0.72
 set core_aspect          1.334
-set die_area_um2         0
+# The die is the smallest at which the blocks arrangement routes (runs
+# place_24 to place_40), above the 55% outline of 5.50 mm2.
+set die_area_um2         6600000
 set outline_limit_um2    7000000
 set die_margin           10.0
 
@@ -87,7 +89,7 @@ set routing_adjustment   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 # strips that hold the read capture registers beside each port's data pins
 # (um).
 set placement_regions    {pass_west pass_east u_*_p?}
-set pass_width           60.0
+set pass_width           130.0
 set capture_margin       10.0
 set capture_depth        20.0
 set capture_room         2400.0
@@ -108,6 +110,9 @@ set clock_cluster_size   24
 set clock_cluster_diameter 60
 set clock_sink_slew      0.22
 set hold_repair_margin   0.10
+set final_setup_margin   0.15
+set final_slew_margin    10
+set final_cap_margin     10
 set scan_in_delay_cell   sky130_fd_sc_hd__dlygate4sd3_1
 
 # ==============================================================================
@@ -115,11 +120,11 @@ set scan_in_delay_cell   sky130_fd_sc_hd__dlygate4sd3_1
 # ==============================================================================
 
 # The layer adjustments hold back 45% of met1 and 35% of met2 from the global
-# router, while the detailed router has whole layers: it cleared 3,381 tracks
-# of overflow in route_05 and 5,051 in route_08 with no violation. Detailed
-# routing starts below this limit, and its own violations are what the
-# flow's checks judge.
-set overflow_limit       20000
+# router, while the detailed router has whole layers: at four lanes it
+# cleared 12,496 tracks of overflow at 6.99 mm2 and about 23,000 at 6.6 mm2
+# (place_24.rst). Detailed routing starts below this limit, and its own
+# violations are what the flow's checks judge.
+set overflow_limit       30000
 set antenna_diode        sky130_fd_sc_hd__diode_2
 set antenna_margin       30
 set antenna_repeater     sky130_fd_sc_hd__buf_8
