@@ -1,79 +1,314 @@
-==================================
+=================================
 Cavaillon-PCV integration notes
-==================================
+=================================
 
 1. Block
 ========
 
-Cavaillon-PCV is delivered as the hard block ``pcv_top`` in sky130hd, with
-one instance on the chip. The hand-off views are built by ``make`` from the
-repository. Ports, registers and their behaviour are specified in
-*Cavaillon-PCV interface*, and the function in *Cavaillon-PCV block
-specification*.
+Cavaillon-PCV (``pcv_top``) measures the pulse-compression quality of radar
+pulses and returns one 128-bit record per pulse, with peak delay, -3 dB
+mainlobe width, peak sidelobe level and integrated sidelobe ratio. It is one
+flat hard block in sky130hd with 15 SRAM macros and four butterfly lanes,
+set up through an APB4 slave on its own clock. A 265-bit raw-capture bus
+crosses it from west to east in exactly two core_clk cycles.
 
-2. Views
-========
+The function is given in *Cavaillon-PCV block specification* and the ports
+and registers in *Cavaillon-PCV interface*.
 
-The table lists the views and where the Makefile writes them. A view marked
-open is not produced yet (see the README's status).
+``make views`` writes the views of the base revision from the laid-out
+database, and ``make eco`` writes the GDS and netlist of the ECO revision.
+The files lie under build/. Each Liberty model is written in a session of
+its own, with only that corner's cell library and the typical SRAM models
+loaded. SPEF, LEF, netlist and the func constraints come from the slow
+session. The views are listed below.
 
-=================== =============================================== ===========
-View                File                                            State
-=================== =============================================== ===========
-Netlist             build/flow/synth/pcv_top.v (synthesis)          built
-Constraints         constraints/func.sdc, constraints/shift.sdc     committed
-Pin order           flow/pin_order                                  committed
-Layout database     build/flow/route/pcv_top.def                    open
-GDS                 build/flow/final/pcv_top.gds                    open
-LEF, Liberty, SPEF  build/flow/views/                               open
-=================== =============================================== ===========
+======== ================================ ======================================
+View     File                             Content
+======== ================================ ======================================
+GDS      flow/handoff/pcv_top.gds         base revision, rounding half up
+GDS      eco/final/pcv_top.gds            ECO revision, rounding half to even
+Netlist  flow/handoff/pcv_top.v           laid-out netlist, base revision
+Netlist  eco/final/pcv_top.v              laid-out netlist, ECO revision
+LEF      flow/handoff/pcv_top.lef         abstract, the same for both revisions
+Liberty  flow/handoff/pcv_top_slow.lib    ss, 100 C, 1.60 V, mode func
+Liberty  flow/handoff/pcv_top_typical.lib tt, 25 C, 1.80 V, mode func
+Liberty  flow/handoff/pcv_top_fast.lib    ff, -40 C, 1.95 V, mode func
+SPEF     flow/handoff/pcv_top.spef        extracted with the kit's maximum rules
+SDC      flow/handoff/pcv_top_func.sdc    mode func
+SDC      flow/handoff/pcv_top_shift.sdc   mode shift
+======== ================================ ======================================
 
-3. Clocks and resets
-====================
+The LEF is written with every layer that the block uses covered by an
+obstruction.
 
-core_clk (106 MHz) and apb_clk (50 MHz) are asynchronous to each other. Both
-enter on the south edge. Port budgets count from the mean clock arrival at the
-block's port registers, so the chip's clock tree must balance to that mean.
-Each reset is asynchronous, active low, and must be held low for at least
-80 ns. Either reset may be asserted alone. After a core reset software waits
-for STATUS.CORE_READY before it accesses remote registers.
-
-4. Power
-========
-
-The block's power pins are met5 horizontal straps on the chip grid's pitch,
-which also feed every SRAM ring. Signals use met1 to met4 only, and met5 is
-left to the chip grid and top-level routes outside the straps. The block's
-static IR drop budget is 3% per rail at its own pins, counting 9 mW per SRAM.
-The chip grid's drop to those pins adds to it, so the chip budget must leave
-room for both. Every SRAM figure rests on typical-only models and is an
-estimate.
-
-5. Software sequence
-====================
-
-1. Wait for STATUS.CORE_READY.
-2. With CTRL.ENABLE at 0 and STATUS.DRAINED at 1, load the 256 twiddle
-   entries, and write SETUP, CHIRP_START and CHIRP_RATE.
-3. Set IRQ_ENABLE, then CTRL.ENABLE.
-4. Read records from the result stream. IRQ_STATUS.RECORD is set after each.
-5. To change the setup, clear CTRL.ENABLE and wait for STATUS.DRAINED.
-
-A core reset alone returns the remote registers to 0 while CTRL.ENABLE keeps
-its value, so software must rewrite the setup after it. The twiddle table is
-kept.
-
-6. Test
+2. Pins
 =======
 
-In mode shift scan_en and scan_mode are 1. The 16 chains run from scan_in[i]
-to scan_out[i]. Chains 0 to 14 are on core_clk and chain 15 on apb_clk. The
-SRAMs are deselected in test mode and are not covered by the chains.
+The pins are placed in the written pin order of the layout scripts. West and
+east groups run from the south corner northwards, and north and south groups
+from the west corner eastwards. A bus runs from bit 0 at the start of its
+group. Each group is spread evenly over its span and placed on the track
+grid of its layer. West and east pins are on met3 (0.68 um pitch), and north
+and south pins on met2 (0.46 um pitch). A span is given as a fraction of the
+die edge. The pass-through span is instead measured from the south edge of
+the core and is 181 um long, from 5 to 186 um. The core lies 10 um inside
+the die, rounded up to whole sites and rows.
 
-7. ECO revision
+The west edge holds the pass-through inputs and the sample input.
+
+===== ================================================== ============ ====
+Order Ports, in order                                    Span         Pins
+===== ================================================== ============ ====
+1     pt_in_data[0:255], pt_in_side[0:7], pt_in_valid    5 to 186 um  265
+2     s_axis_tvalid, s_axis_tlast, s_axis_tready,        0.52 to 0.62 35
+      s_axis_tdata[0:31]
+===== ================================================== ============ ====
+
+The east edge holds the pass-through outputs and the result stream.
+
+===== ================================================== ============ ====
+Order Ports, in order                                    Span         Pins
+===== ================================================== ============ ====
+1     pt_out_data[0:255], pt_out_side[0:7], pt_out_valid 5 to 186 um  265
+2     res_valid, res_last, res_ready, res_data[0:63]     0.60 to 0.72 67
+===== ================================================== ============ ====
+
+The pass-through groups of the west and east edges list the same bits in the
+same order over the same span, so every pt_out pin leaves at the height of
+its pt_in pin and the bus runs straight across the block. The neighbours
+must keep this order, with data bit 0 at the south end and valid at the
+north end.
+
+The north edge holds the APB slave and the interrupt in one group.
+
+===== ================================================== ============ ====
+Order Ports, in order                                    Span         Pins
+===== ================================================== ============ ====
+1     irq, apb_psel, apb_penable, apb_pwrite,            0.64 to 0.73 89
+      apb_pprot[0:2], apb_pstrb[0:3], apb_paddr[0:11],
+      apb_pwdata[0:31], apb_prdata[0:31], apb_pready,
+      apb_pslverr
+===== ================================================== ============ ====
+
+The south edge holds the clocks, the resets and the scan ports.
+
+===== ================================================== ============ ====
+Order Ports, in order                                    Span         Pins
+===== ================================================== ============ ====
+1     scan_in[0:15]                                      0.30 to 0.42 16
+2     scan_en, core_rst_n, core_clk, apb_clk, apb_rst_n, 0.44 to 0.56 6
+      scan_mode
+3     scan_out[0:15]                                     0.58 to 0.70 16
+===== ================================================== ============ ====
+
+3. Port budgets
 ===============
 
-The ECO revision rounds the butterfly outputs half to even. It changes the
-measured sidelobe floor slightly, and it is delivered beside the base
-revision for the instrument customer's approval. Pins, macros, power grid and
-clock tree are those of the base revision.
+The table gives the delays outside the block that the constraints of mode
+func assume. An input may arrive up to its budget after the clock edge, and
+an output must be valid its budget before the next edge. Once the clock tree
+is built, the edge is taken at the mean clock arrival at the block's
+registers (``at_mean_arrival`` in the constraints). The chip's clock tree
+must therefore line up the neighbours' clock with this mean arrival, which
+includes the block's own clock latency (section 9). The minimum delay of
+every budget is 0 ns.
+
+============ === ============================================= ======== ======
+Interface    Dir Ports                                         Clock    Budget
+============ === ============================================= ======== ======
+Samples      in  s_axis_tdata, s_axis_tvalid, s_axis_tlast     core_clk 3.3 ns
+Samples      out s_axis_tready                                 core_clk 3.3 ns
+Pass-through in  pt_in_data, pt_in_side, pt_in_valid           core_clk 4.2 ns
+Pass-through out pt_out_data, pt_out_side, pt_out_valid        core_clk 4.2 ns
+Results      in  res_ready                                     core_clk 4.7 ns
+Results      out res_data, res_valid, res_last                 core_clk 4.7 ns
+APB          in  apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_clk  8.0 ns
+                 apb_pwdata, apb_pstrb, apb_pprot
+APB          out apb_prdata, apb_pready, apb_pslverr, irq      apb_clk  8.0 ns
+============ === ============================================= ======== ======
+
+Every input is driven by a sky130_fd_sc_hd__buf_2 and every output drives
+20 fF. The design's transition limit is 0.75 ns. Cell and net delays are
+derated by 5% early and late.
+
+The constraints also hold the exceptions below. Each is a maximum delay without
+clock latency and without a hold check.
+
+========================== ===== ========= =================================
+Paths                      Mode  Bound     Reason
+========================== ===== ========= =================================
+from core_rst_n, apb_rst_n both  one core  asserted asynchronously, released
+                                 period    through the reset synchronizers
+apb_clk to core_clk, and   both  one core  a toggle handshake holds the
+back                             period    words until two synchronizer
+                                           stages have passed
+scan_in, scan_out          func  9.43 ns   no data while scan_en is 0
+functional ports           shift 50 ns     every flop loads its scan input
+========================== ===== ========= =================================
+
+4. Clocks
+=========
+
+The two clocks enter on the south edge and are asynchronous to each other.
+Every crossing passes two-flop synchronizers or the toggle handshake of the
+clock-domain bridge, bounded as section 3 gives. The constraints propagate
+the clocks once the tree is built, and the block's clock trees use met3 and
+met4. The table gives the periods and uncertainties.
+
+========= ================= ============== =========== =========== =======
+Clock     func period       shift period   Setup func  Setup shift Hold
+========= ================= ============== =========== =========== =======
+core_clk  9.43 ns (106 MHz) 50 ns (20 MHz) 0.30 ns     0.60 ns     0.05 ns
+apb_clk   20 ns (50 MHz)    50 ns (20 MHz) 0.60 ns     0.60 ns     0.05 ns
+========= ================= ============== =========== =========== =======
+
+The constraints define no generated clock. The clock gates are latch-based
+gating cells of the kit behind a wrapper, and a gated clock is timed as its
+source clock.
+
+5. Resets
+=========
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer of their own clock, which scan_mode bypasses. The table gives
+the reset pins.
+
+=========== ====== ========== ================================
+Pin         Active Domain     Minimum assertion
+=========== ====== ========== ================================
+core_rst_n  low    core_clk   80 ns (8 core_clk cycles)
+apb_rst_n   low    apb_clk    80 ns (4 apb_clk cycles)
+=========== ====== ========== ================================
+
+The clock-domain bridge is reset by the AND of both pins through one
+synchronizer in each domain that has no asynchronous clear, so each half of
+the bridge enters and leaves reset at an edge of its own clock. Both clocks
+must therefore run while either reset is low. The 80 ns let every
+synchronizer see the reset low for at least two edges and put both halves of
+the bridge in reset together before either is released.
+
+The table gives what each reset does alone (*Cavaillon-PCV interface*,
+section 6).
+
+=========== ==================================================================
+Reset       Outcome
+=========== ==================================================================
+core_rst_n  The core_clk logic, the bridge and the remote registers are reset,
+            so software must write the setup again. s_axis_tready, res_valid
+            and pt_out_valid are 0 while it is low and for two core_clk
+            cycles after release. Pulses and records in the
+            core are lost and SEQ restarts at 0. If CTRL.ENABLE stays 1, the
+            samples after release are discarded up to the first tlast and the
+            pulse is counted. The twiddle table, the local registers and irq
+            are kept. Remote accesses end with PSLVERR until
+            STATUS.CORE_READY is 1.
+apb_rst_n   The apb_clk logic and the bridge are reset, and irq is 0 while it
+            is low. CTRL.ENABLE becomes 0, so the core finishes the pulses it
+            holds, delivers their records and takes no new pulse. The remote
+            registers and the twiddle table are kept.
+Both        The block starts from its reset state.
+=========== ==================================================================
+
+6. Modes and scan
+=================
+
+The block has two modes, set by case analysis on scan_en and scan_mode. The
+table gives them.
+
+====== ======= ========= =========== =================== ==========
+Mode   scan_en scan_mode Clock gates Reset synchronizers SRAMs
+====== ======= ========= =========== =================== ==========
+func   0       0         functional  in use              in use
+shift  1       1         open        bypassed            deselected
+====== ======= ========= =========== =================== ==========
+
+Every flop is swapped for a scan flop after the floorplan and stitched into
+one of 16 chains after global placement, so only the laid-out netlist holds
+the chains. Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 14 are
+on core_clk and chain 15 is on apb_clk. Shift runs at 20 MHz on both clocks.
+The SRAMs are not in any chain. The scan ports are listed below, and the
+chain lengths are given in section 9.
+
+========== === ===== ============================== ============================
+Port       Dir Width Function                       Budget in shift
+========== === ===== ============================== ============================
+scan_en    in  1     shift enable, 0 in func        held at 1
+scan_mode  in  1     test mode, 0 in func           held at 1
+scan_in    in  16    chain inputs                   20 ns, bits 0 to 14 on
+                                                    core_clk, bit 15 on apb_clk
+scan_out   out 16    chain outputs, undefined in    20 ns, as scan_in
+                     func
+========== === ===== ============================== ============================
+
+7. Power
+========
+
+The supply pins vccd1 and vssd1 are met5 straps, 3.20 um wide at a pitch of
+68.00 um, across the whole block. Below them lie met4 straps, 1.60 um wide at
+a pitch of 54.40 um over the cell area, and met1 rails of 0.48 um. The met5
+straps cross the met4 ring of every SRAM and connect to it there. Signals are
+routed on met1 to met4 only, since met5 belongs to the chip's grid and to
+top-level routes, and the block uses met5 for its supply straps alone.
+
+The static IR drop limit of the block is 3% per rail, measured from its met5
+pins. This is the block's share of the limit, and the drop of the chip's
+grid up to those pins adds to it. The analysis counts 9 mW for each SRAM
+(135 mW for the 15 macros). The power estimate takes the activity of the
+cells from the testbench's workload run.
+
+The SRAM models are typical only. They are loaded at every corner, with a
+10% derate on their arcs, so every SRAM timing and power figure is an
+estimate.
+
+8. ECO revision
+===============
+
+The ECO revision rounds every butterfly output half to even instead of half
+up, in every lane and every pass (*Cavaillon-PCV block specification*,
+sections 5.2 and 10). Each lane gets four flops that keep whether any bit
+below the half bit is set, and its rounding stage is rewired. The sixteen new
+flops take an existing clock leaf of their pipeline stage and join its scan
+chain. At most 400 cells may be added or moved.
+
+The pins, the pin order, the outline, the macros, the power grid and the
+clock tree are those of the base revision, and cells outside the rounding
+stages keep their places. The ECO revision is delivered as a second set of
+views, its GDS and laid-out netlist, which share the base revision's LEF and
+constraints. Its laid-out netlist is checked for equivalence with the
+changed RTL, and it has its own sign-off configuration with the same limits.
+
+9. Layout figures
+=================
+
+The table gives the figures of the released layout of the base revision.
+
+====================================== ==================================
+Figure                                 Value
+====================================== ==================================
+Die size and core size                 to be filled from the release run
+Die area                               to be filled from the release run
+Starting utilization                   to be filled from the release run
+Final utilization                      to be filled from the release run
+Clock latency, core_clk                to be filled from the release run
+Clock latency, apb_clk                 to be filled from the release run
+Clock skew, core_clk                   to be filled from the release run
+Clock skew, apb_clk                    to be filled from the release run
+Scan chain lengths, chains 0 to 14     to be filled from the release run
+Scan chain length, chain 15            to be filled from the release run
+Setup and hold slack, func, slow       to be filled from the release run
+Setup and hold slack, func, typical    to be filled from the release run
+Setup and hold slack, func, fast       to be filled from the release run
+Setup and hold slack, shift, slow      to be filled from the release run
+Setup and hold slack, shift, typical   to be filled from the release run
+Setup and hold slack, shift, fast      to be filled from the release run
+Static IR drop, vccd1 and vssd1        to be filled from the release run
+Power, func                            to be filled from the release run
+====================================== ==================================
+
+10. What was run
+================
+
+The results of the sign-off run are given in the README's table of targets
+and results. The four-state simulation of the RTL in the simulator and the
+scan shift simulation through every chain of the laid-out netlist are the
+project's own scripts, run beside the sign-off command.
