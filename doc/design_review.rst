@@ -229,3 +229,143 @@ outcome in the same form as section 1.
        cycle after release and again while 1, records equal to the model's),
        and ``test=apb_reset``. A copy whose setup registers take the APB reset
        fails both.
+
+3. Four-lane floorplan revision
+===============================
+
+The floorplan of the first full pass held two lanes only. Its revision at
+four lanes, with the measurement's frame words taken at the read crossbar,
+was reviewed twice with only the requirements and the changed plan: once as
+a plan (R19 to R23) and once with the budgets of the first two arrangements
+(R24 to R33). The run records in ``runs/place_24.rst`` hold the budgets and
+results named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R19
+     - The 2 kB macros cannot join a row of four banks, so four macro rows
+       stack to about 1,790 um of the 2,023 um core and leave one lane band
+       of about 235 um between the bank rows, too little for the lanes, the
+       crossbars and the pass-through.
+     - high
+     - Every arrangement gets a height, area and track budget before its
+       run. The pass-through has a strip of its own along the south edge,
+       and logic also takes the ends or the column beside the bank rows.
+     - Budgets and overflow by region of place_24 to place_38
+       (``runs/place_24.rst``, sections 1 to 3).
+   * - R20
+     - An outline above the locked 5.65 mm2, or a fall-back to two lanes,
+       would set the target by routing.
+     - high
+     - The locked die limit stays. The chosen outline is the smallest at
+       which the best four-lane arrangement routes, and its excess over the
+       limit is a listed miss with its figure, its cause and the three
+       arrangements tried.
+     - Decision in ``runs/place_24.rst``, section 4, and the rows
+       ``pcv_top:goals:die_area_um2`` and ``utilization_start`` of the
+       pending list.
+   * - R21
+     - Banks west or east of a central crossbar have no data edge towards
+       it, since the macros stay in N, FS, FN or S.
+     - medium
+     - Every bank lies directly above or below lane rows. The second
+       arrangement has two 2 x 2 bank blocks, each with its own lane strip.
+     - place_25, place_28 and place_33 to place_38 (arrangement B).
+   * - R22
+     - Halos that reach the core edge add about 0.043 mm2, so the 55% rule
+       without them starts above 55%.
+     - medium
+     - The floorplan script computes the starting utilization with the
+       halos as placed and grows the core until it holds 55%.
+     - ``flow/floorplan.tcl`` outline report and the starting utilization
+       of ``scripts/check_floorplan.py`` on the floorplan database.
+   * - R23
+     - A central crossbar must not pull the read capture registers with it,
+       since a data pin can drive about 27.6 fF.
+     - low
+     - Each read port's capture registers keep their strip at the read
+       edge, whole rows only, and are moved under their pins after global
+       placement. Only the multiplexers sit in the column.
+     - Electrical check at every SRAM data pin in the whole sign-off run.
+   * - R24
+     - The face count of the first budget left out the measurement's 256
+       frame bits, the twiddle words of far lanes and the read addresses.
+       With them arrangement A needs 928 wires across the crossbar face
+       against 321 tracks, more than any outline up to 7 mm2 gives.
+     - high
+     - Arrangement A is judged at 5.50 and 6.99 mm2 only. Arrangement B
+       keeps the crossbars, the measurement and the lanes' shared logic in
+       the column between the bank blocks, so the frame words never cross a
+       strip face. Feeding the measurement from the lanes' own operands
+       would change the read-out schedule and is not done.
+     - place_24 and place_27 (A: 146,765 and 75,765 tracks of overflow)
+       against place_28 and place_36 (B at 6.99 mm2: 9,046 and 7,807).
+   * - R25
+     - A 75 um pass-through strip has about 180 usable tracks for 265 wires
+       and the 40 port 0 pins of each south row macro.
+     - high
+     - The strip is 127 um, the south row keeps 40 um more room beside the
+       register columns, and the pins take twice their minimum span.
+     - Overflow of the pass-through strip by run (``runs/place_24.rst``,
+       section 3).
+   * - R26
+     - Any outline above the 55% one starts below 55% utilization (28.5%
+       at 6.74 mm2), a second miss beside the die area.
+     - medium
+     - Both are listed in the pending list with their figures.
+     - ``utilization_start`` and ``pcv_top:goals:die_area_um2`` in the
+       pending list.
+   * - R27
+     - The lane region would be 116% full at the 55% outline.
+     - medium
+     - No density ceiling is set by region. The placement at the 55%
+       outline is judged as it comes out, and arrangement B at 5.50 mm2
+       fails legalization.
+     - place_25 (B at 5.50 mm2: legalization 419 sites short).
+   * - R28
+     - Seven of each bank's eight port 1 address pins lie on its side and
+       port 0 edge, away from the lane rows, and are in no budget.
+     - medium
+     - Counted in the gap and channel budgets of B. The gaps between the
+       banks of a block show no overflow in the runs of B.
+     - Region "between banks" in place_28 and place_33 to place_38.
+   * - R29
+     - The rows of the first budget add up to 1.1 um more than the core,
+       and the macro tops do not lie on the 6.9 um grid.
+     - low
+     - Every macro's bottom is snapped so that its top lies 0.82 um above
+       the grid, and the north channel takes the remainder.
+     - ``flow/macros.tcl`` report of every run.
+   * - R30
+     - A 20 um capture strip does not fit the 17.9 um of rows in the south
+       row channel.
+     - low
+     - A strip holds whole rows, at most half of a shared channel, and is
+       widened to keep about twice its cells' area. Strips of 9.6 um with
+       two whole rows failed legalization in place_30 and place_32.
+     - place_30 and place_32 against place_33 to place_36.
+   * - R31
+     - Pins spread at 0.72 um lie off the met3 grid.
+     - low
+     - Every pin is snapped to a met3 track.
+     - ``flow/pins.tcl`` and the pin checks of
+       ``scripts/check_floorplan.py``.
+   * - R32
+     - In B the write buses reach the banks through the row channels, not
+       the strip faces, and the channels had no budget.
+     - low
+     - The south row channel, which takes the lower banks' writes from the
+       column, is 90 um.
+     - Region "south row channel" in place_36 to place_38.
+   * - R33
+     - The starting utilization of the first budget was 55.6% and 55.8%.
+     - low
+     - As R22.
+     - As R22.
