@@ -194,9 +194,17 @@ outcome in the same form as section 1.
        edge (interface 6.1, specification 9).
      - RTL assertions ``access_at_clock_edge``, ``response_at_clock_edge`` and
        ``table_port_at_clock_edge``, active in every bench run and carried by
-       ``test=reset_sweep``, ``test=core_reset`` and ``test=apb_reset``. A copy
-       with the old bridge resets, or with the load port on the core reset,
-       fires them. They see only changes in the low half of a clock cycle.
+       ``test=reset_sweep``, ``test=core_reset`` and ``test=apb_reset``. Each
+       keeps the time of the last rising edge of its clock and fails on a
+       bridge line or load-port register that changes at any other time, in
+       either half of the cycle. A copy with the old bridge resets (the
+       synchronizer flops cleared by the pin, as in ``pcv_reset_sync``) stops
+       ``test=reset_sweep``, ``test=core_reset`` and ``test=apb_reset``. Run on
+       past each failure, it fails them 175 times in ``test=reset_sweep``
+       where the former low-half checks failed 85 times, and twice in
+       ``test=core_reset`` where those never failed. A copy with the load port
+       on the core reset fails ``table_port_at_clock_edge`` twice in
+       ``test=reset_sweep``, once before.
    * - R17
      - Reference FFT stage 9 and a waveform build of the next pulse need
        spectrum port 0 at the same time (five writes a cycle for four

@@ -210,10 +210,17 @@ module pcv_apb #(
   );
 
   // The bridge's answer and event lines must not follow a core reset between
-  // edges. A change while the clock is low is caught here, because
-  // zero-delay simulation shows no setup fault.
+  // edges. Zero-delay simulation shows no setup fault, so a change is caught
+  // here unless it comes in the time step of a rising edge of clk. The edge
+  // time is stored by an assertion that always holds, as in pcv_core_regs.
+  bit [63:0] edge_time;
+
+  always @(posedge clk) begin
+    edge_time_kept : assert (1'b1) edge_time = $realtobits($realtime);
+  end
+
   always @(response_valid, response_rdata, response_error, record_pulse, discard_pulse) begin
-    response_at_clock_edge : assert final ($realtime == 0 || !rst_n || clk);
+    response_at_clock_edge : assert final ($realtime == 0 || !rst_n || $realtobits($realtime) == edge_time);
   end
 
 endmodule

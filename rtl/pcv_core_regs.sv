@@ -262,17 +262,25 @@ module pcv_core_regs (
   );
 
   // Zero-delay simulation shows no setup fault, so a change away from the
-  // rising edge is caught here by the clock level: a change while the clock
-  // is low. The bridge lines must not follow an APB reset between edges.
-  // Time 0 is left out, where simulators start these blocks once.
+  // rising edge is caught here: a line may change only in the time step of a
+  // rising edge of clk. The bridge lines must not follow an APB reset between
+  // edges. Time 0 is left out, where simulators start these blocks once.
+  // The time of the last edge is stored by the pass action of an assertion
+  // that always holds, so that no system task stands outside an assertion.
+  bit [63:0] edge_time;
+
+  always @(posedge clk) begin
+    edge_time_kept : assert (1'b1) edge_time = $realtobits($realtime);
+  end
+
   always @(access_valid, access_write, access_addr, access_wdata, access_strb) begin
-    access_at_clock_edge : assert final ($realtime == 0 || !rst_n || clk);
+    access_at_clock_edge : assert final ($realtime == 0 || !rst_n || $realtobits($realtime) == edge_time);
   end
 
   // The table outlives a core reset, so its load port keeps to the edge in
   // reset too
   always @(twl_en_q, twl_we_q, twl_addr_q, twl_wdata_q, twl_wmask_q) begin
-    table_port_at_clock_edge : assert final ($realtime == 0 || clk);
+    table_port_at_clock_edge : assert final ($realtime == 0 || $realtobits($realtime) == edge_time);
   end
 
 endmodule
