@@ -299,3 +299,14 @@ takes at most 19,200/LANES core_clk cycles per pulse in steady state, about
 In mode shift scan_en and scan_mode are 1, every clock gate is open, the
 reset synchronizers are bypassed and every SRAM is deselected. The 16 chains
 run from scan_in[i] to scan_out[i]. In func scan_out is not defined.
+
+With scan_mode at 1 and scan_en at 0, as in the capture cycles of a scan
+test, the block works as in func except that every SRAM is deselected, so
+records are not defined. Each reset pin then acts on its logic directly, on
+release as on assertion, and the synchronizer delays of section 6 fall away.
+The pass-through carries every beat from the one offered at the first
+core_clk edge after core_rst_n rises. After a core reset alone with ENABLE at
+1, s_axis_tready rises two core_clk cycles earlier than in func. A local
+access that starts in the first apb_clk cycle after apb_rst_n rises has no
+wait state. Either pin then resets both halves of the clock-domain bridge at
+once, not at their clock edges.
