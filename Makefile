@@ -161,7 +161,7 @@ $(ROUTED): $(ROUTE_DIR)/inputs.sha
 # Antennas: the routed DEF checked by the open tools, repeaters where it fails
 # ==============================================================================
 
-ANTENNA_TCL := flow/antenna.tcl flow/antenna_check.tcl flow/views.tcl flow/settings.tcl
+ANTENNA_TCL := flow/antenna.tcl flow/antenna_check.tcl flow/repair.tcl flow/views.tcl flow/settings.tcl
 
 $(ANTENNA_DIR)/inputs.sha: $(ROUTED) FORCE
 	$(call write_stamp,$(ROUTED) $(ANTENNA_TCL) $(SDC_FILES),THREADS=$(THREADS) CHECK=$(CHECK_TECH_LEF) $(CHECK_CELL_LEF) RCX=$(RCX_RULES))

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/views.tcl
+source flow/repair.tcl
 
 set out $env(STAGE_DIR)
 file mkdir $out
@@ -63,24 +64,40 @@ if {[dict size $violations]} {
             -location [list $x $y] -buffer_name antenna_repeater]
     }
 
-    # A repeater takes the long wire on its own input, so the driver of that
-    # wire and the timing behind it are repaired again, in this order, before
-    # the nets are routed.
-    set_dont_touch $repeaters
-    estimate_parasitics -global_routing
-    repair_design -case_ports -slew_margin $final_slew_margin -cap_margin $final_cap_margin
-    repair_timing -setup -skip_pin_swap -setup_margin $final_setup_margin
-    repair_timing -hold -hold_margin $hold_repair_margin
-    unset_dont_touch $repeaters
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
     detailed_route -output_drc $out/drc.rpt -verbose 1
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
 }
 puts "antenna: [llength $repeaters] repeaters"
+
+# ==============================================================================
+# Repair on the extracted routes
+# ==============================================================================
+
+# A repeater takes the long wire on its own input, so the driver of that wire
+# and the timing behind it are repaired again, on extracted wires, because a
+# repair on global routes here lost 0.2 ns of setup once routed. Each round
+# reroutes the nets that it touched, which costs some of the slack gained, so
+# there are two.
+if {[llength $repeaters]} { set_dont_touch $repeaters }
+for {set round 1} {$round <= 2} {incr round} {
+    extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+    remove_fillers
+    global_route -start_incremental
+    repair_electrical $final_slew_margin $final_cap_margin
+    repair_timing -setup -skip_pin_swap -setup_margin $final_setup_margin
+    repair_timing -hold -hold_margin $hold_repair_margin
+    repair_electrical $final_slew_margin $final_cap_margin
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc_repair$round.rpt -verbose 1
+}
+if {[llength $repeaters]} { unset_dont_touch $repeaters }
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 save_stage $out antenna
 write_db      $out/pcv_top.odb

@@ -54,6 +54,34 @@ signoff_02                sign-off   stopped  n/a       n/a     n/a        n/a  
 signoff_03                sign-off   +0.06    0         +0.11   n/a        0     0.765      `route_08.rst`_
 route_10                  routed     -0.45    -1.4      -0.01   11,517     0     n/a        `route_08.rst`_
 eco_01                    ECO        -0.01    -0.02     +0.11   n/a        0     n/a        `eco_01.rst`_
+synth_04                  synthesis  n/a      n/a       n/a     n/a        n/a   0.669      `place_24.rst`_
+place_24                  placement  -0.09    n/a       n/a     146,765    n/a   n/a        `place_24.rst`_
+place_25                  placement  stopped  n/a       n/a     n/a        n/a   n/a        `place_24.rst`_
+place_26                  placement  -0.72    -12.4     n/a     189,234    n/a   n/a        `place_24.rst`_
+place_27                  placement  +0.19    0         n/a     75,765     n/a   0.918      `place_24.rst`_
+place_28                  placement  +0.47    0         n/a     9,046      n/a   0.894      `place_24.rst`_
+place_29                  placement  -0.06    -0.2      n/a     81,581     n/a   0.902      `place_24.rst`_
+place_30                  placement  stopped  n/a       n/a     n/a        n/a   n/a        `place_24.rst`_
+place_31                  placement  +0.26    0         n/a     45,948     n/a   0.896      `place_24.rst`_
+place_32                  placement  stopped  n/a       n/a     n/a        n/a   n/a        `place_24.rst`_
+place_33                  placement  +0.30    0         n/a     54,395     n/a   n/a        `place_24.rst`_
+place_34                  placement  +0.53    0         n/a     27,572     n/a   n/a        `place_24.rst`_
+place_35                  placement  +0.45    0         n/a     20,566     n/a   n/a        `place_24.rst`_
+place_36                  placement  +0.54    0         n/a     7,807      n/a   n/a        `place_24.rst`_
+place_37                  placement  +0.47    0         n/a     30,895     n/a   n/a        `place_24.rst`_
+place_38                  placement  +0.42    0         n/a     25,139     n/a   n/a        `place_24.rst`_
+place_39                  placement  +0.62    0         n/a     10,574     n/a   n/a        `place_24.rst`_
+place_40                  placement  +0.58    0         n/a     22,388     n/a   0.898      `place_24.rst`_
+place_41                  placement  +0.42    0         n/a     10,248     n/a   n/a        `place_24.rst`_
+place_42                  placement  +0.58    0         n/a     8,095      n/a   n/a        `place_24.rst`_
+place_43                  placement  +0.35    0         n/a     57,148     n/a   n/a        `place_24.rst`_
+route_11                  routed     stopped  n/a       n/a     n/a        1,350 n/a        `place_24.rst`_
+route_12                  global rt. -1.02    -68.2     -0.04   23,137     n/a   n/a        `place_24.rst`_
+route_13                  routed     -0.00    0         +0.12   12,496     0     n/a        `place_24.rst`_
+route_14                  routed     +0.00    0         +0.12   21,111     0     n/a        `place_24.rst`_
+route_15                  routed     stopped  n/a       n/a     n/a        1,704 n/a        `place_24.rst`_
+route_16                  routed     -0.13    n/a       +0.13   8,997      0     n/a        `place_24.rst`_
+route_17                  global rt. n/a      -1.0      n/a     60,517     n/a   n/a        `place_24.rst`_
 ========================= ========== ======== ========= ======= ========== ===== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -76,3 +104,4 @@ repair; their clock tree figures are in their record.
 .. _route_05.rst: route_05.rst
 .. _route_08.rst: route_08.rst
 .. _eco_01.rst: eco_01.rst
+.. _place_24.rst: place_24.rst

@@ -130,3 +130,47 @@ Pass-through strip     3,552    3,596    2,890    4,479
 Other                  1,775    639      155      245
 Total                  27,572   20,566   7,807    9,046
 ====================== ======== ======== ======== ========
+
+4. Route trials and decision
+============================
+
+The best placements were taken through the clock tree and the route stage
+(global route, repair, detailed route, repair on extracted wires) on three
+threads. The table gives the outcome.
+
+======== ========== ====== ============ ================ ========= ==========================
+Run      Placement  Die    Route-stage  Router           WNS (ns)  Note
+                    (mm2)  overflow     violations
+======== ========== ====== ============ ================ ========= ==========================
+route_11 place_36   6.993  n/a          1,350 (stopped)  n/a       pin corners
+route_12 place_35   6.596  23,137       stopped          n/a       over the 20,000 limit
+route_13 place_39   6.993  12,496       0                -0.00
+route_14 place_40   6.596  21,111       0                +0.00
+route_15 place_41   6.596  n/a          1,704 (stopped)  n/a       360 um pin span
+route_16 place_42   6.993  8,997        0                -0.13     360 um pin span
+route_17 place_43   6.295  60,517       not started      n/a
+======== ========== ====== ============ ================ ========= ==========================
+
+The router's violations of route_11 lay almost all in two 250 um squares at
+the south-west and south-east corners, where 265 pass-through pins on every
+met3 track met the 60 um register columns and the input and output buffers
+(12,223 of 12,289 at its fifth iteration). Register columns of 130 um
+removed them (route_13 and route_14). Spreading the pins over twice the span
+took the placement's overflow down, but the router did worse at 6.6 mm2
+(route_15), so the span stayed at 181 um.
+
+The decision follows the order of preference. No arrangement places within
+reach of routing at the 55% outline (5.50 mm2). Arrangement B is the best of
+the three at both outlines tried for all three, and it routes with no
+violation at 6.6 mm2 (route_14) but overflows by 60,517 tracks at 6.3 mm2
+(route_17). The outline is therefore B at 6.6 mm2: a die of 2961.02 x
+2227.68 um (6.596 mm2), core 2940.78 x 2205.92 um, core aspect 1.333, and a
+starting utilization of 30.5% by the floorplan script. It exceeds the locked
+5.65 mm2 by 0.946 mm2 and misses the 55% starting utilization, and both
+misses are listed in the pending items with this record as their cause.
+What would have to change to reach the locked outline is the wiring of the
+crossbars: at 5.5 mm2 the lane rows between two bank rows give about 48 um
+of rows, against about 300 um that the crossbar faces of four lanes need.
+
+Not run: arrangement A and C between 5.5 and 6.99 mm2, since both
+overflowed by more than 75,000 tracks at 6.99 mm2, and B at 6.4 or 6.5 mm2.
