@@ -176,6 +176,16 @@ $(LAID_OUT): $(ANTENNA_DIR)/inputs.sha
 	env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$@ \
 	    ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \
 	    $(CHECKER) -log $(ANTENNA_DIR)/check_final.log flow/antenna_check.tcl > /dev/null
+	@# The repair rounds can leave a net of their own over the rule: it gets a
+	@# repeater in a second pass, without repair.
+	if grep -q VIOLATED $(ANTENNA_DIR)/antenna.rpt; then \
+	    env $(CORNER_ENV) ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb STAGE_DIR=$(ANTENNA_DIR) REPAIR_ROUNDS=0 \
+	        ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \
+	        $(PNR) -log $(ANTENNA_DIR)/antenna_pass2.log flow/antenna.tcl > /dev/null && \
+	    env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$@ \
+	        ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \
+	        $(CHECKER) -log $(ANTENNA_DIR)/check_final.log flow/antenna_check.tcl > /dev/null; \
+	fi
 	@cat $(ANTENNA_DIR)/summary.rpt
 	@grep -h 'Found .* net violations' $(ANTENNA_DIR)/check.log $(ANTENNA_DIR)/check_final.log
 

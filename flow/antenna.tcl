@@ -80,8 +80,9 @@ puts "antenna: [llength $repeaters] repeaters"
 # repair on global routes here lost 0.2 ns of setup once routed. Each round
 # reroutes the nets that it touched, which costs some of the slack gained, so
 # there are two.
+set rounds [expr {[info exists env(REPAIR_ROUNDS)] ? $env(REPAIR_ROUNDS) : 2}]
 if {[llength $repeaters]} { set_dont_touch $repeaters }
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
     extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
     remove_fillers
     global_route -start_incremental
@@ -95,6 +96,7 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route -output_drc $out/drc_repair$round.rpt -verbose 1
 }
 if {[llength $repeaters]} { unset_dont_touch $repeaters }
+remove_fillers
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -130,6 +132,7 @@ puts $summary [format "setup WNS                %10.3f ns" [sta::worst_slack -ma
 puts $summary [format "setup TNS                %10.1f ns" [sta::total_negative_slack -max]]
 puts $summary [format "hold WNS                 %10.3f ns" [sta::worst_slack -min]]
 puts $summary [format "hold TNS                 %10.1f ns" [sta::total_negative_slack -min]]
-puts $summary [format "antenna repeaters        %10d" [llength $repeaters]]
+set repeater_count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] antenna_repeater*]]
+puts $summary [format "antenna repeaters        %10d" $repeater_count]
 puts $summary [format "router violations        %10d" [count_markers $out/drc_final.rpt]]
 close $summary
