@@ -12,8 +12,9 @@ import sys
 from collections import defaultdict
 
 LANE_PREFIX = re.compile(r"^(u_transform\.g_lane\[(\d+)\]\.u_lane\.)u_round\.")
-SOURCE_FLOP = re.compile(r"\.u_lane\.(x0_s4|x1_s4|x0_low_s4|x1_low_s4|step_s4|x1_enable_s4|valid_s4"
+SOURCE_FLOP = re.compile(r"\.u_lane\.(x0_s4|x1_s4|product_low_s4|forward_s4|step_s4|x1_enable_s4|valid_s4"
                          r"|product_s3|forward_s3)(?:\[(\d+)\])?\$")
+STICKY_FLOP = r"(product_low_s4|forward_s4)(?:\[(\d)\])?\$"
 XW = 33
 LOW = 14
 KEPT = XW - LOW
@@ -200,14 +201,29 @@ def product(rng):
     return value
 
 
+def shared_low(rng, row):
+    # Below bit 14, x0 and x1 of a component share the sticky flop, and x0 of
+    # a forward butterfly has no bit set there
+    mask = (1 << LOW) - 1
+    for index in range(2):
+        x0, x1 = row["x"][index], row["x"][2 + index]
+        if row["forward"] or not x1 & mask:
+            x0 &= ~mask
+        elif not x0 & mask:
+            x0 |= 1 << rng.randrange(LOW)
+        row["x"][index] = x0
+
+
 def stimulus(seed):
     rng = random.Random(seed)
     rows = []
     for _ in range(VECTORS):
         step = rng.randrange(4)
-        rows.append({"step": step, "x1_enable": rng.randint(0, 1), "valid": rng.randint(0, 1),
-                     "x": [component(rng, step) for _ in range(4)],
-                     "product": [product(rng), product(rng)], "forward": rng.randint(0, 1)})
+        row = {"step": step, "x1_enable": rng.randint(0, 1), "valid": rng.randint(0, 1),
+               "x": [component(rng, step) for _ in range(4)],
+               "product": [product(rng), product(rng)], "forward": rng.randint(0, 1)}
+        shared_low(rng, row)
+        rows.append(row)
     return rows
 
 
@@ -231,7 +247,7 @@ def expected(row):
 
 def sticky_expected(row):
     low = [int(value & ((1 << LOW) - 1) != 0) for value in row["product"]]
-    return {"x0_low_s4": [bit & (1 - row["forward"]) for bit in low], "x1_low_s4": low}
+    return {"product_low_s4": low, "forward_s4": [row["forward"]]}
 
 
 def pack(bits):
@@ -253,9 +269,10 @@ def input_values(netlist, inputs, rows):
             part = (0 if kind == "x0_s4" else 2) + index // KEPT
             bit = LOW + index % KEPT
             column = [(row["x"][part] >> bit) & 1 for row in rows]
-        elif kind in ("x0_low_s4", "x1_low_s4"):
-            part = (0 if kind == "x0_low_s4" else 2) + index
-            column = [int(row["x"][part] & ((1 << LOW) - 1) != 0) for row in rows]
+        elif kind == "product_low_s4":
+            column = [int(row["x"][2 + index] & ((1 << LOW) - 1) != 0) for row in rows]
+        elif kind == "forward_s4":
+            column = [row["forward"] for row in rows]
         elif kind == "product_s3":
             column = [(row["product"][index // XW] >> (index % XW)) & 1 for row in rows]
         elif kind == "forward_s3":
@@ -285,9 +302,9 @@ def targets(netlist, prefix):
 def sticky_targets(netlist, prefix):
     flops = {}
     for name, (master, pins) in netlist.instances.items():
-        match = re.match(re.escape(prefix) + r"(x[01]_low_s4)\[(\d)\]\$", name)
+        match = re.match(re.escape(prefix) + STICKY_FLOP, name)
         if match and netlist.sequential(name) and "D" in pins:
-            flops[name] = (match.group(1), int(match.group(2)), netlist.source(pins["D"]))
+            flops[name] = (match.group(1), int(match.group(2) or 0), netlist.source(pins["D"]))
     return flops
 
 
@@ -330,19 +347,23 @@ POINTS = (("sum",), ("half",), ("sum", "half"))
 
 
 def sticky_flops(netlist, prefix, reference, sources, cell, edits):
-    # Four new stage-4 flops hold whether any bit below bit 14 of a post-adder
-    # component is set. A bit pattern and its negation have the same lowest
-    # set bit, so each is the OR of the product's low bits, and x0 is zero in
-    # a forward butterfly.
+    # Two new stage-4 flops hold whether any bit below bit 14 of the real and
+    # the imaginary product is set, and a third holds the forward mode. A
+    # value and its negation have the same lowest set bit, so each serves
+    # x0 and x1 of its component, and x0 of a forward butterfly is (a + b) *
+    # 2^15 with no bit set there.
+    wanted = {("product_low_s4", index): "%sproduct_low_s4[%d]$" % (prefix, index) for index in range(2)}
+    wanted[("forward_s4", 0)] = "%sforward_s4$" % prefix
     names = {}
-    for kind in ("x0_low_s4", "x1_low_s4"):
-        for index in range(2):
-            wanted = "%s%s[%d]$" % (prefix, kind, index)
-            found = [name for name in (reference.instances if reference else ()) if name.startswith(wanted)]
-            names[(kind, index)] = found[0] if found else wanted + "_DFF_P_"
+    for key, start in wanted.items():
+        found = [name for name in (reference.instances if reference else ()) if name.startswith(start)]
+        names[key] = found[0] if found else start + "_DFF_P_"
+
     sticky = {}
     base = prefix + "eco_sticky"
-    forward = sources[("forward_s3", 0)]
+    forward = prefix + "forward_s4"
+    cell(names[("forward_s4", 0)], "sky130_fd_sc_hd__sdfxtp_1", D=sources[("forward_s3", 0)], Q=forward)
+    edits.append("flop %s %sstep_s4[" % (names[("forward_s4", 0)], prefix))
     for index in range(2):
         bits = [sources[("product_s3", index * XW + bit)] for bit in range(LOW)]
         tag = "%s%d_" % (base, index)
@@ -354,13 +375,13 @@ def sticky_flops(netlist, prefix, reference, sources, cell, edits):
             cell(groups[-1], master, X=groups[-1], **pins)
         low = tag + "any"
         cell(low, "sky130_fd_sc_hd__or4_1", X=low, **dict(zip("ABCD", groups)))
-        cell(tag + "x0", "sky130_fd_sc_hd__and2b_1", A_N=forward, B=low, X=tag + "x0")
-        for kind, data in (("x0_low_s4", tag + "x0"), ("x1_low_s4", low)):
-            name = names[(kind, index)]
-            output = "%s%s[%d]" % (prefix, kind, index)
-            cell(name, "sky130_fd_sc_hd__sdfxtp_1", D=data, Q=output)
-            edits.append("flop %s %s%s[" % (name, prefix, kind.replace("_low", "")))
-            sticky[(kind, index)] = output
+        output = "%sproduct_low_s4[%d]" % (prefix, index)
+        cell(names[("product_low_s4", index)], "sky130_fd_sc_hd__sdfxtp_1", D=low, Q=output)
+        edits.append("flop %s %sx1_s4[" % (names[("product_low_s4", index)], prefix))
+        gated = prefix + "u_round.eco_x0_low%d" % index
+        cell(gated, "sky130_fd_sc_hd__and2b_1", A_N=forward, B=output, X=gated)
+        sticky[("x0", index)] = gated
+        sticky[("x1", index)] = output
     return sticky
 
 
@@ -395,7 +416,7 @@ def lane_patch(netlist, prefix, reference, rows, edits, points):
     for part in range(4):
         kind = "x0_s4" if part < 2 else "x1_s4"
         x = {bit: sources[(kind, (part % 2) * KEPT + bit - LOW)] for bit in range(LOW, LOW + 5)}
-        low = sticky[("x0_low_s4" if part < 2 else "x1_low_s4", part % 2)]
+        low = sticky[("x0" if part < 2 else "x1", part % 2)]
         signatures, lsb = component_signatures(rows, part)
         direct, inverse = [], []
         for point in points:

@@ -1,32 +1,34 @@
 --- a/rtl/pcv_bfly.sv
 +++ b/rtl/pcv_bfly.sv
-@@ -346,10 +346,12 @@
+@@ -346,10 +346,15 @@
    end
  
    // Stage 4 registers
 -  // Bits 13:0 lie below the half bit of every step, so half-up rounding
 -  // never reads them and they are not registered.
-+  // Bits 13:0 lie below the half bit of every step. Rounding half to even
-+  // needs only whether any of them is set, kept in one flop per component.
++  // Bits 13:0 lie below the half bit of every step, and rounding half to even
++  // needs only whether any of them is set. There x0 and x1 are the product,
++  // its negation or zero (x0 of a forward butterfly), and a value and its
++  // negation have the same lowest set bit, so one flop per component serves
++  // both outputs.
    logic [1:0][XW-1:14] x0_s4;
    logic [1:0][XW-1:14] x1_s4;
-+  logic [1:0]          x0_low_s4;
-+  logic [1:0]          x1_low_s4;
++  logic [1:0]          product_low_s4;
++  logic                forward_s4;
    logic               x1_enable_s4;
    logic [1:0]         step_s4;
    logic [TAG_W-1:0]   tag_s4;
-@@ -359,6 +361,10 @@
+@@ -359,6 +364,9 @@
      x0_s4[1] <= x0[1][XW-1:14];
      x1_s4[0] <= x1[0][XW-1:14];
      x1_s4[1] <= x1[1][XW-1:14];
-+    x0_low_s4[0] <= |x0[0][13:0];
-+    x0_low_s4[1] <= |x0[1][13:0];
-+    x1_low_s4[0] <= |x1[0][13:0];
-+    x1_low_s4[1] <= |x1[1][13:0];
++    product_low_s4[0] <= |product_s3[0][13:0];
++    product_low_s4[1] <= |product_s3[1][13:0];
++    forward_s4 <= forward_s3;
      x1_enable_s4 <= x1_enable_s3;
      step_s4 <= step_s3;
      tag_s4 <= tag_s3;
-@@ -381,10 +387,10 @@
+@@ -381,10 +389,10 @@
      .in_valid     (valid_s4),
      .in_step      (step_s4),
      .in_x1_enable (x1_enable_s4),
@@ -34,10 +36,10 @@
 -    .in_x0_im     ({x0_s4[1], 14'd0}),
 -    .in_x1_re     ({x1_s4[0], 14'd0}),
 -    .in_x1_im     ({x1_s4[1], 14'd0}),
-+    .in_x0_re     ({x0_s4[0], 13'd0, x0_low_s4[0]}),
-+    .in_x0_im     ({x0_s4[1], 13'd0, x0_low_s4[1]}),
-+    .in_x1_re     ({x1_s4[0], 13'd0, x1_low_s4[0]}),
-+    .in_x1_im     ({x1_s4[1], 13'd0, x1_low_s4[1]}),
++    .in_x0_re     ({x0_s4[0], 13'd0, product_low_s4[0] & ~forward_s4}),
++    .in_x0_im     ({x0_s4[1], 13'd0, product_low_s4[1] & ~forward_s4}),
++    .in_x1_re     ({x1_s4[0], 13'd0, product_low_s4[0]}),
++    .in_x1_im     ({x1_s4[1], 13'd0, product_low_s4[1]}),
      .out_valid    (out_valid),
      .out_x0       (out_x0),
      .out_x1       (out_x1),

@@ -393,7 +393,7 @@ disturbance
 lassign [timing_figures] wns_after tns_after hold_after hold_tns_after
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold_ends.rpt
-set eco_pins [get_pins -quiet -of_objects [get_cells -quiet [list *.eco_* *_low_s4*]]]
+set eco_pins [get_pins -quiet -of_objects [get_cells -quiet [list *.eco_* *.product_low_s4* *.forward_s4*]]]
 if {[llength $eco_pins]} {
     report_checks -path_delay max -through $eco_pins -group_path_count 8 -digits 3 > $out/eco_paths.rpt
     report_checks -path_delay min -through $eco_pins -group_path_count 8 -digits 3 > $out/eco_hold_paths.rpt
