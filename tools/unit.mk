@@ -39,7 +39,7 @@ BFLY_FILES   := rtl/pcv_round.sv rtl/pcv_bfly.sv $(UNIT_DIR)/bfly_tb.sv
 TWIDDLE_RTL  := rtl/pcv_sram_256x32.sv rtl/pcv_twiddle.sv $(UNIT_DIR)/twiddle_tb.sv
 LANE_BUILD   := verilator --binary --timing -j 8 --timescale 1ns/1ps
 
-.PHONY: unit-lane unit-bfly unit-twiddle unit-bfly-verilator unit-twiddle-verilator
+.PHONY: unit-lane unit-bfly unit-twiddle unit-bfly-verilator unit-twiddle-verilator unit-bfly-eco
 
 unit: unit-lane
 unit-lane: unit-bfly unit-twiddle unit-bfly-verilator unit-twiddle-verilator
@@ -59,6 +59,18 @@ unit-bfly-verilator:
 	$(LANE_BUILD) --top-module bfly_tb --Mdir $(LANE_OUT)/bfly_tb $(BFLY_FILES) > $(LANE_OUT)/bfly_tb_build.log 2>&1
 	$(LANE_OUT)/bfly_tb/Vbfly_tb +seed=$(UNIT_SEED) > $(LANE_OUT)/bfly_tb_verilator.log 2>&1
 	@grep '^BENCH PASS' $(LANE_OUT)/bfly_tb_verilator.log
+
+# The ECO revision's lane testbench and vectors on the patched copy that
+# make eco-src writes, run from the copy's root
+ECO_SRC ?= build/eco/src
+
+unit-bfly-eco:
+	@test -f $(ECO_SRC)/tests/unit/bfly_tb.sv || { echo "unit-bfly-eco: no patched copy in $(ECO_SRC)"; exit 1; }
+	@mkdir -p $(LANE_OUT)
+	cd $(ECO_SRC) && $(UNIT_SIM) --top bfly_tb --seed $(UNIT_SEED) +seed=$(UNIT_SEED) $(BFLY_FILES) \
+	    > $(abspath $(LANE_OUT))/bfly_tb_eco.log 2>&1
+	@grep '^bfly_tb: .* checked' $(LANE_OUT)/bfly_tb_eco.log
+	@grep '^BENCH PASS' $(LANE_OUT)/bfly_tb_eco.log
 
 unit-twiddle-verilator:
 	@mkdir -p $(LANE_OUT)
