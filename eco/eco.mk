@@ -8,7 +8,8 @@ ECO_PATCH  := eco/pcv_round_half_even.patch
 ECO_BENCH_PATCH := eco/bench_half_even.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
 
-.PHONY: eco eco-src eco-lane eco-bench eco-synth eco-layout eco-dry-run eco-finish eco-scan eco-equiv
+.PHONY: eco eco-src eco-vectors eco-lane eco-bench eco-synth eco-synth-equiv eco-base-equiv eco-layout \
+        eco-dry-run eco-finish eco-scan eco-equiv
 
 eco: eco-lane eco-bench eco-layout eco-finish
 
@@ -32,6 +33,11 @@ eco-src:
 	rsync -a --delete tests/cases/eco/bfly/ $(ECO_SRC)/tests/cases/bfly/
 	jq --arg root $(ECO_SRC) -f eco/design.jq $(ECO_SRC)/design.json > $(ECO_DESIGN)
 
+# The lane vectors regenerated and compared with the committed ones
+eco-vectors:
+	python3 eco/gen_round_vectors.py
+	git diff --exit-code --stat tests/cases/eco
+
 # ==============================================================================
 # Testbenches on the copy
 # ==============================================================================
@@ -46,6 +52,8 @@ eco-lane: eco-src
 	cd $(ECO_SRC) && $(ECO_LANE_OUT)/Vbfly_tb +verilator+quiet +seed=1 > $(ECO_LANE_OUT)/bfly_tb.log 2>&1
 	@grep '^bfly_tb: .* checked' $(ECO_LANE_OUT)/bfly_tb.log
 	@! grep -q 'BENCH FAIL' $(ECO_LANE_OUT)/bfly_tb.log && grep '^BENCH PASS' $(ECO_LANE_OUT)/bfly_tb.log
+	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/unit.mk unit-bfly-eco ECO_SRC=$(ECO_SRC) \
+	    LANE_OUT=$(ECO_LANE_OUT)
 
 # The top-level testbench as the sign-off command runs it: one Verilator build
 # from the design file, with the kit's cell and SRAM models, then one run per
@@ -82,17 +90,42 @@ eco-bench: eco-src
 
 ECO_SYNTH   := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
+ECO_SYNTH_ENV = THREADS=$(THREADS) LANES=$(LANES) SDC=$(FUNC_SDC) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
+                SRAM_LIBS="$(SRAM_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)"
 
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): $(ECO_PATCH) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 	$(MAKE) --no-print-directory eco-src
 	@mkdir -p $(ECO_SYNTH)
-	env SYNTH_DIR=$(ECO_SYNTH) THREADS=$(THREADS) LANES=$(LANES) \
-	    RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" SDC=$(FUNC_SDC) \
-	    CELL_LIB_SLOW=$(CELL_LIB_SLOW) SRAM_LIBS="$(SRAM_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	    SRAM_LEFS="$(SRAM_LEFS)" $(SYNTH) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	env SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" $(ECO_SYNTH_ENV) \
+	    $(SYNTH) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	@grep -h '^cells\|^registers\|^area\|^worst' $(ECO_SYNTH)/results.rpt
+
+# ==============================================================================
+# Equivalence of the synthesized ECO revision
+# ==============================================================================
+
+eco-synth-equiv: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv NETLIST=$(ECO_NETLIST) EQUIV_NAME=eco_synth \
+	    RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" LANES=$(LANES)
+
+# The patched copy with the base revision's rounding module is synthesized
+# and proved equal to the base RTL. Its new flops reach only bits that the
+# half-up rounding never reads, so the proof shows that the patch changes
+# nothing outside the rounding.
+ECO_HALF_UP     := $(ECO_DIR)/half_up
+ECO_HALF_UP_NET := $(ECO_HALF_UP)/synth/$(TOP).v
+
+eco-base-equiv: $(ECO_NETLIST)
+	@mkdir -p $(ECO_HALF_UP)/rtl $(ECO_HALF_UP)/synth
+	cp $(addprefix $(ECO_SRC)/,$(RTL_FILES)) $(ECO_HALF_UP)/rtl/
+	cp rtl/pcv_round.sv $(ECO_HALF_UP)/rtl/
+	env SYNTH_DIR=$(ECO_HALF_UP)/synth RTL_FILES="$(addprefix $(ECO_HALF_UP)/,$(RTL_FILES))" $(ECO_SYNTH_ENV) \
+	    $(SYNTH) > $(ECO_HALF_UP)/synth/synth.log 2>&1 || { tail -20 $(ECO_HALF_UP)/synth/synth.log; exit 1; }
+	@grep -h '^cells\|^registers' $(ECO_HALF_UP)/synth/results.rpt
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv NETLIST=$(ECO_HALF_UP_NET) EQUIV_NAME=eco_half_up \
+	    LANES=$(LANES)
 
 # ==============================================================================
 # Layout
