@@ -12,10 +12,11 @@ import sys
 from collections import defaultdict
 
 LANE_PREFIX = re.compile(r"^(u_transform\.g_lane\[(\d+)\]\.u_lane\.)u_round\.")
-SOURCE_FLOP = re.compile(r"\.u_lane\.(x0_s4|x1_s4|product_low_s4|forward_s4|step_s4|x1_enable_s4|valid_s4"
-                         r"|product_s3|forward_s3)(?:\[(\d+)\])?\$")
-STICKY_FLOP = r"(product_low_s4|forward_s4)(?:\[(\d)\])?\$"
+SOURCE_FLOP = re.compile(r"\.u_lane\.(x0_s4|x1_s4|forward_s4|step_s4|x1_enable_s4|valid_s4"
+                         r"|product_s3|base_s3|forward_s3|negate_s3)(?:\[(\d+)\])?\$")
+CARRY_FLOP = r"(x0_s4|x1_s4|forward_s4)(?:\[(\d+)\])?\$"
 XW = 33
+MW = 17
 LOW = 14
 KEPT = XW - LOW
 VECTORS = 8192
@@ -190,41 +191,60 @@ def component(rng, step):
     return max(-(1 << (XW - 1)), min((1 << (XW - 1)) - 1, value))
 
 
-def product(rng):
-    # The low bits are all clear in a quarter of the values, or hold one bit
-    value = rng.randrange(1 << XW)
-    choice = rng.randrange(4)
-    if choice == 0:
-        value &= ~((1 << LOW) - 1)
-    elif choice == 1:
-        value = (value & ~((1 << LOW) - 1)) | (1 << rng.randrange(LOW))
-    return value
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def shared_low(rng, row):
-    # Below bit 14, x0 and x1 of a component share the sticky flop, and x0 of
-    # a forward butterfly has no bit set there
-    mask = (1 << LOW) - 1
+def bit(value, index):
+    return (value >> index) & 1
+
+
+def butterfly_row(rng):
+    # Stage-3 registers of one butterfly, chosen so that x0 or x1 sits near a
+    # tie, and the stage-4 registers and wide values that follow from them
+    step = rng.randrange(4)
+    mode = rng.choice(("forward", "inverse", "multiply"))
+    forward = int(mode == "forward")
+    negate = int(mode == "multiply" and rng.randint(0, 1))
+    product, base = [], []
+    for _ in range(2):
+        if mode == "forward":
+            high = component(rng, step) >> 15
+            base.append(signed(high, MW))
+            product.append(component(rng, step))
+        elif mode == "inverse":
+            base.append(rng.randrange(-32768, 32768))
+            target = signed(component(rng, step), 32)
+            scaled = base[-1] << 15
+            product.append(target - scaled if rng.randint(0, 1) else scaled - target)
+        else:
+            base.append(0)
+            product.append(component(rng, step))
+    row = {"step": step, "x1_enable": int(mode != "multiply"), "valid": rng.randint(0, 1),
+           "forward": forward, "negate": negate, "product": [signed(p, XW) for p in product],
+           "base": base, "x": [0] * 4, "register": [0] * 4}
     for index in range(2):
-        x0, x1 = row["x"][index], row["x"][2 + index]
-        if row["forward"] or not x1 & mask:
-            x0 &= ~mask
-        elif not x0 & mask:
-            x0 |= 1 << rng.randrange(LOW)
-        row["x"][index] = x0
+        p = row["product"][index]
+        scaled = signed(base[index] << 15, XW)
+        total = signed(scaled + p, XW)
+        difference = signed(scaled - p, XW)
+        x0 = scaled if forward else (difference if negate else total)
+        x1 = p if forward else difference
+        low = int(p & ((1 << LOW) - 1) != 0)
+
+        # Bit 14 of the stage-4 registers as the ECO revision fills them
+        carried0 = (bit(p, LOW) ^ low) if forward else bit(x0, LOW)
+        carried1 = bit(p, LOW) if negate else bit(x1, LOW)
+        row["x"][index], row["x"][2 + index] = x0, x1
+        row["register"][index] = (x0 & ~(1 << LOW)) | (carried0 << LOW)
+        row["register"][2 + index] = (x1 & ~(1 << LOW)) | (carried1 << LOW)
+    return row
 
 
 def stimulus(seed):
     rng = random.Random(seed)
-    rows = []
-    for _ in range(VECTORS):
-        step = rng.randrange(4)
-        row = {"step": step, "x1_enable": rng.randint(0, 1), "valid": rng.randint(0, 1),
-               "x": [component(rng, step) for _ in range(4)],
-               "product": [product(rng), product(rng)], "forward": rng.randint(0, 1)}
-        shared_low(rng, row)
-        rows.append(row)
-    return rows
+    return [butterfly_row(rng) for _ in range(VECTORS)]
 
 
 def expected(row):
@@ -245,19 +265,23 @@ def expected(row):
     }
 
 
-def sticky_expected(row):
-    low = [int(value & ((1 << LOW) - 1) != 0) for value in row["product"]]
-    return {"product_low_s4": low, "forward_s4": [row["forward"]]}
+def carry_expected(row):
+    # Next state of the stage-4 flops that the ECO revision fills anew
+    return {"x0_s4": {index * KEPT: bit(row["register"][index], LOW) for index in range(2)},
+            "x1_s4": {index * KEPT: bit(row["register"][2 + index], LOW) for index in range(2)},
+            "forward_s4": {0: row["forward"]}}
 
 
 def pack(bits):
     value = 0
-    for index, bit in enumerate(bits):
-        value |= bit << index
+    for index, bit_value in enumerate(bits):
+        value |= bit_value << index
     return value
 
 
-def input_values(netlist, inputs, rows):
+def input_values(netlist, inputs, rows, carried):
+    # Stage-4 flops hold the ECO revision's bit 14 where carried is set, and
+    # the wide values themselves, as in the base revision, where it is not
     values = {}
     for net in inputs:
         driver = netlist.driver.get(net)
@@ -267,24 +291,24 @@ def input_values(netlist, inputs, rows):
         kind, index = match.group(1), int(match.group(2) or 0)
         if kind in ("x0_s4", "x1_s4"):
             part = (0 if kind == "x0_s4" else 2) + index // KEPT
-            bit = LOW + index % KEPT
-            column = [(row["x"][part] >> bit) & 1 for row in rows]
-        elif kind == "product_low_s4":
-            column = [int(row["x"][2 + index] & ((1 << LOW) - 1) != 0) for row in rows]
-        elif kind == "forward_s4":
-            column = [row["forward"] for row in rows]
+            source = "register" if carried else "x"
+            column = [bit(row[source][part], LOW + index % KEPT) for row in rows]
         elif kind == "product_s3":
-            column = [(row["product"][index // XW] >> (index % XW)) & 1 for row in rows]
-        elif kind == "forward_s3":
+            column = [bit(row["product"][index // XW], index % XW) for row in rows]
+        elif kind == "base_s3":
+            column = [bit(row["base"][index // MW], index % MW) for row in rows]
+        elif kind in ("forward_s3", "forward_s4"):
             column = [row["forward"] for row in rows]
+        elif kind == "negate_s3":
+            column = [row["negate"] for row in rows]
         elif kind == "step_s4":
-            column = [(row["step"] >> index) & 1 for row in rows]
+            column = [bit(row["step"], index) for row in rows]
         elif kind == "x1_enable_s4":
             column = [row["x1_enable"] for row in rows]
         else:
             column = [row["valid"] for row in rows]
         if driver[1] not in ("Q",):
-            column = [1 - bit for bit in column]
+            column = [1 - value for value in column]
         values[net] = pack(column)
     return values
 
@@ -299,23 +323,27 @@ def targets(netlist, prefix):
     return flops
 
 
-def sticky_targets(netlist, prefix):
+def carry_targets(netlist, prefix):
+    # Bit 14 of each stage-4 component register, and the forward flop
     flops = {}
     for name, (master, pins) in netlist.instances.items():
-        match = re.match(re.escape(prefix) + STICKY_FLOP, name)
-        if match and netlist.sequential(name) and "D" in pins:
-            flops[name] = (match.group(1), int(match.group(2) or 0), netlist.source(pins["D"]))
+        match = re.match(re.escape(prefix) + CARRY_FLOP, name)
+        if not match or not netlist.sequential(name) or "D" not in pins:
+            continue
+        kind, index = match.group(1), int(match.group(2) or 0)
+        if kind == "forward_s4" or index % KEPT == 0:
+            flops[name] = (kind, index, netlist.source(pins["D"]))
     return flops
 
 
 def flop_signatures(rows):
     wanted = [expected(row) for row in rows]
-    return lambda port, bit: pack([(entry[port] >> bit) & 1 for entry in wanted])
+    return lambda port, bit_index: pack([(entry[port] >> bit_index) & 1 for entry in wanted])
 
 
-def sticky_signatures(rows):
-    wanted = [sticky_expected(row) for row in rows]
-    return lambda port, bit: pack([entry[port][bit] for entry in wanted])
+def carry_signatures(rows):
+    wanted = [carry_expected(row) for row in rows]
+    return lambda port, index: pack([entry[port][index] for entry in wanted])
 
 
 # -----------------------------------------------------------------------------
@@ -346,27 +374,33 @@ def source_nets(netlist, prefix):
 POINTS = (("sum",), ("half",), ("sum", "half"))
 
 
-def sticky_flops(netlist, prefix, reference, sources, cell, edits):
-    # Two new stage-4 flops hold whether any bit below bit 14 of the real and
-    # the imaginary product is set, and a third holds the forward mode. A
-    # value and its negation have the same lowest set bit, so each serves
-    # x0 and x1 of its component, and x0 of a forward butterfly is (a + b) *
-    # 2^15 with no bit set there.
-    wanted = {("product_low_s4", index): "%sproduct_low_s4[%d]$" % (prefix, index) for index in range(2)}
-    wanted[("forward_s4", 0)] = "%sforward_s4$" % prefix
-    names = {}
-    for key, start in wanted.items():
-        found = [name for name in (reference.instances if reference else ()) if name.startswith(start)]
-        names[key] = found[0] if found else start + "_DFF_P_"
+def flop_named(netlist, prefix, kind, index):
+    wanted = "%s%s[%d]$" % (prefix, kind, index)
+    found = [name for name in netlist.instances if name.startswith(wanted) and netlist.sequential(name)]
+    if len(found) != 1:
+        raise SystemExit("find_patch: no single flop %s" % wanted)
+    return found[0]
 
-    sticky = {}
-    base = prefix + "eco_sticky"
+
+def carry_logic(netlist, prefix, reference, sources, cell, edits):
+    # Bit 14 of each stage-4 register carries the sticky bit: x0 = A + P and
+    # x1 = A - P with A a multiple of 2^15 give x0[14] ^ x1[14] = |P[13:0].
+    # A negated multiply takes P[14] into x1, which is unused there, and x0
+    # of a forward butterfly, (a + b) * 2^15, carries P[14] ^ |P[13:0] in
+    # its bit 14, which the rounding stage reads as zero by the new forward
+    # flop.
+    start = "%sforward_s4$" % prefix
+    found = [name for name in (reference.instances if reference else ()) if name.startswith(start)]
+    forward_flop = found[0] if found else start + "_DFF_P_"
     forward = prefix + "forward_s4"
-    cell(names[("forward_s4", 0)], "sky130_fd_sc_hd__sdfxtp_1", D=sources[("forward_s3", 0)], Q=forward)
-    edits.append("flop %s %sstep_s4[" % (names[("forward_s4", 0)], prefix))
+    cell(forward_flop, "sky130_fd_sc_hd__sdfxtp_1", D=sources[("forward_s3", 0)], Q=forward)
+    edits.append("flop %s %sstep_s4[" % (forward_flop, prefix))
+
+    carried = {}
     for index in range(2):
-        bits = [sources[("product_s3", index * XW + bit)] for bit in range(LOW)]
-        tag = "%s%d_" % (base, index)
+        bits = [sources[("product_s3", index * XW + position)] for position in range(LOW)]
+        above = sources[("product_s3", index * XW + LOW)]
+        tag = "%seco_sticky%d_" % (prefix, index)
         groups = []
         for group, first in enumerate(range(0, LOW, 4)):
             pins = dict(zip("ABCD", bits[first:first + 4]))
@@ -375,20 +409,39 @@ def sticky_flops(netlist, prefix, reference, sources, cell, edits):
             cell(groups[-1], master, X=groups[-1], **pins)
         low = tag + "any"
         cell(low, "sky130_fd_sc_hd__or4_1", X=low, **dict(zip("ABCD", groups)))
-        output = "%sproduct_low_s4[%d]" % (prefix, index)
-        cell(names[("product_low_s4", index)], "sky130_fd_sc_hd__sdfxtp_1", D=low, Q=output)
-        edits.append("flop %s %sx1_s4[" % (names[("product_low_s4", index)], prefix))
-        gated = prefix + "u_round.eco_x0_low%d" % index
-        cell(gated, "sky130_fd_sc_hd__and2b_1", A_N=forward, B=output, X=gated)
-        sticky[("x0", index)] = gated
-        sticky[("x1", index)] = output
-    return sticky
+        cell(tag + "carry", "sky130_fd_sc_hd__xor2_1", A=low, B=above, X=tag + "carry")
+
+        # New data into bit 14 of both registers, ahead of their D pins
+        for kind, select, data in (("x0_s4", ("forward_s3", 0), tag + "carry"), ("x1_s4", ("negate_s3", 0), above)):
+            flop = flop_named(netlist, prefix, kind, index * KEPT)
+            old = netlist.source(netlist.instances[flop][1]["D"])
+            others = [name for name, _ in netlist.loads[old] if name != flop]
+            if others:
+                raise SystemExit("find_patch: the data of %s also reaches %s" % (flop, others[0]))
+            mux = "%seco_%s_bit14_%d" % (prefix, kind[:2], index)
+            cell(mux, "sky130_fd_sc_hd__mux2_1", A0=old, A1=data, S=sources[select], X=mux)
+            edits.append("move_loads %s %s %s" % (old, mux, mux))
+
+        # The rounding stage takes bit 14 of x0 gated by the forward flop,
+        # and the scan chain keeps the register itself
+        raw0 = sources[("x0_s4", index * KEPT)]
+        raw1 = sources[("x1_s4", index * KEPT)]
+        gated = "%su_round.eco_x0_bit14_%d" % (prefix, index)
+        cell(gated, "sky130_fd_sc_hd__and2b_1", A_N=forward, B=raw0, X=gated)
+        edits.append("move_loads %s %s %s %su_round." % (raw0, gated, gated, prefix))
+        sticky = "%su_round.eco_bit14_xor%d" % (prefix, index)
+        cell(sticky, "sky130_fd_sc_hd__xor2_1", A=raw0, B=raw1, X=sticky)
+        x0_sticky = "%su_round.eco_x0_sticky%d" % (prefix, index)
+        cell(x0_sticky, "sky130_fd_sc_hd__and2b_1", A_N=forward, B=sticky, X=x0_sticky)
+        carried[("x0", index)] = (gated, x0_sticky)
+        carried[("x1", index)] = (raw1, sticky)
+    return carried
 
 
 def lane_patch(netlist, prefix, reference, rows, edits, points):
     flops = targets(netlist, prefix)
     order, inputs = netlist.cone([net for _, _, net in flops.values()])
-    values = netlist.simulate(order, input_values(netlist, inputs, rows))
+    values = netlist.simulate(order, input_values(netlist, inputs, rows, False))
     cone_cells = set(order)
 
     sources = source_nets(netlist, prefix)
@@ -405,7 +458,7 @@ def lane_patch(netlist, prefix, reference, rows, edits, points):
     def round_cell(name, master, **pins):
         cell(base + name, master, **pins)
 
-    sticky = sticky_flops(netlist, prefix, reference, sources, cell, edits)
+    carried = carry_logic(netlist, prefix, reference, sources, cell, edits)
 
     # The step flops already carry the whole rounding stage, so the new cells
     # take a buffered copy of each bit.
@@ -416,7 +469,7 @@ def lane_patch(netlist, prefix, reference, rows, edits, points):
     for part in range(4):
         kind = "x0_s4" if part < 2 else "x1_s4"
         x = {bit: sources[(kind, (part % 2) * KEPT + bit - LOW)] for bit in range(LOW, LOW + 5)}
-        low = sticky[("x0" if part < 2 else "x1", part % 2)]
+        x[LOW], low = carried[("x0" if part < 2 else "x1", part % 2)]
         signatures, lsb = component_signatures(rows, part)
         direct, inverse = [], []
         for point in points:
@@ -504,6 +557,8 @@ def check_loads(netlist, net, cone_cells):
 # -----------------------------------------------------------------------------
 
 def apply_edits(instances, cells, edits):
+    # In order, as the router applies them. A move_loads with a prefix moves
+    # only the loads under it.
     patched = {name: (master, dict(pins)) for name, (master, pins) in instances.items()}
     for line in edits:
         fields = line.split()
@@ -511,12 +566,11 @@ def apply_edits(instances, cells, edits):
             patched[fields[1]] = (fields[2], {})
         elif fields[0] == "connect":
             patched[fields[1]][1][fields[2]] = fields[3]
-    for line in edits:
-        fields = line.split()
-        if fields[0] == "move_loads":
-            old, new, keep = fields[1:]
+        elif fields[0] == "move_loads":
+            old, new, keep = fields[1:4]
+            under = fields[4] if len(fields) > 4 else ""
             for name, (master, pins) in patched.items():
-                if name == keep:
+                if name == keep or not name.startswith(under):
                     continue
                 for pin, net in pins.items():
                     if net == old and pin in cells[master]["inputs"]:
@@ -524,10 +578,10 @@ def apply_edits(instances, cells, edits):
     return patched
 
 
-def check(netlist, prefix, flops, rows, label, signature=None):
+def check(netlist, prefix, flops, rows, label, carried=True, signature=None):
     signature = signature or flop_signatures(rows)
     order, inputs = netlist.cone([net for _, _, net in flops.values()])
-    values = netlist.simulate(order, input_values(netlist, inputs, rows))
+    values = netlist.simulate(order, input_values(netlist, inputs, rows, carried))
     wrong = []
     for name, (port, bit, net) in sorted(flops.items()):
         if values.get(net) != signature(port, bit):
@@ -633,19 +687,19 @@ def main():
     cones = args.cones or os.path.dirname(os.path.abspath(args.out))
 
     rows = stimulus(args.seed)
-    sticky_signature = sticky_signatures(rows)
+    carry_signature = carry_signatures(rows)
     edits, failures, total = [], 0, 0
     for lane, prefix in enumerate(prefixes):
-        before = check(netlist, prefix, targets(netlist, prefix), rows, "base")
+        before = check(netlist, prefix, targets(netlist, prefix), rows, "base", False)
         if not before:
             raise SystemExit("find_patch: %s already rounds half to even" % prefix)
-        if sticky_targets(netlist, prefix):
-            raise SystemExit("find_patch: %s already has its sticky flops" % prefix)
+        if any(kind == "forward_s4" for kind, _, _ in carry_targets(netlist, prefix).values()):
+            raise SystemExit("find_patch: %s already has its forward flop" % prefix)
         if reference:
             reference_flops = targets(reference, prefix)
-            reference_sticky = sticky_targets(reference, prefix)
+            reference_carry = carry_targets(reference, prefix)
             failures += len(check(reference, prefix, reference_flops, rows, "reference"))
-            failures += len(check(reference, prefix, reference_sticky, rows, "reference", sticky_signature))
+            failures += len(check(reference, prefix, reference_carry, rows, "reference", True, carry_signature))
 
         # Each way of patching is simulated first, then proved
         for points in POINTS:
@@ -655,15 +709,15 @@ def main():
                 continue
             flops, added = found
             patched = Netlist(apply_edits(instances, cells, lane_edits), assigns, cells)
-            sticky = sticky_targets(patched, prefix)
+            carry = carry_targets(patched, prefix)
             label = "+".join(points)
             if check(patched, prefix, flops, rows, label):
                 continue
-            if check(patched, prefix, sticky, rows, "sticky", sticky_signature):
-                raise SystemExit("find_patch: the sticky flops of %s are wrong" % prefix)
+            if check(patched, prefix, carry, rows, "carry", True, carry_signature):
+                raise SystemExit("find_patch: bit 14 or the forward flop of %s is wrong" % prefix)
             if reference:
                 proved = True
-                for part, ours, theirs in (("round", flops, reference_flops), ("sticky", sticky, reference_sticky)):
+                for part, ours, theirs in (("round", flops, reference_flops), ("carry", carry, reference_carry)):
                     ports = set(cone_inputs(patched, ours).values()) | set(cone_inputs(reference, theirs).values())
                     patched_cone = os.path.join(cones, "patched_lane%d_%s.v" % (lane, part))
                     reference_cone = os.path.join(cones, "reference_lane%d_%s.v" % (lane, part))
@@ -682,11 +736,14 @@ def main():
         total += len(added)
 
         # The OR of the product's low bits sits by the product flops and
-        # drives the long wire. The rest follows the rounding stage.
+        # drives the long wire, the data muxes sit by the registers they feed,
+        # and the rest follows the rounding stage.
         for name in added:
-            if "eco_sticky" in name:
+            if name.startswith(prefix + "eco_sticky"):
                 edits.append("near %s %sproduct_s3[ sources" % (name, prefix))
-            elif re.search(r"eco_step\d$", name):
+            elif name.startswith(prefix + "eco_x"):
+                edits.append("near %s %s%s_s4[" % (name, prefix, name[len(prefix) + 4:len(prefix) + 6]))
+            elif re.search(r"eco_step\d$", name) or "forward_s4" in name:
                 edits.append("near %s %sstep_s4[ sources" % (name, prefix))
             else:
                 edits.append("near %s %su_round." % (name, prefix))

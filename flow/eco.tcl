@@ -74,9 +74,10 @@ if {$route} {
 # Netlist edits
 # ==============================================================================
 
-# Edit lines: cell NAME MASTER, connect NAME PIN NET, move_loads NET NEW KEEP,
-# near NAME PREFIX [sources], flop NAME PREFIX, remove NAME. Names come
-# unescaped from the netlist.
+# Edit lines: cell NAME MASTER, connect NAME PIN NET, move_loads NET NEW KEEP
+# [PREFIX], near NAME PREFIX [sources], flop NAME PREFIX, remove NAME. Names
+# come unescaped from the netlist. A move_loads with a prefix moves only the
+# loads under it, so that a register's scan path keeps its own output.
 proc odb_name {name} { string map {[ \\[ ] \\]} $name }
 proc under {inst prefix} { expr {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} }
 proc in_rounding_stage {inst} { string match u_transform.g_lane*.u_lane.u_round.* [string map {\\ {}} [$inst getName]] }
@@ -126,12 +127,13 @@ while {[gets $edits line] >= 0} {
             dict set touched [$net getName] $net
         }
         move_loads {
-            lassign $fields - old_name new_name keep
+            lassign $fields - old_name new_name keep scope
             set old  [net_named $old_name 0]
             set new  [net_named $new_name]
             set keep [[inst_named $keep] getName]
             foreach iterm [$old getITerms] {
                 if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq $keep} continue
+                if {$scope ne "" && ![under [$iterm getInst] $scope]} continue
                 $iterm disconnect
                 $iterm connect $new
             }
@@ -393,7 +395,7 @@ disturbance
 lassign [timing_figures] wns_after tns_after hold_after hold_tns_after
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold_ends.rpt
-set eco_pins [get_pins -quiet -of_objects [get_cells -quiet [list *.eco_* *.product_low_s4* *.forward_s4*]]]
+set eco_pins [get_pins -quiet -of_objects [get_cells -quiet [list *.eco_* *.forward_s4*]]]
 if {[llength $eco_pins]} {
     report_checks -path_delay max -through $eco_pins -group_path_count 8 -digits 3 > $out/eco_paths.rpt
     report_checks -path_delay min -through $eco_pins -group_path_count 8 -digits 3 > $out/eco_hold_paths.rpt
