@@ -110,22 +110,22 @@ eco-synth-equiv: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -f tools/equiv.mk equiv NETLIST=$(ECO_NETLIST) EQUIV_NAME=eco_synth \
 	    RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" LANES=$(LANES)
 
-# The patched copy with the base revision's rounding module is synthesized
-# and proved equal to the base RTL. Its new flops reach only bits that the
-# half-up rounding never reads, so the proof shows that the patch changes
-# nothing outside the rounding.
-ECO_HALF_UP     := $(ECO_DIR)/half_up
-ECO_HALF_UP_NET := $(ECO_HALF_UP)/synth/$(TOP).v
+# The patched lane with the base revision's rounding module is proved equal
+# to the base lane at every output and at every register outside the
+# rounding stage, and the copy's other RTL files must equal the base ones.
+# The proof is by induction over the lane's pipeline, since the new data in
+# bit 14 of the stage-4 registers differs from the base revision's in states
+# that reach no output.
+ECO_HALF_UP := $(ECO_DIR)/half_up
 
-eco-base-equiv: $(ECO_NETLIST)
-	@mkdir -p $(ECO_HALF_UP)/rtl $(ECO_HALF_UP)/synth
-	cp $(addprefix $(ECO_SRC)/,$(RTL_FILES)) $(ECO_HALF_UP)/rtl/
-	cp rtl/pcv_round.sv $(ECO_HALF_UP)/rtl/
-	env SYNTH_DIR=$(ECO_HALF_UP)/synth RTL_FILES="$(addprefix $(ECO_HALF_UP)/,$(RTL_FILES))" $(ECO_SYNTH_ENV) \
-	    $(SYNTH) > $(ECO_HALF_UP)/synth/synth.log 2>&1 || { tail -20 $(ECO_HALF_UP)/synth/synth.log; exit 1; }
-	@grep -h '^cells\|^registers' $(ECO_HALF_UP)/synth/results.rpt
-	$(MAKE) --no-print-directory -f tools/equiv.mk equiv NETLIST=$(ECO_HALF_UP_NET) EQUIV_NAME=eco_half_up \
-	    LANES=$(LANES)
+eco-base-equiv: eco-src
+	@rm -rf $(ECO_HALF_UP) && mkdir -p $(ECO_HALF_UP)/gold $(ECO_HALF_UP)/gate
+	diff -rq --exclude=pcv_bfly.sv --exclude=pcv_round.sv rtl $(ECO_SRC)/rtl
+	cp rtl/pcv_round.sv rtl/pcv_bfly.sv $(ECO_HALF_UP)/gold/
+	cp rtl/pcv_round.sv $(ECO_SRC)/rtl/pcv_bfly.sv $(ECO_HALF_UP)/gate/
+	cd $(ECO_HALF_UP) && TMPDIR=/tmp yosys -q -l proof.log -s $(abspath eco/lane_equiv.ys) > /dev/null \
+	    || { grep -m 5 'Unproven' proof.log; exit 1; }
+	@grep 'are proven' $(ECO_HALF_UP)/proof.log
 
 # ==============================================================================
 # Layout
