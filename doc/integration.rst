@@ -76,4 +76,6 @@ SRAMs are deselected in test mode and are not covered by the chains.
 The ECO revision rounds the butterfly outputs half to even. It changes the
 measured sidelobe floor slightly, and it is delivered beside the base
 revision for the instrument customer's approval. Pins, macros, power grid and
-clock tree are those of the base revision.
+clock tree are those of the base revision. Each lane gains one flop, which
+joins the clock leaf and scan chain of a nearby stage-4 register, so the
+chains hold four flops more in all.

@@ -54,6 +54,7 @@ signoff_02                sign-off   stopped  n/a       n/a     n/a        n/a  
 signoff_03                sign-off   +0.06    0         +0.11   n/a        0     0.765      `route_08.rst`_
 route_10                  routed     -0.45    -1.4      -0.01   11,517     0     n/a        `route_08.rst`_
 eco_01                    ECO        -0.01    -0.02     +0.11   n/a        0     n/a        `eco_01.rst`_
+eco_02                    synthesis  n/a      n/a       n/a     n/a        n/a   n/a        `eco_02.rst`_
 ========================= ========== ======== ========= ======= ========== ===== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -76,3 +77,4 @@ repair; their clock tree figures are in their record.
 .. _route_05.rst: route_05.rst
 .. _route_08.rst: route_08.rst
 .. _eco_01.rst: eco_01.rst
+.. _eco_02.rst: eco_02.rst
