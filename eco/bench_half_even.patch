@@ -63,7 +63,7 @@
 +
 +  // A tie is an exact half of the step. A sticky case has the half bit and,
 +  // beyond it, only bits below bit 14, which reach the rounding stage through
-+  // the sticky flops alone.
++  // the sticky bit alone.
 +  int ties [3][4];
 +  int even_ties [3][4];
 +  int sticky_cases [3][4];
