@@ -265,8 +265,9 @@ estimate.
 
 The ECO revision rounds every butterfly output half to even instead of half
 up, in every lane and every pass (*Cavaillon-PCV block specification*,
-sections 5.2 and 10). Each lane gets four flops that keep whether any bit
-below the half bit is set, and its rounding stage is rewired. The sixteen new
+sections 5.2 and 10). Each lane gets one flop, which tells the rounding
+stage whether a forward pass is in stage 4, and bit 14 of the stage-4
+registers carries whether any bit below the half bit is set. The four new
 flops take an existing clock leaf of their pipeline stage and join its scan
 chain. At most 400 cells may be added or moved.
 
