@@ -24,6 +24,8 @@ SRAM_LEFS     := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 RC_SETTINGS   := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 # The kit's rules for the slow corner, which the sign-off extraction also reads
 RCX_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_TYPICAL := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RCX_RULES_FAST    := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 KLAYOUT_TECH  := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 # The antenna check reads the platform's LEF views, whose cell antenna values
 # the sign-off command judges by; the kit's own views passed 27 nets that fail.
