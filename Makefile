@@ -213,7 +213,7 @@ $(FINAL_NET): $(FINAL_DIR)/inputs.sha
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 CELL_LIB_TYPICAL := $(CELLS_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 HANDOFF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" SRAM_LIBS="$(VIEW_LIBS)" \
-              RCX_RULES=$(RCX_RULES) ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb STAGE_DIR=$(HANDOFF_DIR)
+              ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb STAGE_DIR=$(HANDOFF_DIR)
 
 .PHONY: views
 views: $(HANDOFF_DIR)/pcv_top_slow.lib $(HANDOFF_DIR)/pcv_top_typical.lib $(HANDOFF_DIR)/pcv_top_fast.lib \
@@ -222,24 +222,24 @@ views: $(HANDOFF_DIR)/pcv_top_slow.lib $(HANDOFF_DIR)/pcv_top_typical.lib $(HAND
 	@ls -l $(HANDOFF_DIR)
 
 # Each corner's model is written in a session of its own
-$(HANDOFF_DIR)/pcv_top_slow.lib: $(LAID_OUT)
+$(HANDOFF_DIR)/pcv_top_slow.lib: $(LAID_OUT) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	env $(HANDOFF_ENV) VIEW_CORNER=slow CELL_LIB=$(CELL_LIB_SLOW) VIEW_SDC=$(FUNC_SDC) \
+	env $(HANDOFF_ENV) RCX_RULES=$(RCX_RULES) VIEW_CORNER=slow CELL_LIB=$(CELL_LIB_SLOW) VIEW_SDC=$(FUNC_SDC) \
 	    $(PNR) -log $(HANDOFF_DIR)/slow.log flow/handoff.tcl > /dev/null
 
-$(HANDOFF_DIR)/pcv_top_typical.lib: $(LAID_OUT)
+$(HANDOFF_DIR)/pcv_top_typical.lib: $(LAID_OUT) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	env $(HANDOFF_ENV) VIEW_CORNER=typical CELL_LIB=$(CELL_LIB_TYPICAL) VIEW_SDC=$(FUNC_SDC) \
+	env $(HANDOFF_ENV) RCX_RULES=$(RCX_RULES_TYPICAL) VIEW_CORNER=typical CELL_LIB=$(CELL_LIB_TYPICAL) VIEW_SDC=$(FUNC_SDC) \
 	    $(PNR) -log $(HANDOFF_DIR)/typical.log flow/handoff.tcl > /dev/null
 
-$(HANDOFF_DIR)/pcv_top_fast.lib: $(LAID_OUT)
+$(HANDOFF_DIR)/pcv_top_fast.lib: $(LAID_OUT) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	env $(HANDOFF_ENV) VIEW_CORNER=fast CELL_LIB=$(CELL_LIB_FAST) VIEW_SDC=$(FUNC_SDC) \
+	env $(HANDOFF_ENV) RCX_RULES=$(RCX_RULES_FAST) VIEW_CORNER=fast CELL_LIB=$(CELL_LIB_FAST) VIEW_SDC=$(FUNC_SDC) \
 	    $(PNR) -log $(HANDOFF_DIR)/fast.log flow/handoff.tcl > /dev/null
 
-$(HANDOFF_DIR)/pcv_top_shift.sdc: $(LAID_OUT)
+$(HANDOFF_DIR)/pcv_top_shift.sdc: $(LAID_OUT) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	env $(HANDOFF_ENV) VIEW_CORNER=shift CELL_LIB=$(CELL_LIB_SLOW) VIEW_SDC=$(SHIFT_SDC) \
+	env $(HANDOFF_ENV) RCX_RULES=$(RCX_RULES) VIEW_CORNER=shift CELL_LIB=$(CELL_LIB_SLOW) VIEW_SDC=$(SHIFT_SDC) \
 	    $(PNR) -log $(HANDOFF_DIR)/shift.log flow/handoff.tcl > /dev/null
 
 # ==============================================================================

@@ -39,7 +39,9 @@ write_timing_model -library_name pcv_top_$corner -cell_name pcv_top $out/pcv_top
 
 if {$corner eq "slow"} {
     write_spef $out/pcv_top.spef
-    write_abstract_lef -bloat_occupied_layers $out/pcv_top.lef
+    # Shapes grow only to merge, so that met5 between the supply straps stays
+    # free for the chip's own routes.
+    write_abstract_lef $out/pcv_top.lef
     write_verilog $out/pcv_top.v
     write_sdc -map_hpins $out/pcv_top_func.sdc
 }
