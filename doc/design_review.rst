@@ -266,7 +266,7 @@ results named below.
      - Every arrangement gets a height, area and track budget before its
        run. The pass-through has a strip of its own along the south edge,
        and logic also takes the ends or the column beside the bank rows.
-     - Budgets and overflow by region of place_24 to place_38
+     - Budgets and overflow by region of place_24 to place_43
        (``runs/place_24.rst``, sections 1 to 3).
    * - R20
      - An outline above the locked 5.65 mm2, or a fall-back to two lanes,
@@ -285,7 +285,7 @@ results named below.
      - medium
      - Every bank lies directly above or below lane rows. The second
        arrangement has two 2 x 2 bank blocks, each with its own lane strip.
-     - place_25, place_28 and place_33 to place_38 (arrangement B).
+     - place_25, place_28 and place_33 to place_43 (arrangement B).
    * - R22
      - Halos that reach the core edge add about 0.043 mm2, so the 55% rule
        without them starts above 55%.
@@ -301,7 +301,8 @@ results named below.
      - Each read port's capture registers keep their strip at the read
        edge, whole rows only, and are moved under their pins after global
        placement. Only the multiplexers sit in the column.
-     - Electrical check at every SRAM data pin in the whole sign-off run.
+     - Electrical check at every SRAM data pin: signoff_quick3 and the whole
+       sign-off run signoff_04 (``runs/route_18.rst``).
    * - R24
      - The face count of the first budget left out the measurement's 256
        frame bits, the twiddle words of far lanes and the read addresses.
@@ -319,10 +320,12 @@ results named below.
      - A 75 um pass-through strip has about 180 usable tracks for 265 wires
        and the 40 port 0 pins of each south row macro.
      - high
-     - The strip is 127 um, the south row keeps 40 um more room beside the
-       register columns, and the pins take twice their minimum span.
+     - The strip is 127 um, its register columns are 130 um wide, and the
+       south row keeps 40 um more room beside them. Pins over twice their
+       minimum span made the router do worse and were taken back.
      - Overflow of the pass-through strip by run (``runs/place_24.rst``,
-       section 3).
+       section 3), and route_11 against route_13 to route_15 (router
+       violations at the pin corners).
    * - R26
      - Any outline above the 55% one starts below 55% utilization (28.5%
        at 6.74 mm2), a second miss beside the die area.
@@ -343,7 +346,7 @@ results named below.
      - medium
      - Counted in the gap and channel budgets of B. The gaps between the
        banks of a block show no overflow in the runs of B.
-     - Region "between banks" in place_28 and place_33 to place_38.
+     - Region "between banks" in place_28 and place_33 to place_43.
    * - R29
      - The rows of the first budget add up to 1.1 um more than the core,
        and the macro tops do not lie on the 6.9 um grid.
@@ -369,9 +372,11 @@ results named below.
      - In B the write buses reach the banks through the row channels, not
        the strip faces, and the channels had no budget.
      - low
-     - The south row channel, which takes the lower banks' writes from the
-       column, is 90 um.
-     - Region "south row channel" in place_36 to place_38.
+     - Counted in the budget of B. A 90 um south row channel, which takes
+       the lower banks' writes from the column, took 30 um from the lane
+       strips and raised the overflow, so the channel stays at 60 um and the
+       detailed router clears its corners.
+     - Region "south row channel" in place_35 to place_38, and route_14.
    * - R33
      - The starting utilization of the first budget was 55.6% and 55.8%.
      - low
