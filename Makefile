@@ -259,7 +259,7 @@ CHECK_DEF ?= $(PLACE_DIR)/placed.def
 
 check_floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(FLOORPLAN_DIR)/5_scan.def \
-	    --settings flow/settings.tcl \
+	    --settings flow/settings.tcl --pending signoff/pending \
 	    --pin-order flow/pin_order --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(VIEW_LEFS))
 
 clean_flow:

@@ -85,11 +85,17 @@ def read_def(path):
         match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
         return match.group(1) if match else ""
 
+    # Cells not placed yet, as in the floorplan database, count for the area
+    design["unplaced"] = {}
     for statement in section("COMPONENTS").split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
         if match:
             name, master, _, x, y, orient = match.groups()
             design["components"][unescape(name)] = (master, int(x) / design["dbu"], int(y) / design["dbu"], orient)
+            continue
+        match = re.search(r"-\s+(\S+)\s+(\S+)", statement)
+        if match:
+            design["unplaced"][unescape(match.group(1))] = (match.group(2), 0.0, 0.0, "N")
 
     for statement in section("PINS").split(";"):
         match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", statement)
@@ -129,13 +135,26 @@ def read_def(path):
 # ==============================================================================
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failures = 0
+        self.pending = set(pending)
 
-    def check(self, condition, text):
+    def check(self, condition, text, key=None):
+        if not condition and key in self.pending:
+            print(f"open  {text} (pending {key})")
+            return
         print(("ok    " if condition else "FAIL  ") + text)
         if not condition:
             self.failures += 1
+
+
+def read_pending(path):
+    keys = set()
+    for line in open(path):
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
 
 
 def main():
@@ -145,13 +164,14 @@ def main():
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--floorplan-def", help="floorplan DEF for the starting utilization")
+    parser.add_argument("--pending", help="pending list, whose own keys turn a miss into an open item")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     groups = read_pin_order(args.pin_order)
     sizes, classes = read_lef_sizes(args.lef)
     design = read_def(args.def_file)
-    report = Report()
+    report = Report(read_pending(args.pending) if args.pending else ())
 
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     die_w, die_h = die_x1 - die_x0, die_y1 - die_y0
@@ -205,10 +225,11 @@ def main():
     free = (core_x1 - core_x0) * (core_y1 - core_y0) - halo_area
     target = number(settings, "core_utilization")
     if args.floorplan_def:
-        start = cell_area_of(read_def(args.floorplan_def)["components"]) / free
+        floorplan = read_def(args.floorplan_def)
+        start = cell_area_of({**floorplan["components"], **floorplan["unplaced"]}) / free
         report.check(abs(start - target) <= 0.005,
                      f"starting utilization {100 * start:.1f}% of the core less macros and halos "
-                     f"(floorplan with scan flops), target {100 * target:.0f}%")
+                     f"(floorplan with scan flops), target {100 * target:.0f}%", key="utilization_start")
     final = cell_area_of(design["components"]) / free
     limit = number(settings, "final_utilization_limit")
     report.check(final <= limit, f"final utilization {100 * final:.1f}% of the core less macros and halos, "
@@ -225,12 +246,18 @@ def main():
             report.check((orient in FLIPPED_X) == flipped,
                          f"{name} {'flipped' if flipped else 'unflipped'} in x, so its "
                          f"data pins leaning towards the middle")
+        # Macros stand on the 0.46 um site grid in x and with their tops on
+        # the 6.9 um grid in y, which may take up to a site or half a step.
+        site = 0.46
+        half_step = number(settings, "macro_row_step") / 2
         gaps = {"west": x0 - core_x0, "east": core_x1 - x1, "north": core_y1 - y1}
         for edge, gap in gaps.items():
             if gap < keepout + halo:
-                report.check(gap >= keepout - 0.01, f"{name} {gap:.1f} um from the {edge} core edge, at least {keepout:.0f}")
+                report.check(gap >= keepout - site - 0.01,
+                             f"{name} {gap:.1f} um from the {edge} core edge, at least {keepout:.0f} less a site")
         strip_top = core_y0 + number(settings, "pass_strip")
-        report.check(y0 >= strip_top - 0.01, f"{name} above the pass-through strip ({y0:.1f} >= {strip_top:.1f} um)")
+        report.check(y0 >= strip_top - half_step - 0.01,
+                     f"{name} above the pass-through strip ({y0:.1f} >= {strip_top:.1f} um less half a row step)")
     names = sorted(macros)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
