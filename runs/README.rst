@@ -82,6 +82,13 @@ route_14                  routed     +0.00    0         +0.12   21,111     0    
 route_15                  routed     stopped  n/a       n/a     n/a        1,704 n/a        `place_24.rst`_
 route_16                  routed     -0.13    n/a       +0.13   8,997      0     n/a        `place_24.rst`_
 route_17                  global rt. n/a      -1.0      n/a     60,517     n/a   n/a        `place_24.rst`_
+place_44                  placement  +0.58    0         n/a     22,388     n/a   0.898      `route_18.rst`_
+cts_09                    clock tree -0.78    -1.3      +0.10   n/a        n/a   n/a        `route_18.rst`_
+route_18                  routed     -0.15    -1.6      +0.12   21,111     0     n/a        `route_18.rst`_
+route_19                  routed     -0.35    -7.7      +0.12   n/a        0     n/a        `route_18.rst`_
+route_20                  routed     -0.11    -1.1      +0.12   n/a        0     n/a        `route_18.rst`_
+route_21                  routed     -0.11    -1.1      +0.12   n/a        0     0.981      `route_18.rst`_
+signoff_04                sign-off   +0.06    0         +0.11   n/a        0     0.981      `route_18.rst`_
 eco_02                    synthesis  n/a      n/a       n/a     n/a        n/a   n/a        `eco_02.rst`_
 ========================= ========== ======== ========= ======= ========== ===== ========== ======================
 
@@ -106,4 +113,5 @@ repair; their clock tree figures are in their record.
 .. _route_08.rst: route_08.rst
 .. _eco_01.rst: eco_01.rst
 .. _place_24.rst: place_24.rst
+.. _route_18.rst: route_18.rst
 .. _eco_02.rst: eco_02.rst

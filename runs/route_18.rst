@@ -85,4 +85,33 @@ The flow's own timing still reads setup -0.114 ns on the rounding stage's
 block maximum (``u_transform.g_lane[0].u_lane.u_round.out_max``), while the
 sign-off slack check passes. The flow extracts one corner with the max
 rules for both libraries, so its fast-corner hold figure rests on max
-wires too. The whole sign-off run on route_21 is signoff_04.
+wires too.
+
+5. Whole sign-off run signoff_04
+================================
+
+The whole sign-off run on route_21, in both modes at ss, tt and ff, was
+recorded in ``runs/signoff.csv``. Its verdict line:
+
+    SIGNOFF OPEN pcv_top-base (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed but the goal ``die_area_um2`` (6.596 mm2 against 5.65),
+which stands in the pending list. The table gives its main figures.
+
+================================== ======================================
+Figure                             signoff_04
+================================== ======================================
+Setup slack, worst (func, ss)      +0.056 ns
+Hold slack, worst (func, ff)       +0.107 ns
+Clock slew, worst                  128 ps
+Port skew, worst                   0.366 ns
+Clock latency core_clk (ss)        7.14 ns, skew 0.597 ns
+Slew, capacitance, fanout          met at every corner
+Router and DRC violations          0 and 0
+IR drop, worst rail                0.12% (2.2 mV)
+Power (typical, workload)          381 mW, 207 mW of it in the SRAMs
+Synthesized cells, placed cells    71,424 and 100,181
+Cell area                          0.981 mm2
+================================== ======================================
+
+The SRAM figures rest on typical-only models and are estimates.
