@@ -394,7 +394,7 @@ def carry_logic(netlist, prefix, reference, sources, cell, edits):
     forward_flop = found[0] if found else start + "_DFF_P_"
     forward = prefix + "forward_s4"
     cell(forward_flop, "sky130_fd_sc_hd__sdfxtp_1", D=sources[("forward_s3", 0)], Q=forward)
-    edits.append("flop %s %sstep_s4[" % (forward_flop, prefix))
+    edits.append("flop %s %sx0_s4[ %sx1_s4[ %sstep_s4[" % (forward_flop, prefix, prefix, prefix))
 
     carried = {}
     for index in range(2):
@@ -737,13 +737,13 @@ def main():
 
         # The OR of the product's low bits sits by the product flops and
         # drives the long wire, the data muxes sit by the registers they feed,
-        # and the rest follows the rounding stage.
+        # and the rest, the forward flop too, follows the rounding stage.
         for name in added:
             if name.startswith(prefix + "eco_sticky"):
                 edits.append("near %s %sproduct_s3[ sources" % (name, prefix))
             elif name.startswith(prefix + "eco_x"):
                 edits.append("near %s %s%s_s4[" % (name, prefix, name[len(prefix) + 4:len(prefix) + 6]))
-            elif re.search(r"eco_step\d$", name) or "forward_s4" in name:
+            elif re.search(r"eco_step\d$", name):
                 edits.append("near %s %sstep_s4[ sources" % (name, prefix))
             else:
                 edits.append("near %s %su_round." % (name, prefix))

@@ -64,10 +64,41 @@ foreach inst [$block getInsts] {
     if {[is_physical $inst]} continue
     dict set start [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
+set base_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} { lappend base_cells $inst }
+}
+set base_nets {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} { lappend base_nets $net }
+}
 
 if {$route} {
     remove_fillers
     global_route -start_incremental
+}
+
+
+# Repair works on the ECO's own cells and nets alone. Every base cell and
+# every net of the base layout is held as it is, so the base logic keeps its
+# sizes and places, and the clock tree stays.
+proc hold_base {hold} {
+    foreach inst $::base_cells { $inst setDoNotTouch $hold }
+    foreach net $::base_nets { $net setDoNotTouch $hold }
+}
+
+# Legalization moves only the cells that are new or of another size
+proc place_new_cells {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::start [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne [lindex [dict get $::start [$inst getName]] 3]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
 }
 
 # ==============================================================================
@@ -75,11 +106,17 @@ if {$route} {
 # ==============================================================================
 
 # Edit lines: cell NAME MASTER, connect NAME PIN NET, move_loads NET NEW KEEP
-# [PREFIX], near NAME PREFIX [sources], flop NAME PREFIX, remove NAME. Names
+# [PREFIX], near NAME PREFIX [sources], flop NAME PREFIX..., remove NAME. Names
 # come unescaped from the netlist. A move_loads with a prefix moves only the
 # loads under it, so that a register's scan path keeps its own output.
 proc odb_name {name} { string map {[ \\[ ] \\]} $name }
 proc under {inst prefix} { expr {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} }
+proc under_any {inst prefixes} {
+    foreach prefix $prefixes {
+        if {[under $inst $prefix]} { return 1 }
+    }
+    return 0
+}
 proc in_rounding_stage {inst} { string match u_transform.g_lane*.u_lane.u_round.* [string map {\\ {}} [$inst getName]] }
 
 proc inst_named {name} {
@@ -147,8 +184,8 @@ while {[gets $edits line] >= 0} {
             if {$side eq "sources"} { dict set by_sources $name 1 }
         }
         flop {
-            lassign $fields - name prefix
-            dict set stages [[inst_named $name] getName] $prefix
+            set prefixes [lassign $fields - name]
+            dict set stages [[inst_named $name] getName] $prefixes
         }
         remove {
             set inst [inst_named [lindex $fields 1]]
@@ -184,9 +221,27 @@ foreach prefix [lsort -unique [dict values $anchors]] {
 }
 
 # The new cells start at the centre of their anchor, and then move for a few
-# rounds to the mean of the cells on their nets. A cell marked sources follows
-# only the cells that drive its inputs, so that it sits by them and drives the
-# long wire itself, and the other cells do not follow it.
+# rounds to the weighted mean of their connections: the driver of each input
+# and the loads of each output. A base cell that only this new cell connects
+# to weighs four times a shared base net, whose far loads get a buffer below,
+# and a new cell. A cell marked sources follows only the drivers of its
+# inputs, so that it sits by them and drives the long wire itself, and the
+# other cells do not follow it.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc base_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $::is_new [[$iterm getInst] getName]]} { incr count }
+    }
+    return $count
+}
+
 set sources {}
 foreach inst $added {
     set follow_inputs [dict exists $by_sources [$inst getName]]
@@ -194,13 +249,23 @@ foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {$follow_inputs && ![$iterm isInputSignal]} continue
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {$neighbour eq $inst} continue
-            if {!$follow_inputs && [dict exists $by_sources [$neighbour getName]]} continue
-            if {$follow_inputs && ![$other isOutputSignal]} continue
-            lappend others $neighbour
+        if {[$iterm isInputSignal]} {
+            set neighbours [driver_of $net]
+        } elseif {$follow_inputs} {
+            continue
+        } else {
+            set neighbours [lmap other [$net getITerms] { expr {[$other getInst] eq $inst ? [continue] : [$other getInst]} }]
+        }
+        foreach neighbour $neighbours {
+            if {$neighbour eq ""} continue
+            if {[dict exists $is_new [$neighbour getName]]} {
+                set weight [expr {$follow_inputs || ![dict exists $by_sources [$neighbour getName]]}]
+            } elseif {[$iterm isInputSignal] && [base_loads $net] > 0} {
+                set weight 1
+            } else {
+                set weight 4
+            }
+            if {$weight} { lappend others $neighbour $weight }
         }
     }
     dict set sources $inst $others
@@ -213,27 +278,65 @@ for {set round 0} {$round < 20} {incr round} {
         if {![llength $others]} continue
         set x 0
         set y 0
-        foreach other $others {
-            incr x [lindex [$other getLocation] 0]
-            incr y [lindex [$other getLocation] 1]
+        set total 0
+        foreach {other weight} $others {
+            incr x [expr {$weight * [lindex [$other getLocation] 0]}]
+            incr y [expr {$weight * [lindex [$other getLocation] 1]}]
+            incr total $weight
         }
-        $inst setLocation [expr {$x / [llength $others]}] [expr {$y / [llength $others]}]
+        $inst setLocation [expr {$x / $total}] [expr {$y / $total}]
     }
 }
+
+# A new cell far from the base cell that drives one of its inputs would hang
+# a long wire on a base net, which slows the base paths through that driver.
+# Such loads take a buffer beside the driver instead, and the long wire is
+# then the ECO's own net.
+set tap_distance [expr {25 * [$block getDbUnitsPerMicron]}]
+set tap_master   [$db findMaster sky130_fd_sc_hd__buf_2]
+set taps 0
+set fed {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        dict set fed [$net getName] $net
+    }
+}
+foreach net [dict values $fed] {
+    set driver [driver_of $net]
+    if {$driver eq "" || [dict exists $is_new [$driver getName]] || ![base_loads $net]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![dict exists $is_new [$load getName]] || [$iterm isOutputSignal]} continue
+        lassign [$load getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_distance} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    regexp {^(.*?\.u_lane\.)} [[[lindex $far 0] getInst] getName] - lane
+    set name ${lane}eco_tap$taps
+    set buffer [odb::dbInst_create $block $tap_master $name]
+    set tapped [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tapped
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $tapped
+    }
+    $buffer setLocation $driver_x $driver_y
+    lappend added $buffer
+    dict set is_new [$buffer getName] 1
+    dict set touched [$net getName] $net
+    dict set touched [$tapped getName] $tapped
+    incr taps
+}
+puts "eco: $taps base nets reach far new cells through a buffer by their driver"
 foreach inst $added { $inst setPlacementStatus PLACED }
 
 global_connect
-
-# Only the new cells may move: every other cell is locked for legalization.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $is_new [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+place_new_cells
 
 # ==============================================================================
 # New flops: clock and scan
@@ -241,14 +344,17 @@ check_placement -verbose
 
 # A new flop takes the clock leaf and scan enable of the nearest scan flop of
 # its own pipeline stage, and enters that flop's scan chain just ahead of it.
+# The flop was placed by its loads, so the leaf is the one that clocks the
+# registers beside them.
 foreach inst $added {
     if {![dict exists $stages [$inst getName]]} continue
-    set prefix [dict get $stages [$inst getName]]
+    set prefixes [dict get $stages [$inst getName]]
     set best ""
     set best_distance 0
     foreach other [$block getInsts] {
-        if {![under $other $prefix] || [dict exists $is_new [$other getName]]} continue
+        if {[dict exists $is_new [$other getName]]} continue
         if {![string match sky130_fd_sc_hd__sdf* [[$other getMaster] getName]]} continue
+        if {![under_any $other $prefixes]} continue
         set distance [expr {abs([lindex [$other getLocation] 0] - [lindex [$inst getLocation] 0]) \
                           + abs([lindex [$other getLocation] 1] - [lindex [$inst getLocation] 1])}]
         if {$best eq "" || $distance < $best_distance} {
@@ -256,7 +362,7 @@ foreach inst $added {
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "eco: no scan flop under $prefix for [$inst getName]" }
+    if {$best eq ""} { error "eco: no scan flop under $prefixes for [$inst getName]" }
 
     set clock  [[$best findITerm CLK] getNet]
     set enable [[$best findITerm SCE] getNet]
@@ -273,6 +379,18 @@ foreach inst $added {
     puts [format "eco: %s on %s, scanned ahead of %s, %.1f um away" [$inst getName] [$clock getName] \
               [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
+
+# ==============================================================================
+# Electrical repair of the new cells
+# ==============================================================================
+
+# The new gates are sized for their loads, and their long nets buffered, on
+# wires estimated from the placement.
+estimate_parasitics -placement
+hold_base 1
+repair_design
+hold_base 0
+place_new_cells
 
 # ==============================================================================
 # Disturbance
@@ -348,32 +466,16 @@ if {$route} {
     touch_cells $moved
     route_touched
 
-    # Setup is repaired on the extracted wires within the rounding stages and
-    # the new cells alone: every other cell is kept as it is, and no cell
-    # moves for timing, so the clock tree stays.
+    # Setup is repaired on the extracted wires, on the new cells and nets
+    # alone, wherever the ECO left the flow's worst slack below the base's.
     extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
-    if {[sta::worst_slack -max] < 0} {
-        set kept {}
-        foreach inst [$block getInsts] {
-            if {[in_rounding_stage $inst] || ![dict exists $start [$inst getName]] || [is_physical $inst]} continue
-            $inst setDoNotTouch 1
-            lappend kept $inst
-        }
+    if {[sta::worst_slack -max] < min(0, $wns_before)} {
         global_route -start_incremental
+        hold_base 1
         repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_last_gasp \
             -skip_placing_again
-        foreach inst $kept { $inst setDoNotTouch 0 }
-
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start [$inst getName]]} continue
-            if {[[$inst getMaster] getName] ne [lindex [dict get $start [$inst getName]] 3]} continue
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-        detailed_placement
-        foreach inst $locked { $inst setPlacementStatus PLACED }
-        check_placement -verbose
+        hold_base 0
+        place_new_cells
 
         disturbance
         touch_cells [concat $moved $resized [lmap inst $added { $inst getName }]]
