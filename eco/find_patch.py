@@ -512,13 +512,13 @@ def lane_patch(netlist, prefix, reference, rows, edits, points):
             new = base + tag + "even%d" % index
             round_cell(tag + "even%d" % index, "sky130_fd_sc_hd__o21a_2", A1=lsb_net, A2=base + tag + "sticky",
                        B1=net, X=new)
-            edits.append("move_loads %s %s %s" % (net, new, new))
+            edits += ["connect %s %s %s" % (name, pin, new) for name, pin in netlist.loads[net]]
             check_loads(netlist, net, cone_cells)
         for index, net in enumerate(inverse):
             new = base + tag + "odd%d" % index
             round_cell(tag + "odd%d" % index, "sky130_fd_sc_hd__o21bai_2", A1=lsb_net, A2=base + tag + "sticky",
                        B1_N=net, Y=new)
-            edits.append("move_loads %s %s %s" % (net, new, new))
+            edits += ["connect %s %s %s" % (name, pin, new) for name, pin in netlist.loads[net]]
             check_loads(netlist, net, cone_cells)
 
     # A net may not share its name with a cell, which simulators refuse
@@ -530,6 +530,45 @@ def lane_patch(netlist, prefix, reference, rows, edits, points):
             fields[2] += "_out"
         edits[index] = " ".join(fields)
     return flops, added
+
+
+def fewer_loads(instances, assigns, cells, prefix, flops, rows, edits, added):
+    # A copy of the increment point also feeds the carry into bit 1, which
+    # is lsb & half and so the same with either copy, since the new one
+    # differs only where the quotient is even. Each base load goes back to
+    # its old net wherever the lane's flops still round half to even, and
+    # new cells that then drive nothing are swept. This keeps the sticky
+    # term off the carry chain.
+    new = set(added)
+    patched = apply_edits(instances, cells, edits)
+    order, _ = Netlist(patched, assigns, cells).cone([net for _, _, net in flops.values()])
+    nets = {net for name in set(order) | set(flops) for net in patched[name][1].values()}
+    scope = {name: entry for name, entry in instances.items() if nets & set(entry[1].values())}
+    kept = list(edits)
+    for line in edits:
+        fields = line.split()
+        if fields[0] != "connect" or fields[1] in new:
+            continue
+        trial = [edit for edit in kept if edit != line]
+        if not check(Netlist(apply_edits(scope, cells, trial), assigns, cells), prefix, flops, rows, None):
+            kept = trial
+
+    while True:
+        masters = dict(line.split()[1:3] for line in kept if line.startswith("cell "))
+        driven, read = {}, set()
+        for line in kept:
+            fields = line.split()
+            if fields[0] == "move_loads":
+                read.add(fields[2])
+            elif fields[0] == "connect" and fields[1] in masters and fields[2] in cells[masters[fields[1]]]["outputs"]:
+                driven[fields[1]] = fields[3]
+            elif fields[0] == "connect":
+                read.add(fields[3])
+        dead = {name for name, net in driven.items() if net not in read}
+        if not dead:
+            break
+        kept = [line for line in kept if line.split()[1] not in dead]
+    return kept, [name for name in added if name in masters]
 
 
 def roots(netlist, direct, inverse):
@@ -586,7 +625,8 @@ def check(netlist, prefix, flops, rows, label, carried=True, signature=None):
     for name, (port, bit, net) in sorted(flops.items()):
         if values.get(net) != signature(port, bit):
             wrong.append(name)
-    print("%-9s %s %d flops, %d differ from half to even" % (label, prefix, len(flops), len(wrong)))
+    if label:
+        print("%-9s %s %d flops, %d differ from half to even" % (label, prefix, len(flops), len(wrong)))
     return wrong
 
 
@@ -713,6 +753,10 @@ def main():
             label = "+".join(points)
             if check(patched, prefix, flops, rows, label):
                 continue
+            lane_edits, added = fewer_loads(instances, assigns, cells, prefix, flops, rows, lane_edits, added)
+            patched = Netlist(apply_edits(instances, cells, lane_edits), assigns, cells)
+            if check(patched, prefix, flops, rows, "fewer"):
+                raise SystemExit("find_patch: the reduced patch of %s is wrong" % prefix)
             if check(patched, prefix, carry, rows, "carry", True, carry_signature):
                 raise SystemExit("find_patch: bit 14 or the forward flop of %s is wrong" % prefix)
             if reference:
