@@ -234,10 +234,12 @@ proc driver_of {net} {
     return ""
 }
 
+# Scan data inputs are left out, since shift timing has room to spare.
 proc base_loads {net} {
     set count 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![dict exists $::is_new [[$iterm getInst] getName]]} { incr count }
+        if {![$iterm isInputSignal] || [dict exists $::is_new [[$iterm getInst] getName]]} continue
+        if {[[$iterm getMTerm] getName] ne "SCD"} { incr count }
     }
     return $count
 }
