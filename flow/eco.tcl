@@ -222,9 +222,10 @@ foreach prefix [lsort -unique [dict values $anchors]] {
 
 # The new cells start at the centre of their anchor, and then move for a few
 # rounds to the weighted mean of their connections: the driver of each input
-# and the loads of each output. A base cell that only this new cell connects
-# to weighs four times a shared base net, whose far loads get a buffer below,
-# and a new cell. A cell marked sources follows only the drivers of its
+# and the loads of each output. A base cell that drives only new cells
+# weighs four times any other, since its wire can't be repaired. A base net
+# with base loads of its own does not pull, and gets a buffer below where
+# its new loads lie far. A cell marked sources follows only the drivers of its
 # inputs, so that it sits by them and drives the long wire itself, and the
 # other cells do not follow it.
 proc driver_of {net} {
@@ -262,10 +263,12 @@ foreach inst $added {
             if {$neighbour eq ""} continue
             if {[dict exists $is_new [$neighbour getName]]} {
                 set weight [expr {$follow_inputs || ![dict exists $by_sources [$neighbour getName]]}]
-            } elseif {[$iterm isInputSignal] && [base_loads $net] > 0} {
+            } elseif {![$iterm isInputSignal]} {
                 set weight 1
-            } else {
+            } elseif {[base_loads $net] == 0} {
                 set weight 4
+            } else {
+                set weight $follow_inputs
             }
             if {$weight} { lappend others $neighbour $weight }
         }
