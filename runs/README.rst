@@ -83,6 +83,7 @@ route_15                  routed     stopped  n/a       n/a     n/a        1,704
 route_16                  routed     -0.13    n/a       +0.13   8,997      0     n/a        `place_24.rst`_
 route_17                  global rt. n/a      -1.0      n/a     60,517     n/a   n/a        `place_24.rst`_
 eco_02                    synthesis  n/a      n/a       n/a     n/a        n/a   n/a        `eco_02.rst`_
+eco_03                    ECO layout -0.84    -39.7     +0.12   n/a        0     n/a        `eco_03.rst`_
 ========================= ========== ======== ========= ======= ========== ===== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -107,3 +108,4 @@ repair; their clock tree figures are in their record.
 .. _eco_01.rst: eco_01.rst
 .. _place_24.rst: place_24.rst
 .. _eco_02.rst: eco_02.rst
+.. _eco_03.rst: eco_03.rst
