@@ -83,6 +83,8 @@ added. In the final layout a buffer of the ECO on the half bit adds
 0.34 ns, and the gate 0.38 ns. The sticky term (and2b, a211o, a221o) arrives
 about 1.8 ns after the stage-4 registers, against 0.6 ns for the half bit.
 A form with the ORs on the data inputs of a step mux was tried and was
-slower (or4 1.12 ns, mux4 1.31 ns, -1.91 ns). Sign-off slack, the scan
-shift through the new flops and the equivalence of the routed netlist were
-not run.
+slower (or4 1.12 ns, mux4 1.31 ns, -1.91 ns). Sign-off slack and the scan
+shift through the new flops were not run.
+
+``make eco-equiv`` proves the routed ECO netlist equal to the patched RTL
+(EQUIVALENT, 12 s).
