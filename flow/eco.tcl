@@ -487,6 +487,27 @@ if {$route} {
         route_touched
     }
 
+    # Where the new sticky term still leaves the block maximum behind the
+    # base, the rounding stages' own cells may change size too. Sizes alone
+    # add no cell, and a resized cell that legalization moves counts in the
+    # disturbance.
+    extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+    if {[sta::worst_slack -max] < min(0, $wns_before)} {
+        global_route -start_incremental
+        hold_base 1
+        foreach inst $::base_cells {
+            if {[string match {u_transform.g_lane*.u_lane.u_round.*} [$inst getName]]} { $inst setDoNotTouch 0 }
+        }
+        repair_timing -setup -sequence size -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_last_gasp \
+            -skip_placing_again -setup_margin 0.1
+        hold_base 0
+        place_new_cells
+
+        disturbance
+        touch_cells [concat $moved $resized [lmap inst $added { $inst getName }]]
+        route_touched
+    }
+
     filler_placement $fill_cells
     global_connect
     check_placement -verbose

@@ -65,17 +65,23 @@ first run               944          343          1,047        stopped
 placement and flop      280          3            0            -1.072
 fewer increment loads   225          2            0            -0.932
 no buffer for scan      251          3            0            -0.800
-final                   229          0            0            -0.841
+sizes in the rounding   229          15           31           -0.674
+stages (final)
+new gates at drive 4    220          1            5            -0.918
 ======================= ============ ============ ============ ==========
 
-The final layout has hold WNS +0.122 ns (base +0.122 ns), no slew, load or
+The row "sizes in the rounding stages" adds a second repair on extracted
+wires that may change the size of the rounding stages' own base cells,
+which the frozen table lets move. Starting every new gate at drive 4 made
+the slow stage-4 registers drive larger inputs and was taken back. The
+final layout has hold WNS +0.122 ns (base +0.122 ns), no slew, load or
 fanout miss (none in the base either), 0 router DRC and 0 antenna
 violations.
 
 4. Open
 =======
 
-Setup stays about 0.73 ns below the base. In lanes 0, 2 and 3 synthesis left
+Setup stays about 0.56 ns below the base in the flow's view. In lanes 0, 2 and 3 synthesis left
 no single net for bit 0 of the sum, so the new gate sits on the half bit.
 The path is the base one from the step registers through the half bit
 (``_1718_``) into bit 0 of the negation and the block maximum, with the gate
