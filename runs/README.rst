@@ -90,6 +90,7 @@ route_20                  routed     -0.11    -1.1      +0.12   n/a        0    
 route_21                  routed     -0.11    -1.1      +0.12   n/a        0     0.981      `route_18.rst`_
 signoff_04                sign-off   +0.06    0         +0.11   n/a        0     0.981      `route_18.rst`_
 eco_02                    synthesis  n/a      n/a       n/a     n/a        n/a   n/a        `eco_02.rst`_
+eco_03                    ECO layout -0.84    -39.7     +0.12   n/a        0     n/a        `eco_03.rst`_
 ========================= ========== ======== ========= ======= ========== ===== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -115,3 +116,4 @@ repair; their clock tree figures are in their record.
 .. _place_24.rst: place_24.rst
 .. _route_18.rst: route_18.rst
 .. _eco_02.rst: eco_02.rst
+.. _eco_03.rst: eco_03.rst
