@@ -393,7 +393,7 @@ def carry_logic(netlist, prefix, reference, sources, cell, edits):
     found = [name for name in (reference.instances if reference else ()) if name.startswith(start)]
     forward_flop = found[0] if found else start + "_DFF_P_"
     forward = prefix + "forward_s4"
-    cell(forward_flop, "sky130_fd_sc_hd__sdfxtp_1", D=sources[("forward_s3", 0)], Q=forward)
+    cell(forward_flop, "sky130_fd_sc_hd__sdfxtp_4", D=sources[("forward_s3", 0)], Q=forward)
     edits.append("flop %s %sx0_s4[ %sx1_s4[ %sstep_s4[" % (forward_flop, prefix, prefix, prefix))
 
     carried = {}

@@ -87,12 +87,22 @@ proc hold_base {hold} {
     foreach net $::base_nets { $net setDoNotTouch $hold }
 }
 
-# Legalization moves only the cells that are new or of another size
+# Legalization moves only the cells that are new, and those of another size
+# that the frozen table lets move (the rounding stages and the new flops).
+# Neighbours of a resized cell moved by a site or two otherwise.
+set frozen_except {u_transform.g_lane*.u_lane.u_round.* u_transform.g_lane*.u_lane.forward_s4*}
+
+proc may_move {name} {
+    foreach pattern $::frozen_except { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+
 proc place_new_cells {} {
     set locked {}
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::start [$inst getName]]} continue
-        if {[[$inst getMaster] getName] ne [lindex [dict get $::start [$inst getName]] 3]} continue
+        set resized [expr {[[$inst getMaster] getName] ne [lindex [dict get $::start [$inst getName]] 3]}]
+        if {$resized && [may_move [$inst getName]]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
