@@ -66,15 +66,21 @@ placement and flop      280          3            0            -1.072
 fewer increment loads   225          2            0            -0.932
 no buffer for scan      251          3            0            -0.800
 sizes in the rounding   229          15           31           -0.674
-stages (final)
+stages
 new gates at drive 4    220          1            5            -0.918
+forward flops at drive  228          16           33           -0.735
+4, neighbours locked
+(final)
 ======================= ============ ============ ============ ==========
 
 The row "sizes in the rounding stages" adds a second repair on extracted
 wires that may change the size of the rounding stages' own base cells,
 which the frozen table lets move. Starting every new gate at drive 4 made
 the slow stage-4 registers drive larger inputs and was taken back. The
-final layout has hold WNS +0.122 ns (base +0.122 ns), no slew, load or
+final run gives the new forward flops drive 4 and holds every base cell
+outside the frozen exceptions during legalization; two base repair buffers
+on the rounding paths (rebuffer33667, rebuffer34499) and an antenna diode
+still moved by a site or two. The final layout has hold WNS +0.122 ns (base +0.122 ns), no slew, load or
 fanout miss (none in the base either), 0 router DRC and 0 antenna
 violations.
 
