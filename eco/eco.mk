@@ -153,8 +153,29 @@ define eco_stage
 	@grep -v '^moved' $(2)/eco_cells.rpt
 endef
 
+# The router's own antenna check passes nets that the check with the
+# platform's views fails, as on the base, so the ECO layout is checked that
+# way too and such a net gets a repeater at its pin.
+ECO_ANTENNA := $(ECO_DIR)/antenna
+
 eco-layout: $(ECO_NETLIST) $(ROUTED_DB) $(VIEW_LIBS) $(VIEW_LEFS)
 	$(call eco_stage,$(ROUTED_DB),$(ECO_LAYOUT),1)
+	@mkdir -p $(ECO_ANTENNA)
+	env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$(ECO_LAYOUT)/eco.def \
+	    ANTENNA_REPORT=$(ECO_ANTENNA)/eco_antenna.rpt \
+	    $(CHECKER) -log $(ECO_ANTENNA)/check.log flow/antenna_check.tcl > /dev/null
+	if grep -q VIOLATED $(ECO_ANTENNA)/eco_antenna.rpt; then \
+	    env $(CORNER_ENV) ROUTED_DB=$(ECO_LAYOUT)/eco.odb STAGE_DIR=$(ECO_ANTENNA) REPAIR_ROUNDS=0 \
+	        ANTENNA_REPORT=$(ECO_ANTENNA)/eco_antenna.rpt \
+	        $(PNR) -log $(ECO_ANTENNA)/antenna.log flow/antenna.tcl > /dev/null && \
+	    cp $(ECO_ANTENNA)/$(TOP).odb $(ECO_LAYOUT)/eco.odb && \
+	    cp $(ECO_ANTENNA)/$(TOP).def $(ECO_LAYOUT)/eco.def && \
+	    cp $(ECO_ANTENNA)/$(TOP).v $(ECO_LAYOUT)/eco.v && \
+	    env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" \
+	        ROUTED_DEF=$(ECO_LAYOUT)/eco.def ANTENNA_REPORT=$(ECO_ANTENNA)/eco_antenna_final.rpt \
+	        $(CHECKER) -log $(ECO_ANTENNA)/check_final.log flow/antenna_check.tcl > /dev/null; \
+	fi
+	@grep -h 'Found .* net violations' $(ECO_ANTENNA)/*.log
 
 eco-dry-run: $(ECO_NETLIST) $(ECO_DRY_DB) $(VIEW_LIBS) $(VIEW_LEFS)
 	$(call eco_stage,$(ECO_DRY_DB),$(ECO_DRY),0)
