@@ -124,8 +124,11 @@ Target              Work
 ``eco-synth``       synthesis of the patched copy
 ``eco-synth-equiv`` synthesized ECO netlist against the patched RTL
 ``eco-base-equiv``  the copy with the base rounding module against the base RTL
-``eco-layout``      edit list on the routed base layout
+``eco-layout``      edit list on the routed base layout, its antenna check and
+                    repeaters
 ``eco-finish``      GDS of the ECO revision
 =================== ===========================================================
 
-The runs of this revision are recorded in ``runs/eco_02.rst``.
+The runs of this revision are recorded in ``runs/eco_02.rst`` (patch and
+proofs) and ``runs/eco_03.rst`` (layout on the four-lane base and its
+sign-off run).
