@@ -281,30 +281,36 @@ changed RTL, and it has its own sign-off configuration with the same limits.
 9. Layout figures
 =================
 
-The table gives the figures of the released layout of the base revision.
+The table gives the figures of the released layout of the base revision,
+from the whole sign-off run signoff_04 and the flow's reports of route_21.
+SRAM timing and power rest on typical-only models and are estimates.
 
-====================================== ==================================
+====================================== ==========================================
 Figure                                 Value
-====================================== ==================================
-Die size and core size                 to be filled from the release run
-Die area                               to be filled from the release run
-Starting utilization                   to be filled from the release run
-Final utilization                      to be filled from the release run
-Clock latency, core_clk                to be filled from the release run
-Clock latency, apb_clk                 to be filled from the release run
-Clock skew, core_clk                   to be filled from the release run
-Clock skew, apb_clk                    to be filled from the release run
-Scan chain lengths, chains 0 to 14     to be filled from the release run
-Scan chain length, chain 15            to be filled from the release run
-Setup and hold slack, func, slow       to be filled from the release run
-Setup and hold slack, func, typical    to be filled from the release run
-Setup and hold slack, func, fast       to be filled from the release run
-Setup and hold slack, shift, slow      to be filled from the release run
-Setup and hold slack, shift, typical   to be filled from the release run
-Setup and hold slack, shift, fast      to be filled from the release run
-Static IR drop, vccd1 and vssd1        to be filled from the release run
-Power, func                            to be filled from the release run
-====================================== ==================================
+====================================== ==========================================
+Die size and core size                 2961.02 x 2227.68 um, core 2940.78 x 2205.92 um
+Die area                               6.596 mm2
+Starting utilization                   30.5%
+Final utilization                      40.3% of the core less macros and halos
+Clock latency, core_clk                7.14 ns (ss), 3.96 ns (tt), 2.63 ns (ff)
+Clock latency, apb_clk                 3.57 ns (ss), 1.98 ns (tt), 1.30 ns (ff)
+Clock skew, core_clk                   0.597 ns (ss, all edges and derates)
+Clock skew, apb_clk                    33 ps (tree, ss, before routing)
+Clock slew at register pins, worst     128 ps
+Port register skew, worst              0.366 ns from the mean arrival
+Scan chain lengths, chains 0 to 14     779 or 780 flops (one more in four
+                                       chains of the ECO revision)
+Scan chain length, chain 15            144 flops
+Setup and hold slack, func, slow       +0.056 ns, +0.433 ns
+Setup and hold slack, func, typical    +2.197 ns, +0.216 ns
+Setup and hold slack, func, fast       +3.008 ns, +0.107 ns
+Setup and hold slack, shift, slow      +21.91 ns, +0.433 ns
+Setup and hold slack, shift, typical   +22.88 ns, +0.216 ns
+Setup and hold slack, shift, fast      +23.24 ns, +0.139 ns
+Static IR drop, vccd1 and vssd1        0.12% (2.2 mV), worst rail
+Power, func                            381 mW at the typical corner on the
+                                       workload, 207 mW of it in the SRAMs
+====================================== ==========================================
 
 10. What was run
 ================

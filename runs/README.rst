@@ -91,6 +91,7 @@ route_21                  routed     -0.11    -1.1      +0.12   n/a        0    
 signoff_04                sign-off   +0.06    0         +0.11   n/a        0     0.981      `route_18.rst`_
 eco_02                    synthesis  n/a      n/a       n/a     n/a        n/a   n/a        `eco_02.rst`_
 eco_03                    ECO layout -0.74    -36.5     +0.12   n/a        0     n/a        `eco_03.rst`_
+signoff_05                sign-off   -0.50    -23.8     +0.11   n/a        0     0.983      `eco_03.rst`_
 ========================= ========== ======== ========= ======= ========== ===== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).

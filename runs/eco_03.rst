@@ -100,3 +100,24 @@ shift through the new flops were not run.
 
 ``make eco-equiv`` proves the routed ECO netlist equal to the patched RTL
 (EQUIVALENT, 12 s).
+
+5. Whole sign-off run signoff_05
+================================
+
+After the antenna check with the platform's views had added two repeaters
+at the bit-14 gates of lanes 0 and 3 (the first whole run had failed those
+two nets on met4, ratios 3494 and 3541 against 3308 and 3130, and was
+stopped), the ECO revision's whole sign-off run in both modes at ss, tt and
+ff was recorded in ``runs/signoff.csv``. Its verdict line:
+
+    SIGNOFF OPEN pcv_top-eco (not signed off): 27 passed; open: frozen, slack, goals; not applicable: rebuilt, levels, faults, record
+
+Open are setup at ss (-0.500 ns, 60 endpoints, from
+``u_transform.g_lane[0].u_lane.forward_s4`` to ``u_round.out_max[7]``),
+frozen placement (rebuffer10662, rebuffer33667 and rebuffer34499 moved by
+one or two sites) and the base's die area goal. eco_cells is 242 of 400.
+DRC, LVS, antennas, electrical, clocks, IR drop, equivalence, the bench and
+gate-level bench on the ECO records, coverage and mutants pass. The routed
+ECO netlist is proved equal to the patched RTL, and the scan shift passes
+through every chain of the ECO layout (``make eco-equiv eco-scan``).
+
