@@ -110,19 +110,18 @@ eco-synth-equiv: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -f tools/equiv.mk equiv NETLIST=$(ECO_NETLIST) EQUIV_NAME=eco_synth \
 	    RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" LANES=$(LANES)
 
-# The patched lane with the base revision's rounding module is proved equal
-# to the base lane at every output and at every register outside the
-# rounding stage, and the copy's other RTL files must equal the base ones.
-# The proof is by induction over the lane's pipeline, since the new data in
-# bit 14 of the stage-4 registers differs from the base revision's in states
-# that reach no output.
-ECO_HALF_UP := $(ECO_DIR)/half_up
+# The patched lane is proved equal to the base lane at every register and
+# output outside the rounding path (the stage-4 component registers, whose
+# bits 14 to 17 take new data, the rounding stage and its outputs), and every
+# other RTL file of the copy, the rounding module too, must equal the base
+# one. The proof is by induction over the lane's pipeline.
+ECO_HALF_UP := $(ECO_DIR)/lane_equiv
 
 eco-base-equiv: eco-src
 	@rm -rf $(ECO_HALF_UP) && mkdir -p $(ECO_HALF_UP)/gold $(ECO_HALF_UP)/gate
-	diff -rq --exclude=pcv_bfly.sv --exclude=pcv_round.sv rtl $(ECO_SRC)/rtl
+	diff -rq --exclude=pcv_bfly.sv rtl $(ECO_SRC)/rtl
 	cp rtl/pcv_round.sv rtl/pcv_bfly.sv $(ECO_HALF_UP)/gold/
-	cp rtl/pcv_round.sv $(ECO_SRC)/rtl/pcv_bfly.sv $(ECO_HALF_UP)/gate/
+	cp $(ECO_SRC)/rtl/pcv_round.sv $(ECO_SRC)/rtl/pcv_bfly.sv $(ECO_HALF_UP)/gate/
 	cd $(ECO_HALF_UP) && TMPDIR=/tmp yosys -q -l proof.log -s $(abspath eco/lane_equiv.ys) > /dev/null \
 	    || { grep -m 5 'Unproven' proof.log; exit 1; }
 	@grep 'are proven' $(ECO_HALF_UP)/proof.log

@@ -12,9 +12,11 @@ import sys
 from collections import defaultdict
 
 LANE_PREFIX = re.compile(r"^(u_transform\.g_lane\[(\d+)\]\.u_lane\.)u_round\.")
-SOURCE_FLOP = re.compile(r"\.u_lane\.(x0_s4|x1_s4|forward_s4|step_s4|x1_enable_s4|valid_s4"
+SOURCE_FLOP = re.compile(r"\.u_lane\.(x0_s4|x1_s4|step_s4|x1_enable_s4|valid_s4|step_s3"
                          r"|product_s3|base_s3|forward_s3|negate_s3)(?:\[(\d+)\])?\$")
-CARRY_FLOP = r"(x0_s4|x1_s4|forward_s4)(?:\[(\d+)\])?\$"
+STAGE_FLOP = r"(x0_s4|x1_s4)\[(\d+)\]\$"
+# Bits 14 to 17 of each stage-4 component register can hold the half bit
+HALF_BITS = 4
 XW = 33
 MW = 17
 LOW = 14
@@ -200,6 +202,14 @@ def bit(value, index):
     return (value >> index) & 1
 
 
+def half_even(value, step):
+    # The stage-4 register's bits as the ECO revision fills them: bit 14 +
+    # step, the half bit of the rounding stage, holds half & (lsb | sticky)
+    half = LOW + step
+    increment = bit(value, half) & (bit(value, half + 1) | int(value & ((1 << half) - 1) != 0))
+    return (value & ~(1 << half)) | (increment << half)
+
+
 def butterfly_row(rng):
     # Stage-3 registers of one butterfly, chosen so that x0 or x1 sits near a
     # tie, and the stage-4 registers and wide values that follow from them
@@ -231,14 +241,8 @@ def butterfly_row(rng):
         difference = signed(scaled - p, XW)
         x0 = scaled if forward else (difference if negate else total)
         x1 = p if forward else difference
-        low = int(p & ((1 << LOW) - 1) != 0)
-
-        # Bit 14 of the stage-4 registers as the ECO revision fills them
-        carried0 = (bit(p, LOW) ^ low) if forward else bit(x0, LOW)
-        carried1 = bit(p, LOW) if negate else bit(x1, LOW)
         row["x"][index], row["x"][2 + index] = x0, x1
-        row["register"][index] = (x0 & ~(1 << LOW)) | (carried0 << LOW)
-        row["register"][2 + index] = (x1 & ~(1 << LOW)) | (carried1 << LOW)
+    row["register"] = [half_even(value, step) for value in row["x"]]
     return row
 
 
@@ -265,11 +269,12 @@ def expected(row):
     }
 
 
-def carry_expected(row):
-    # Next state of the stage-4 flops that the ECO revision fills anew
-    return {"x0_s4": {index * KEPT: bit(row["register"][index], LOW) for index in range(2)},
-            "x1_s4": {index * KEPT: bit(row["register"][2 + index], LOW) for index in range(2)},
-            "forward_s4": {0: row["forward"]}}
+def stage_expected(row):
+    # Next state of bits 14 to 17 of the stage-4 component registers
+    return {"x0_s4": {index * KEPT + position: bit(row["register"][index], LOW + position)
+                      for index in range(2) for position in range(HALF_BITS)},
+            "x1_s4": {index * KEPT + position: bit(row["register"][2 + index], LOW + position)
+                      for index in range(2) for position in range(HALF_BITS)}}
 
 
 def pack(bits):
@@ -280,8 +285,8 @@ def pack(bits):
 
 
 def input_values(netlist, inputs, rows, carried):
-    # Stage-4 flops hold the ECO revision's bit 14 where carried is set, and
-    # the wide values themselves, as in the base revision, where it is not
+    # Stage-4 flops hold the ECO revision's half bits where carried is set,
+    # and the wide values themselves, as in the base revision, where it is not
     values = {}
     for net in inputs:
         driver = netlist.driver.get(net)
@@ -297,11 +302,11 @@ def input_values(netlist, inputs, rows, carried):
             column = [bit(row["product"][index // XW], index % XW) for row in rows]
         elif kind == "base_s3":
             column = [bit(row["base"][index // MW], index % MW) for row in rows]
-        elif kind in ("forward_s3", "forward_s4"):
+        elif kind == "forward_s3":
             column = [row["forward"] for row in rows]
         elif kind == "negate_s3":
             column = [row["negate"] for row in rows]
-        elif kind == "step_s4":
+        elif kind in ("step_s3", "step_s4"):
             column = [bit(row["step"], index) for row in rows]
         elif kind == "x1_enable_s4":
             column = [row["x1_enable"] for row in rows]
@@ -323,16 +328,13 @@ def targets(netlist, prefix):
     return flops
 
 
-def carry_targets(netlist, prefix):
-    # Bit 14 of each stage-4 component register, and the forward flop
+def stage_targets(netlist, prefix):
+    # Bits 14 to 17 of each stage-4 component register
     flops = {}
     for name, (master, pins) in netlist.instances.items():
-        match = re.match(re.escape(prefix) + CARRY_FLOP, name)
-        if not match or not netlist.sequential(name) or "D" not in pins:
-            continue
-        kind, index = match.group(1), int(match.group(2) or 0)
-        if kind == "forward_s4" or index % KEPT == 0:
-            flops[name] = (kind, index, netlist.source(pins["D"]))
+        match = re.match(re.escape(prefix) + STAGE_FLOP, name)
+        if match and netlist.sequential(name) and "D" in pins and int(match.group(2)) % KEPT < HALF_BITS:
+            flops[name] = (match.group(1), int(match.group(2)), netlist.source(pins["D"]))
     return flops
 
 
@@ -341,24 +343,14 @@ def flop_signatures(rows):
     return lambda port, bit_index: pack([(entry[port] >> bit_index) & 1 for entry in wanted])
 
 
-def carry_signatures(rows):
-    wanted = [carry_expected(row) for row in rows]
+def stage_signatures(rows):
+    wanted = [stage_expected(row) for row in rows]
     return lambda port, index: pack([entry[port][index] for entry in wanted])
 
 
 # -----------------------------------------------------------------------------
 # Patch of one lane
 # -----------------------------------------------------------------------------
-
-def component_signatures(rows, part):
-    half, lsb, sum0 = [], [], []
-    for row in rows:
-        truncated = row["x"][part] >> (14 + row["step"])
-        half.append(truncated & 1)
-        lsb.append((truncated >> 1) & 1)
-        sum0.append(((truncated >> 1) + (truncated & 1)) & 1)
-    return {"half": pack(half), "sum": pack(sum0)}, pack(lsb)
-
 
 def source_nets(netlist, prefix):
     nets = {}
@@ -369,11 +361,6 @@ def source_nets(netlist, prefix):
     return nets
 
 
-# Where the half-up increment enters: the half bit itself, bit 0 of the sum,
-# or both where synthesis used each in a different place
-POINTS = (("sum",), ("half",), ("sum", "half"))
-
-
 def flop_named(netlist, prefix, kind, index):
     wanted = "%s%s[%d]$" % (prefix, kind, index)
     found = [name for name in netlist.instances if name.startswith(wanted) and netlist.sequential(name)]
@@ -382,213 +369,76 @@ def flop_named(netlist, prefix, kind, index):
     return found[0]
 
 
-def carry_logic(netlist, prefix, reference, sources, cell, edits):
-    # Bit 14 of each stage-4 register carries the sticky bit: x0 = A + P and
-    # x1 = A - P with A a multiple of 2^15 give x0[14] ^ x1[14] = |P[13:0].
-    # A negated multiply takes P[14] into x1, which is unused there, and x0
-    # of a forward butterfly, (a + b) * 2^15, carries P[14] ^ |P[13:0] in
-    # its bit 14, which the rounding stage reads as zero by the new forward
-    # flop.
-    start = "%sforward_s4$" % prefix
-    found = [name for name in (reference.instances if reference else ()) if name.startswith(start)]
-    forward_flop = found[0] if found else start + "_DFF_P_"
-    forward = prefix + "forward_s4"
-    cell(forward_flop, "sky130_fd_sc_hd__sdfxtp_4", D=sources[("forward_s3", 0)], Q=forward)
-    edits.append("flop %s %sx0_s4[ %sx1_s4[ %sstep_s4[" % (forward_flop, prefix, prefix, prefix))
-
-    carried = {}
-    for index in range(2):
-        bits = [sources[("product_s3", index * XW + position)] for position in range(LOW)]
-        above = sources[("product_s3", index * XW + LOW)]
-        tag = "%seco_sticky%d_" % (prefix, index)
-        groups = []
-        for group, first in enumerate(range(0, LOW, 4)):
-            pins = dict(zip("ABCD", bits[first:first + 4]))
-            master = "sky130_fd_sc_hd__or%d_1" % len(pins)
-            groups.append(tag + "or%d" % group)
-            cell(groups[-1], master, X=groups[-1], **pins)
-        low = tag + "any"
-        cell(low, "sky130_fd_sc_hd__or4_1", X=low, **dict(zip("ABCD", groups)))
-        cell(tag + "carry", "sky130_fd_sc_hd__xor2_1", A=low, B=above, X=tag + "carry")
-
-        # New data into bit 14 of both registers, ahead of their D pins
-        for kind, select, data in (("x0_s4", ("forward_s3", 0), tag + "carry"), ("x1_s4", ("negate_s3", 0), above)):
-            flop = flop_named(netlist, prefix, kind, index * KEPT)
-            old = netlist.source(netlist.instances[flop][1]["D"])
-            others = [name for name, _ in netlist.loads[old] if name != flop]
-            if others:
-                raise SystemExit("find_patch: the data of %s also reaches %s" % (flop, others[0]))
-            mux = "%seco_%s_bit14_%d" % (prefix, kind[:2], index)
-            cell(mux, "sky130_fd_sc_hd__mux2_1", A0=old, A1=data, S=sources[select], X=mux)
-            edits.append("move_loads %s %s %s" % (old, mux, mux))
-
-        # The rounding stage takes bit 14 of x0 gated by the forward flop,
-        # and the scan chain keeps the register itself
-        raw0 = sources[("x0_s4", index * KEPT)]
-        raw1 = sources[("x1_s4", index * KEPT)]
-        gated = "%su_round.eco_x0_bit14_%d" % (prefix, index)
-        cell(gated, "sky130_fd_sc_hd__and2b_1", A_N=forward, B=raw0, X=gated)
-        edits.append("move_loads %s %s %s %su_round." % (raw0, gated, gated, prefix))
-        sticky = "%su_round.eco_bit14_xor%d" % (prefix, index)
-        cell(sticky, "sky130_fd_sc_hd__xor2_1", A=raw0, B=raw1, X=sticky)
-        x0_sticky = "%su_round.eco_x0_sticky%d" % (prefix, index)
-        cell(x0_sticky, "sky130_fd_sc_hd__and2b_1", A_N=forward, B=sticky, X=x0_sticky)
-        carried[("x0", index)] = (gated, x0_sticky)
-        carried[("x1", index)] = (raw1, sticky)
-    return carried
-
-
-def lane_patch(netlist, prefix, reference, rows, edits, points):
-    flops = targets(netlist, prefix)
-    order, inputs = netlist.cone([net for _, _, net in flops.values()])
-    values = netlist.simulate(order, input_values(netlist, inputs, rows, False))
-    cone_cells = set(order)
-
+def lane_patch(netlist, prefix, edits):
+    # The half bit that the rounding stage will read, bit 14 + step of each
+    # component, takes half & (lsb | sticky) at the data input of its
+    # stage-4 register. The wide value X is the register's old data, and
+    # X[13:0] is zero in a forward x0 and else nonzero exactly where P[13:0]
+    # is, since A = a * 2^15 has no bit below 15. The rounding stage is not
+    # touched.
     sources = source_nets(netlist, prefix)
-    step = [sources[("step_s4", 0)], sources[("step_s4", 1)]]
-    base = prefix + "u_round.eco_"
     added = []
 
     def cell(name, master, **pins):
+        name = prefix + "eco_" + name
         added.append(name)
-        edits.append("cell %s %s" % (name, master))
+        edits.append("cell %s sky130_fd_sc_hd__%s" % (name, master))
         for pin, net in pins.items():
             edits.append("connect %s %s %s" % (name, pin, net))
+        return name
 
-    def round_cell(name, master, **pins):
-        cell(base + name, master, **pins)
+    def out(name):
+        return prefix + "eco_" + name + "_out"
 
-    carried = carry_logic(netlist, prefix, reference, sources, cell, edits)
+    # Step k not selected: !(step == k), from the stage-3 step flops
+    step = [sources[("step_s3", 0)], sources[("step_s3", 1)]]
+    not_step = [
+        cell("not_step0", "or2_1", A=step[0], B=step[1], X=out("not_step0")),
+        cell("not_step1", "nand2b_1", A_N=step[1], B=step[0], Y=out("not_step1")),
+        cell("not_step2", "nand2b_1", A_N=step[0], B=step[1], Y=out("not_step2")),
+        cell("not_step3", "nand2_1", A=step[0], B=step[1], Y=out("not_step3")),
+    ]
+    not_step = [name + "_out" for name in not_step]
 
-    # The step flops already carry the whole rounding stage, so the new cells
-    # take a buffered copy of each bit.
-    for bit in range(2):
-        round_cell("step%d" % bit, "sky130_fd_sc_hd__buf_4", A=step[bit], X=base + "step%d" % bit)
-    step = [base + "step0", base + "step1"]
+    # Sticky bit of bits 13:0, real and imaginary
+    low = {}
+    for index in range(2):
+        bits = [sources[("product_s3", index * XW + position)] for position in range(LOW)]
+        groups = []
+        for group, first in enumerate(range(0, LOW, 4)):
+            pins = dict(zip("ABCD", bits[first:first + 4]))
+            name = "low%d_or%d" % (index, group)
+            cell(name, "or%d_1" % len(pins), X=out(name), **pins)
+            groups.append(out(name))
+        name = "low%d" % index
+        cell(name, "or4_2", X=out(name), **dict(zip("ABCD", groups)))
+        low[("x1_s4", index)] = out(name)
+        # x0 of a forward butterfly, (a + b) * 2^15, has no bit below 15
+        gated = "x0_low%d" % index
+        cell(gated, "and2b_2", A_N=sources[("forward_s3", 0)], B=out(name), X=out(gated))
+        low[("x0_s4", index)] = out(gated)
 
-    for part in range(4):
-        kind = "x0_s4" if part < 2 else "x1_s4"
-        x = {bit: sources[(kind, (part % 2) * KEPT + bit - LOW)] for bit in range(LOW, LOW + 5)}
-        x[LOW], low = carried[("x0" if part < 2 else "x1", part % 2)]
-        signatures, lsb = component_signatures(rows, part)
-        direct, inverse = [], []
-        for point in points:
-            wanted = signatures[point]
-            direct += [net for net in values if values[net] == wanted and net not in inputs]
-            inverse += [net for net in values if values[net] == (~wanted & MASK) and net not in inputs]
-        direct, inverse = roots(netlist, direct, inverse)
-        if not direct and not inverse:
-            return None
-
-        # Bits 14 to 16 fall below the half bit as the step grows, so sticky
-        # is s1 & (x14 | x15 | s0 & x16) | s0 & x14 | low. Two levels straight
-        # from the flops keep it off the path through the increment.
-        tag = "%d_" % part
-        round_cell(tag + "wide", "sky130_fd_sc_hd__a211o_1", A1=step[0], A2=x[16], B1=x[14], C1=x[15],
-                   X=base + tag + "wide")
-        round_cell(tag + "sticky", "sky130_fd_sc_hd__a221o_1", A1=step[1], A2=base + tag + "wide",
-                   B1=step[0], B2=x[14], C1=low, X=base + tag + "sticky")
-
-        # The quotient's lowest bit, from the stage's own scaling mux where
-        # it has one that no increment point feeds
-        patched = set(direct) | set(inverse)
-        lsb_net = None
-        for net in sorted(net for net in values if values[net] == lsb and net not in inputs):
-            order, _ = netlist.cone([net])
-            behind = {pins[pin] for name in order for pin, (master, pins) in [(pin, netlist.instances[name])
-                      for pin in netlist.cells[netlist.instances[name][0]]["outputs"]] if pin in pins}
-            if not behind & patched:
-                lsb_net = net
-                break
-        if lsb_net is None:
-            lsb_net = base + tag + "lsb"
-            round_cell(tag + "lsb", "sky130_fd_sc_hd__mux4_2", A0=x[15], A1=x[16], A2=x[17], A3=x[18],
-                       S0=step[0], S1=step[1], X=lsb_net)
-
-        # Every copy of the increment point keeps its value only where the
-        # quotient is odd or a bit below the half bit is set, and an inverted
-        # copy likewise. One gate then lies on the stage's path.
-        for index, net in enumerate(direct):
-            new = base + tag + "even%d" % index
-            round_cell(tag + "even%d" % index, "sky130_fd_sc_hd__o21a_2", A1=lsb_net, A2=base + tag + "sticky",
-                       B1=net, X=new)
-            edits += ["connect %s %s %s" % (name, pin, new) for name, pin in netlist.loads[net]]
-            check_loads(netlist, net, cone_cells)
-        for index, net in enumerate(inverse):
-            new = base + tag + "odd%d" % index
-            round_cell(tag + "odd%d" % index, "sky130_fd_sc_hd__o21bai_2", A1=lsb_net, A2=base + tag + "sticky",
-                       B1_N=net, Y=new)
-            edits += ["connect %s %s %s" % (name, pin, new) for name, pin in netlist.loads[net]]
-            check_loads(netlist, net, cone_cells)
-
-    # A net may not share its name with a cell, which simulators refuse
-    for index, line in enumerate(edits):
-        fields = line.split()
-        if fields[0] == "connect" and fields[3] in added:
-            fields[3] += "_out"
-        elif fields[0] == "move_loads" and fields[2] in added:
-            fields[2] += "_out"
-        edits[index] = " ".join(fields)
-    return flops, added
-
-
-def fewer_loads(instances, assigns, cells, prefix, flops, rows, edits, added):
-    # A copy of the increment point also feeds the carry into bit 1, which
-    # is lsb & half and so the same with either copy, since the new one
-    # differs only where the quotient is even. Each base load goes back to
-    # its old net wherever the lane's flops still round half to even, and
-    # new cells that then drive nothing are swept. This keeps the sticky
-    # term off the carry chain.
-    new = set(added)
-    patched = apply_edits(instances, cells, edits)
-    order, _ = Netlist(patched, assigns, cells).cone([net for _, _, net in flops.values()])
-    nets = {net for name in set(order) | set(flops) for net in patched[name][1].values()}
-    scope = {name: entry for name, entry in instances.items() if nets & set(entry[1].values())}
-    kept = list(edits)
-    for line in edits:
-        fields = line.split()
-        if fields[0] != "connect" or fields[1] in new:
-            continue
-        trial = [edit for edit in kept if edit != line]
-        if not check(Netlist(apply_edits(scope, cells, trial), assigns, cells), prefix, flops, rows, None):
-            kept = trial
-
-    while True:
-        masters = dict(line.split()[1:3] for line in kept if line.startswith("cell "))
-        driven, read = {}, set()
-        for line in kept:
-            fields = line.split()
-            if fields[0] == "move_loads":
-                read.add(fields[2])
-            elif fields[0] == "connect" and fields[1] in masters and fields[2] in cells[masters[fields[1]]]["outputs"]:
-                driven[fields[1]] = fields[3]
-            elif fields[0] == "connect":
-                read.add(fields[3])
-        dead = {name for name, net in driven.items() if net not in read}
-        if not dead:
-            break
-        kept = [line for line in kept if line.split()[1] not in dead]
-    return kept, [name for name in added if name in masters]
-
-
-def roots(netlist, direct, inverse):
-    # A buffer or inverter behind another copy follows it once that is patched
-    found = set(direct) | set(inverse)
-
-    def behind_copy(net):
-        name, _ = netlist.driver[net]
-        master, pins = netlist.instances[name]
-        inputs = [pin for pin in netlist.cells[master]["inputs"] if pin in pins]
-        return len(inputs) == 1 and netlist.source(pins[inputs[0]]) in found
-
-    return ([net for net in direct if not behind_copy(net)],
-            [net for net in inverse if not behind_copy(net)])
-
-
-def check_loads(netlist, net, cone_cells):
-    for name, _ in netlist.loads[net]:
-        if name not in cone_cells and not netlist.sequential(name):
-            raise SystemExit("find_patch: %s reaches %s outside the rounding stage" % (net, name))
+    for kind in ("x0_s4", "x1_s4"):
+        for index in range(2):
+            flops = [flop_named(netlist, prefix, kind, index * KEPT + position) for position in range(HALF_BITS + 1)]
+            x = [netlist.source(netlist.instances[flop][1]["D"]) for flop in flops]
+            below = low[(kind, index)]
+            tag = "%s%d_" % (kind[:2], index)
+            # Bit 14 + k holds x[k] & (!step_k | x[k + 1] | sticky below it)
+            new = [
+                cell(tag + "b14", "o31a_2", A1=not_step[0], A2=x[1], A3=below, B1=x[0], X=out(tag + "b14")),
+                cell(tag + "b15", "o41a_2", A1=not_step[1], A2=x[2], A3=below, A4=x[0], B1=x[1],
+                     X=out(tag + "b15")),
+            ]
+            cell(tag + "s15", "or2_1", A=below, B=x[0], X=out(tag + "s15"))
+            new.append(cell(tag + "b16", "o41a_2", A1=not_step[2], A2=x[3], A3=out(tag + "s15"), A4=x[1], B1=x[2],
+                            X=out(tag + "b16")))
+            cell(tag + "s16", "or2_1", A=out(tag + "s15"), B=x[1], X=out(tag + "s16"))
+            new.append(cell(tag + "b17", "o41a_2", A1=not_step[3], A2=x[4], A3=out(tag + "s16"), A4=x[2], B1=x[3],
+                            X=out(tag + "b17")))
+            for flop, name in zip(flops, new):
+                edits.append("connect %s D %s_out" % (flop, name))
+    return added
 
 
 # -----------------------------------------------------------------------------
@@ -727,77 +577,61 @@ def main():
     cones = args.cones or os.path.dirname(os.path.abspath(args.out))
 
     rows = stimulus(args.seed)
-    carry_signature = carry_signatures(rows)
+    stage_signature = stage_signatures(rows)
     edits, failures, total = [], 0, 0
     for lane, prefix in enumerate(prefixes):
-        before = check(netlist, prefix, targets(netlist, prefix), rows, "base", False)
-        if not before:
+        flops = targets(netlist, prefix)
+        if not check(netlist, prefix, flops, rows, "base", False):
             raise SystemExit("find_patch: %s already rounds half to even" % prefix)
-        if any(kind == "forward_s4" for kind, _, _ in carry_targets(netlist, prefix).values()):
-            raise SystemExit("find_patch: %s already has its forward flop" % prefix)
+        if not check(netlist, prefix, stage_targets(netlist, prefix), rows, "base", True, stage_signature):
+            raise SystemExit("find_patch: %s already fills the half bits" % prefix)
         if reference:
             reference_flops = targets(reference, prefix)
-            reference_carry = carry_targets(reference, prefix)
+            reference_stage = stage_targets(reference, prefix)
             failures += len(check(reference, prefix, reference_flops, rows, "reference"))
-            failures += len(check(reference, prefix, reference_carry, rows, "reference", True, carry_signature))
+            failures += len(check(reference, prefix, reference_stage, rows, "reference", True, stage_signature))
 
-        # Each way of patching is simulated first, then proved
-        for points in POINTS:
-            lane_edits = []
-            found = lane_patch(netlist, prefix, reference, rows, lane_edits, points)
-            if found is None:
-                continue
-            flops, added = found
-            patched = Netlist(apply_edits(instances, cells, lane_edits), assigns, cells)
-            carry = carry_targets(patched, prefix)
-            label = "+".join(points)
-            if check(patched, prefix, flops, rows, label):
-                continue
-            lane_edits, added = fewer_loads(instances, assigns, cells, prefix, flops, rows, lane_edits, added)
-            patched = Netlist(apply_edits(instances, cells, lane_edits), assigns, cells)
-            if check(patched, prefix, flops, rows, "fewer"):
-                raise SystemExit("find_patch: the reduced patch of %s is wrong" % prefix)
-            if check(patched, prefix, carry, rows, "carry", True, carry_signature):
-                raise SystemExit("find_patch: bit 14 or the forward flop of %s is wrong" % prefix)
-            if reference:
-                proved = True
-                for part, ours, theirs in (("round", flops, reference_flops), ("carry", carry, reference_carry)):
-                    ports = set(cone_inputs(patched, ours).values()) | set(cone_inputs(reference, theirs).values())
-                    patched_cone = os.path.join(cones, "patched_lane%d_%s.v" % (lane, part))
-                    reference_cone = os.path.join(cones, "reference_lane%d_%s.v" % (lane, part))
-                    write_cone(patched, ours, patched_cone, "patched", ports)
-                    write_cone(reference, theirs, reference_cone, "reference", ports)
-                    log = os.path.join(cones, "proof_lane%d_%s_%s.log" % (lane, part, label))
-                    holds = prove(args.liberty, patched_cone, reference_cone, log)
-                    print("%-9s %s %s %s" % ("proof", prefix, part, "holds" if holds else "fails, see " + log))
-                    proved = proved and holds
-                if not proved:
-                    continue
-            break
-        else:
-            raise SystemExit("find_patch: no patch found for %s" % prefix)
+        # The edits are simulated, on the stage-4 registers and on the
+        # rounding stage's flops behind them, and then proved
+        lane_edits = []
+        added = lane_patch(netlist, prefix, lane_edits)
+        patched = Netlist(apply_edits(instances, cells, lane_edits), assigns, cells)
+        stage = stage_targets(patched, prefix)
+        if check(patched, prefix, stage, rows, "stage", True, stage_signature):
+            raise SystemExit("find_patch: the half bits of %s are wrong" % prefix)
+        if check(patched, prefix, flops, rows, "round"):
+            raise SystemExit("find_patch: the rounding stage of %s does not round half to even" % prefix)
+        if reference:
+            for part, ours, theirs in (("round", flops, reference_flops), ("stage", stage, reference_stage)):
+                ports = set(cone_inputs(patched, ours).values()) | set(cone_inputs(reference, theirs).values())
+                patched_cone = os.path.join(cones, "patched_lane%d_%s.v" % (lane, part))
+                reference_cone = os.path.join(cones, "reference_lane%d_%s.v" % (lane, part))
+                write_cone(patched, ours, patched_cone, "patched", ports)
+                write_cone(reference, theirs, reference_cone, "reference", ports)
+                log = os.path.join(cones, "proof_lane%d_%s.log" % (lane, part))
+                holds = prove(args.liberty, patched_cone, reference_cone, log)
+                print("%-9s %s %s %s" % ("proof", prefix, part, "holds" if holds else "fails, see " + log))
+                failures += not holds
         edits += lane_edits
         total += len(added)
 
-        # The OR of the product's low bits sits by the product flops and
-        # drives the long wire, the data muxes sit by the registers they feed,
-        # and the rest, the forward flop too, follows the rounding stage.
+        # The OR of the product's low bits and the step decode sit by the
+        # flops they read and drive the long wires; the rest follows the
+        # stage-4 registers it feeds.
         for name in added:
-            if name.startswith(prefix + "eco_sticky"):
+            if re.search(r"eco_low\d_or\d$|eco_low\d$", name):
                 edits.append("near %s %sproduct_s3[ sources" % (name, prefix))
-            elif name.startswith(prefix + "eco_x"):
-                edits.append("near %s %s%s_s4[" % (name, prefix, name[len(prefix) + 4:len(prefix) + 6]))
-            elif re.search(r"eco_step\d$", name):
-                edits.append("near %s %sstep_s4[ sources" % (name, prefix))
+            elif re.search(r"eco_not_step\d$", name):
+                edits.append("near %s %sstep_s3[ sources" % (name, prefix))
             else:
-                edits.append("near %s %su_round." % (name, prefix))
+                kind = "x1_s4[" if re.search(r"eco_x1", name) else "x0_s4["
+                edits.append("near %s %s%s" % (name, prefix, kind))
 
     with open(args.out, "w") as handle:
         handle.write("# generated by eco/find_patch.py from %s\n" % args.netlist)
         handle.write("\n".join(edits) + "\n")
     proof = "proved" if reference else "not proved, no reference netlist"
-    print("%d lanes, %d cells added, %d edits, %s, %d reference flops off the model"
-          % (len(prefixes), total, len(edits), proof, failures))
+    print("%d lanes, %d cells added, %d edits, %s, %d failures" % (len(prefixes), total, len(edits), proof, failures))
     return 1 if failures else 0
 
 

@@ -1,16 +1,19 @@
 # ------------------------------------------------------------------------------
-# lane_equiv.ys : ECO lane with the base rounding against the base lane
+# lane_equiv.ys : ECO lane against the base lane, outside the rounding path
 # ------------------------------------------------------------------------------
 
-# Names of the rounding stage and of its stage-4 registers are hidden on both
-# sides, so that they are not paired. The lane outputs and every other
-# register are paired, and the proof looks seven cycles back, past the
-# lane's five stages.
+# The ECO revision changes only the data of bits 14 to 17 of the stage-4
+# component registers. Those registers and the rounding stage behind them are
+# hidden on both sides, and the lane's rounded outputs are no longer ports, so
+# that what is left, every other register and output of the lane, is paired
+# and proved equal. The proof looks seven cycles back, past the lane's five
+# stages.
 
 read_slang gold/pcv_round.sv gold/pcv_bfly.sv --top pcv_bfly
 proc
 flatten
 rename -hide w:u_round.* w:x0_s4 w:x1_s4
+delete -port w:out_x0 w:out_x1 w:out_sat w:out_max
 rename pcv_bfly gold
 design -save gold
 
@@ -18,7 +21,8 @@ design -reset
 read_slang gate/pcv_round.sv gate/pcv_bfly.sv --top pcv_bfly
 proc
 flatten
-rename -hide w:u_round.* w:x0_s4 w:x1_s4 w:x0_bit14 w:x1_bit14 w:sticky w:forward_s4
+rename -hide w:u_round.* w:x0_s4 w:x1_s4
+delete -port w:out_x0 w:out_x1 w:out_sat w:out_max
 rename pcv_bfly gate
 design -save gate
 

@@ -84,25 +84,18 @@ if {$route} {
 # sizes and places, and the clock tree stays.
 proc hold_base {hold} {
     foreach inst $::base_cells { $inst setDoNotTouch $hold }
-    foreach net $::base_nets { $net setDoNotTouch $hold }
+    foreach net $::base_nets {
+        if {[dict exists $::fed_only [$net getName]]} continue
+        $net setDoNotTouch $hold
+    }
 }
 
-# Legalization moves only the cells that are new, and those of another size
-# that the frozen table lets move (the rounding stages and the new flops).
-# Neighbours of a resized cell moved by a site or two otherwise.
-set frozen_except {u_transform.g_lane*.u_lane.u_round.* u_transform.g_lane*.u_lane.forward_s4*}
-
-proc may_move {name} {
-    foreach pattern $::frozen_except { if {[string match $pattern $name]} { return 1 } }
-    return 0
-}
-
+# Legalization moves only the cells that are new. Every base cell is locked
+# around it, since neighbours of a new cell moved by a site or two otherwise.
 proc place_new_cells {} {
     set locked {}
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::start [$inst getName]]} continue
-        set resized [expr {[[$inst getMaster] getName] ne [lindex [dict get $::start [$inst getName]] 3]}]
-        if {$resized && [may_move [$inst getName]]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -152,6 +145,7 @@ set removed    {}
 set touched    {}
 set anchors    {}
 set by_sources {}
+set beside     {}
 set stages     {}
 
 set edits [open $env(ECO_EDITS)]
@@ -170,7 +164,11 @@ while {[gets $edits line] >= 0} {
         connect {
             lassign $fields - name pin net_name
             set net [net_named $net_name]
-            [[inst_named $name] findITerm $pin] connect $net
+            set iterm [[inst_named $name] findITerm $pin]
+            # The pin's old net loses its wire to the pin, so it is routed again
+            set previous [$iterm getNet]
+            if {$previous ne "NULL"} { dict set touched [$previous getName] $previous }
+            $iterm connect $net
             dict set touched [$net getName] $net
         }
         move_loads {
@@ -192,6 +190,10 @@ while {[gets $edits line] >= 0} {
             set name [[inst_named $name] getName]
             dict set anchors $name $prefix
             if {$side eq "sources"} { dict set by_sources $name 1 }
+        }
+        beside {
+            lassign $fields - name original
+            dict set beside [[inst_named $name] getName] [inst_named $original]
         }
         flop {
             set prefixes [lassign $fields - name]
@@ -283,6 +285,13 @@ foreach inst $added {
             if {$weight} { lappend others $neighbour $weight }
         }
     }
+    if {[dict exists $beside [$inst getName]]} {
+        # A copy of a base cell stands where that cell stands, on the same
+        # wires, and does not move with the others
+        dict set sources $inst {}
+        $inst setLocation {*}[[dict get $beside [$inst getName]] getLocation]
+        continue
+    }
     dict set sources $inst $others
     $inst setLocation {*}[dict get $centres [dict get $anchors [$inst getName]]]
 }
@@ -306,7 +315,8 @@ for {set round 0} {$round < 20} {incr round} {
 # A new cell far from the base cell that drives one of its inputs would hang
 # a long wire on a base net, which slows the base paths through that driver.
 # Such loads take a buffer beside the driver instead, and the long wire is
-# then the ECO's own net.
+# then the ECO's own net. A copy of a base cell takes no buffer, since it
+# stands where its original already loads that net.
 set tap_distance [expr {25 * [$block getDbUnitsPerMicron]}]
 set tap_master   [$db findMaster sky130_fd_sc_hd__buf_2]
 set taps 0
@@ -326,6 +336,7 @@ foreach net [dict values $fed] {
     foreach iterm [$net getITerms] {
         set load [$iterm getInst]
         if {![dict exists $is_new [$load getName]] || [$iterm isOutputSignal]} continue
+        if {[dict exists $beside [$load getName]]} continue
         lassign [$load getLocation] x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_distance} { lappend far $iterm }
     }
@@ -348,6 +359,18 @@ foreach net [dict values $fed] {
     incr taps
 }
 puts "eco: $taps base nets reach far new cells through a buffer by their driver"
+
+# A base net whose every load is now a new cell, such as the old data of a
+# register input that a new gate takes over, is left free for repair, which
+# may buffer it. Its base driver keeps its size.
+set fed_only {}
+foreach net [dict values $touched] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || [dict exists $is_new [$driver getName]] || [base_loads $net]} continue
+    dict set fed_only [$net getName] 1
+}
+puts "eco: [dict size $fed_only] base nets feed only new cells and are repaired with them"
 foreach inst $added { $inst setPlacementStatus PLACED }
 
 global_connect
@@ -403,7 +426,7 @@ foreach inst $added {
 # wires estimated from the placement.
 estimate_parasitics -placement
 hold_base 1
-repair_design
+repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
 hold_base 0
 place_new_cells
 
@@ -481,6 +504,19 @@ if {$route} {
     touch_cells $moved
     route_touched
 
+    # Slew and load are repaired again on the extracted wires, on the new
+    # cells and the nets that only they load, since the estimate before
+    # routing reads some long new wires short.
+    extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+    global_route -start_incremental
+    hold_base 1
+    repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
+    hold_base 0
+    place_new_cells
+    disturbance
+    touch_cells [concat $moved $resized [lmap inst $added { $inst getName }]]
+    route_touched
+
     # Setup is repaired on the extracted wires, on the new cells and nets
     # alone, wherever the ECO left the flow's worst slack below the base's.
     extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
@@ -489,27 +525,6 @@ if {$route} {
         hold_base 1
         repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_last_gasp \
             -skip_placing_again
-        hold_base 0
-        place_new_cells
-
-        disturbance
-        touch_cells [concat $moved $resized [lmap inst $added { $inst getName }]]
-        route_touched
-    }
-
-    # Where the new sticky term still leaves the block maximum behind the
-    # base, the rounding stages' own cells may change size too. Sizes alone
-    # add no cell, and a resized cell that legalization moves counts in the
-    # disturbance.
-    extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
-    if {[sta::worst_slack -max] < min(0, $wns_before)} {
-        global_route -start_incremental
-        hold_base 1
-        foreach inst $::base_cells {
-            if {[string match {u_transform.g_lane*.u_lane.u_round.*} [$inst getName]]} { $inst setDoNotTouch 0 }
-        }
-        repair_timing -setup -sequence size -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_last_gasp \
-            -skip_placing_again -setup_margin 0.1
         hold_base 0
         place_new_cells
 
@@ -533,7 +548,7 @@ disturbance
 lassign [timing_figures] wns_after tns_after hold_after hold_tns_after
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold_ends.rpt
-set eco_pins [get_pins -quiet -of_objects [get_cells -quiet [list *.eco_* *.forward_s4*]]]
+set eco_pins [get_pins -quiet -of_objects [get_cells -quiet [list *.eco_*]]]
 if {[llength $eco_pins]} {
     report_checks -path_delay max -through $eco_pins -group_path_count 8 -digits 3 > $out/eco_paths.rpt
     report_checks -path_delay min -through $eco_pins -group_path_count 8 -digits 3 > $out/eco_hold_paths.rpt

@@ -15,14 +15,12 @@ gds   = "build/eco/final/pcv_top.gds"
 # Frozen base layout
 # ==============================================================================
 
-# The ECO rewires the rounding stage of every lane, feeds bit 14 of its
-# stage-4 registers anew and adds one flop to each lane on an existing clock
-# leaf. Cells outside the rounding stages keep their places.
+# The ECO adds gates ahead of bits 14 to 17 of the stage-4 component
+# registers of every lane and feeds those register inputs anew. No base cell
+# moves or changes size, and no flop is added.
 [frozen]
 start  = "build/flow/antenna/pcv_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_transform.g_lane*.u_lane.u_round.*", "u_transform.g_lane*.u_lane.forward_s4*"]
-reason = "the rounding stage of each lane is edited, and legalizing its new gates may move a few of its own cells; the forward flop of each lane is a new sink on the clock leaf of its stage-4 registers"
 
 # ==============================================================================
 # Disturbance
