@@ -360,17 +360,18 @@ foreach net [dict values $fed] {
 }
 puts "eco: $taps base nets reach far new cells through a buffer by their driver"
 
-# A base net whose every load is now a new cell, such as the old data of a
+# A base net that the edits gave new loads, such as the old data of a
 # register input that a new gate takes over, is left free for repair, which
-# may buffer it. Its base driver keeps its size.
+# may buffer it where the new loads break a limit. Its base driver and
+# loads keep their sizes and places.
 set fed_only {}
 foreach net [dict values $touched] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver [driver_of $net]
-    if {$driver eq "" || [dict exists $is_new [$driver getName]] || [base_loads $net]} continue
+    if {$driver eq "" || [dict exists $is_new [$driver getName]]} continue
     dict set fed_only [$net getName] 1
 }
-puts "eco: [dict size $fed_only] base nets feed only new cells and are repaired with them"
+puts "eco: [dict size $fed_only] base nets have new loads and are repaired with the new cells"
 foreach inst $added { $inst setPlacementStatus PLACED }
 
 global_connect
