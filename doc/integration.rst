@@ -265,15 +265,16 @@ estimate.
 
 The ECO revision rounds every butterfly output half to even instead of half
 up, in every lane and every pass (*Cavaillon-PCV block specification*,
-sections 5.2 and 10). Each lane gets one flop, which tells the rounding
-stage whether a forward pass is in stage 4, and bit 14 of the stage-4
-registers carries whether any bit below the half bit is set. The four new
-flops take an existing clock leaf of their pipeline stage and join its scan
-chain. At most 400 cells may be added or moved.
+sections 5.2 and 10). The step of each butterfly is known one stage before
+the rounding stage, so the ECO writes the half-to-even increment into the bit
+that the rounding stage reads as the half bit, at the data inputs of the
+stage-4 registers; the rounding stage itself is that of the base revision.
+The ECO adds gates only, no flop, so the scan chains and the clock sinks are
+those of the base revision. At most 400 cells may be added or moved.
 
 The pins, the pin order, the outline, the macros, the power grid and the
-clock tree are those of the base revision, and cells outside the rounding
-stages keep their places. The ECO revision is delivered as a second set of
+clock tree are those of the base revision, and every base cell keeps its
+place and size. The ECO revision is delivered as a second set of
 views, its GDS and laid-out netlist, which share the base revision's LEF and
 constraints. Its laid-out netlist is checked for equivalence with the
 changed RTL, and it has its own sign-off configuration with the same limits.
@@ -298,8 +299,7 @@ Clock skew, core_clk                   0.597 ns (ss, all edges and derates)
 Clock skew, apb_clk                    33 ps (tree, ss, before routing)
 Clock slew at register pins, worst     128 ps
 Port register skew, worst              0.366 ns from the mean arrival
-Scan chain lengths, chains 0 to 14     779 or 780 flops (one more in four
-                                       chains of the ECO revision)
+Scan chain lengths, chains 0 to 14     779 or 780 flops
 Scan chain length, chain 15            144 flops
 Setup and hold slack, func, slow       +0.056 ns, +0.433 ns
 Setup and hold slack, func, typical    +2.197 ns, +0.216 ns
