@@ -283,7 +283,7 @@ changed RTL, and it has its own sign-off configuration with the same limits.
 =================
 
 The table gives the figures of the released layout of the base revision,
-from the whole sign-off run signoff_04 and the flow's reports of route_21.
+from the whole sign-off run signoff_04, whose figures the release run signoff_06 repeats, and the flow's reports of route_21.
 SRAM timing and power rest on typical-only models and are estimates.
 
 ====================================== ==========================================
