@@ -94,7 +94,7 @@ eco_03                    ECO layout -0.74    -36.5     +0.12   n/a        0    
 signoff_05                sign-off   -0.50    -23.8     +0.11   n/a        0     0.983      `eco_03.rst`_
 eco_04                    ECO layout -0.12    -1.2      +0.12   n/a        0     n/a        `eco_04.rst`_
 signoff_06                sign-off   +0.06    0         +0.11   n/a        0     0.981      `release_1_0.rst`_
-signoff_07                sign-off   +0.05    0         +0.11   n/a        n/a   n/a        `release_1_0.rst`_
+signoff_07                sign-off   +0.05    0         +0.11   n/a        0     0.982      `release_1_0.rst`_
 ========================= ========== ======== ========= ======= ========== ===== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).

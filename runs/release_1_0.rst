@@ -60,18 +60,24 @@ The release run's ECO stages gave the figures of ``runs/eco_04.rst``
 exactly: ``find_patch.py`` 160 cells and 1,104 edits, proved in every lane;
 202 cells added, 0 moved; flow setup -0.120 ns against the base's -0.114 ns.
 
-Its whole sign-off run, signoff_07, had passed these check groups when this
-record was written: design, size, structure, bench, crossings, placement,
-antenna, equiv, grid, coverage, macros, parasitics, electrical (19 of 19),
-slack (45 of 45: setup +0.052 ns and hold +0.107 ns at the worst corners),
-corners, frozen (6 of 6), power and gatesim. The rtl, ir, clocks, sdc,
-constrained, routing, mutants, lvs, drc and goals checks were still running,
-so the run has no verdict in this record, and ``make eco-scan`` and ``make
-eco-equiv`` of the release had not run yet (both passed on the second ECO
-layout in the working build, ``runs/eco_04.rst``).
+Its whole sign-off run, signoff_07, recorded in ``runs/signoff.csv``::
+
+    SIGNOFF OPEN pcv_top-eco (not signed off): 28 passed; open: goals; not applicable: lock, rebuilt, levels, faults, record
+
+Setup +0.052 ns and hold +0.107 ns at the worst corners, eco_cells 200 (200
+added, 0 moved, resized or removed), frozen 6 of 6, electrical 19 of 19, DRC
+0, LVS and antennas clean, IR drop 0.12%, power 382 mW, clock slew 128 ps,
+port skew 0.367 ns. Only the die area goal is open, as for the base.
+
+``make eco-scan`` on the release's ECO layout: SCAN SHIFT PASS, every chain
+flushed. ``make eco-equiv``: the routed ECO netlist against the patched RTL,
+EQUIVALENT (exit 0). ``make signoff`` ended with exit 0 at 18:12, 2 hours 46
+minutes after it started.
 
 4. Comparison with the README
 =============================
 
-The base figures of the README are those of this run. The ECO row of the
-README gives the figures above.
+The README's figures are those of this run, for both revisions. Before it,
+the README gave the base figures of signoff_04, which this run repeats, and
+the ECO figures of signoff_05 (the earlier form); it was corrected to the
+ECO figures above.
