@@ -97,18 +97,23 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # Floorplan: outline, macros, pins, taps, grid, scan flops
 # ==============================================================================
 
-FLOORPLAN_TCL := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl \
+FLOORPLAN_TCL := flow/floorplan.tcl flow/macros.tcl flow/columns.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl \
                  flow/views.tcl flow/settings.tcl flow/pin_order
 
-# ARRANGEMENT and DIE_AREA (mm2) override the settings for a trial floorplan
+# ARRANGEMENT, DIE_AREA (mm2) and CORE_ASPECT override the settings for a
+# trial floorplan, and PIN_ORDER the pin order file (flow/pin_order_columns
+# for the columns arrangement)
 ARRANGEMENT ?=
 DIE_AREA    ?=
+CORE_ASPECT ?=
+PIN_ORDER   ?=
 
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
-	$(call write_stamp,$(NETLIST) $(FLOORPLAN_TCL) $(SDC_FILES),THREADS=$(THREADS) ARRANGEMENT=$(ARRANGEMENT) DIE_AREA=$(DIE_AREA))
+	$(call write_stamp,$(NETLIST) $(FLOORPLAN_TCL) $(SDC_FILES) $(PIN_ORDER),THREADS=$(THREADS) ARRANGEMENT=$(ARRANGEMENT) DIE_AREA=$(DIE_AREA) CORE_ASPECT=$(CORE_ASPECT) PIN_ORDER=$(PIN_ORDER))
 
 $(FLOORPLAN): $(FLOORPLAN_DIR)/inputs.sha $(VIEW_LIBS) $(VIEW_LEFS)
 	env $(FLOW_ENV) NETLIST=$(NETLIST) STAGE_DIR=$(FLOORPLAN_DIR) ARRANGEMENT=$(ARRANGEMENT) DIE_AREA=$(DIE_AREA) \
+	    CORE_ASPECT=$(CORE_ASPECT) PIN_ORDER=$(PIN_ORDER) \
 	    $(PNR) -log $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 	@cat $(FLOORPLAN_DIR)/outline.rpt
 

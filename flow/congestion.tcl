@@ -18,15 +18,26 @@ foreach inst [$block getInsts] {
 }
 proc box {wrapper side} { lindex [dict get $::boxes $wrapper] [lsearch {x0 y0 x1 y1} $side] }
 
-# Row heights from the macro rows, south to north
-set row1_top [box u_record1 y1]
-set row2_y0  [box u_bank6 y0]
-set row2_top [box u_bank6 y1]
-set row3_y0  [box u_bank0 y0]
-set row3_top [box u_bank0 y1]
-set row4_y0  [box u_record0 y0]
-set banks_x0 [tcl::mathfunc::min {*}[lmap wrapper {u_bank0 u_bank2 u_bank4 u_bank6} { box $wrapper x0 }]]
-set banks_x1 [tcl::mathfunc::max {*}[lmap wrapper {u_bank1 u_bank3 u_bank5 u_bank7} { box $wrapper x1 }]]
+# The columns arrangement has turned banks (taller than wide)
+set columns [expr {[box u_bank0 y1] - [box u_bank0 y0] > [box u_bank0 x1] - [box u_bank0 x0]}]
+
+if {$columns} {
+    set tier1_y0 [box u_bank2 y0]
+    set tier1_y1 [box u_bank2 y1]
+    set tier2_y0 [box u_bank0 y0]
+    set span_x0  [box u_record1 x1]
+    set span_x1  [box u_refspec2 x0]
+} else {
+    # Row heights from the macro rows, south to north
+    set row1_top [box u_record1 y1]
+    set row2_y0  [box u_bank6 y0]
+    set row2_top [box u_bank6 y1]
+    set row3_y0  [box u_bank0 y0]
+    set row3_top [box u_bank0 y1]
+    set row4_y0  [box u_record0 y0]
+    set banks_x0 [tcl::mathfunc::min {*}[lmap wrapper {u_bank0 u_bank2 u_bank4 u_bank6} { box $wrapper x0 }]]
+    set banks_x1 [tcl::mathfunc::max {*}[lmap wrapper {u_bank1 u_bank3 u_bank5 u_bank7} { box $wrapper x1 }]]
+}
 
 # The named region of a point, in um
 proc region_of {x y} {
@@ -34,6 +45,14 @@ proc region_of {x y} {
         if {$x >= [box $wrapper x0] && $x <= [box $wrapper x1] && $y >= [box $wrapper y0] && $y <= [box $wrapper y1]} {
             return "over macros"
         }
+    }
+    if {$::columns} {
+        if {$y < $::tier1_y0}  { return "pass-through strip" }
+        if {$x < $::span_x0}   { return "west column" }
+        if {$x > $::span_x1}   { return "east column" }
+        if {$y < $::tier1_y1}  { return "lower tier streets" }
+        if {$y > $::tier2_y0}  { return "upper tier streets" }
+        return "lane band"
     }
     if {$y < [box u_record1 y0]} { return "pass-through strip" }
     if {$y < $::row1_top}        { return "south row gaps" }

@@ -46,8 +46,12 @@ def main():
         return db.DBox(x0, y0, x1, y1)
 
     top.shapes(outline).insert(box(*die))
-    for master, x, y in re.findall(r"-\s+\S+\s+(sky130_sram_\S+).*?\(\s*(\d+)\s+(\d+)\s*\)", text):
+    for master, x, y, orient in re.findall(
+            r"-\s+\S+\s+(sky130_sram_\S+).*?\(\s*(\d+)\s+(\d+)\s*\)\s+(\S+)", text):
         width, height = sizes[master]
+        # A turned macro (E, W, FE, FW in DEF) swaps its sides
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
         x, y = int(x) / dbu, int(y) / dbu
         top.shapes(macros).insert(box(x, y, x + width, y + height))
 

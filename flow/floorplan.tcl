@@ -74,8 +74,12 @@ foreach inst [$block getInsts] {
 # Outline
 # ==============================================================================
 
-# By the utilization rule, or a die area given for a trial of a larger outline
+# By the utilization rule, or a die area (and core aspect) given for a trial
+# of a larger outline
 set core_rule [expr {$cell_area / $core_utilization + $macro_halo_area}]
+if {[info exists env(CORE_ASPECT)] && $env(CORE_ASPECT) ne ""} {
+    set core_aspect $env(CORE_ASPECT)
+}
 if {[info exists env(DIE_AREA)] && $env(DIE_AREA) ne ""} {
     set die_area_um2 [expr {$env(DIE_AREA) * 1e6}]
 }

@@ -72,87 +72,95 @@ proc packed_row {wrappers x y port1_up centre_x} {
     expr {$x - $::macro_gap}
 }
 
-# ==============================================================================
-# Macro rows, south to north
-# ==============================================================================
+# The columns arrangement has a script of its own; the row arrangements
+# share the macro rows below.
+if {$arrangement eq "columns"} {
+    source flow/columns.tcl
+} else {
 
-# Four macro rows: the 2 kB memories along the south and north edges and the
-# two bank rows between them, whose port 1 edges face the lane rows. The
-# pass-through strip lies under the south row, and the channel above the north
-# row takes that row's port 0.
-set row1_y [expr {$core_y0 + $pass_strip}]
-set row2_y [expr {$row1_y + $record_h + $row_channel}]
-set row4_y [expr {$core_y1 - $north_channel - $record_h}]
-set row3_y [expr {$row4_y - $row_channel - $bank_h}]
-set lane_y0 [expr {$row2_y + $bank_h}]
-set lane_y1 $row3_y
-if {$lane_y1 - $lane_y0 < 2 * $macro_halo + 20.0} {
-    error [format "lane rows of %.1f um do not fit between the bank rows" [expr {$lane_y1 - $lane_y0}]]
-}
+    # ==============================================================================
+    # Macro rows, south to north
+    # ==============================================================================
 
-# The south row leaves the pass-through registers and their pins room at
-# both ends.
-# In the hub arrangement both rows are packed towards the west instead.
-set south_x0 [expr {$core_x0 + $pass_width + $pass_clearance + $macro_halo}]
-set south_x1 [expr {$core_x1 - $pass_width - $pass_clearance - $macro_halo}]
-set north_x0 [expr {$core_x0 + $edge_keepout}]
-set north_x1 [expr {$core_x1 - $edge_keepout}]
-if {$arrangement eq "hub"} {
-    set south_x1 [expr {$south_x0 + 3 * $record_w + 2 * $macro_gap}]
-    set north_x1 [expr {$north_x0 + 3 * $record_w + 2 * $macro_gap}]
-}
-set south_gap [spread_row {u_record1 u_refspec2 u_refspec3} $south_x0 $south_x1 $row1_y 1]
-
-# The blocks arrangement puts the twiddle table into the north row where it
-# fits, which leaves the column between the bank blocks whole.
-set north_row {u_record0 u_refspec0 u_refspec1}
-set table_in_row 0
-if {$arrangement eq "blocks" && $north_x1 - $north_x0 - 3 * $record_w - $table_w >= 3 * $macro_gap} {
-    set north_row {u_record0 u_refspec0 u_twiddle u_refspec1}
-    set table_in_row 1
-}
-set north_gap [spread_row $north_row $north_x0 $north_x1 $row4_y 0]
-
-switch $arrangement {
-    band {
-        # One lane band between two rows of four banks, which start at the
-        # west keep-out. The band's east end holds the twiddle table and
-        # further logic.
-        set bank_x [expr {$core_x0 + $edge_keepout}]
-        set bank_x1 [packed_row {u_bank4 u_bank5 u_bank6 u_bank7} $bank_x $row2_y 1 [expr {$bank_x + 2 * $bank_w + $macro_gap / 2.0}]]
-        packed_row {u_bank0 u_bank1 u_bank2 u_bank3} $bank_x $row3_y 0 [expr {$bank_x + 2 * $bank_w + $macro_gap / 2.0}]
-        set table_x [expr {$core_x1 - $edge_keepout - $table_w}]
-        place_sram u_twiddle $table_x [expr {($lane_y0 + $lane_y1 - $table_h) / 2.0}] [orientation 0 1]
+    # Four macro rows: the 2 kB memories along the south and north edges and the
+    # two bank rows between them, whose port 1 edges face the lane rows. The
+    # pass-through strip lies under the south row, and the channel above the north
+    # row takes that row's port 0.
+    set row1_y [expr {$core_y0 + $pass_strip}]
+    set row2_y [expr {$row1_y + $record_h + $row_channel}]
+    set row4_y [expr {$core_y1 - $north_channel - $record_h}]
+    set row3_y [expr {$row4_y - $row_channel - $bank_h}]
+    set lane_y0 [expr {$row2_y + $bank_h}]
+    set lane_y1 $row3_y
+    if {$lane_y1 - $lane_y0 < 2 * $macro_halo + 20.0} {
+        error [format "lane rows of %.1f um do not fit between the bank rows" [expr {$lane_y1 - $lane_y0}]]
     }
-    blocks {
-        # Two blocks of 2 x 2 banks, each with its own lane strip, at the west
-        # and east keep-outs. The column between them holds the crossbars, with
-        # the twiddle table at its top.
-        set west_x [expr {$core_x0 + $edge_keepout}]
-        set east_x [expr {$core_x1 - $edge_keepout - 2 * $bank_w - $macro_gap}]
-        set west_centre [expr {$west_x + 2 * $bank_w + $macro_gap}]
-        packed_row {u_bank2 u_bank3} $west_x $row2_y 1 $west_centre
-        packed_row {u_bank0 u_bank1} $west_x $row3_y 0 $west_centre
-        packed_row {u_bank6 u_bank7} $east_x $row2_y 1 $east_x
-        packed_row {u_bank4 u_bank5} $east_x $row3_y 0 $east_x
-        set column_x0 [expr {$west_x + 2 * $bank_w + $macro_gap}]
-        set column_x1 $east_x
-        if {!$table_in_row} {
-            place_sram u_twiddle [expr {($column_x0 + $column_x1 - $table_w) / 2.0}] \
-                [expr {$row3_y + $bank_h - $table_h}] [orientation 0 0]
+
+    # The south row leaves the pass-through registers and their pins room at
+    # both ends.
+    # In the hub arrangement both rows are packed towards the west instead.
+    set south_x0 [expr {$core_x0 + $pass_width + $pass_clearance + $macro_halo}]
+    set south_x1 [expr {$core_x1 - $pass_width - $pass_clearance - $macro_halo}]
+    set north_x0 [expr {$core_x0 + $edge_keepout}]
+    set north_x1 [expr {$core_x1 - $edge_keepout}]
+    if {$arrangement eq "hub"} {
+        set south_x1 [expr {$south_x0 + 3 * $record_w + 2 * $macro_gap}]
+        set north_x1 [expr {$north_x0 + 3 * $record_w + 2 * $macro_gap}]
+    }
+    set south_gap [spread_row {u_record1 u_refspec2 u_refspec3} $south_x0 $south_x1 $row1_y 1]
+
+    # The blocks arrangement puts the twiddle table into the north row where it
+    # fits, which leaves the column between the bank blocks whole.
+    set north_row {u_record0 u_refspec0 u_refspec1}
+    set table_in_row 0
+    if {$arrangement eq "blocks" && $north_x1 - $north_x0 - 3 * $record_w - $table_w >= 3 * $macro_gap} {
+        set north_row {u_record0 u_refspec0 u_twiddle u_refspec1}
+        set table_in_row 1
+    }
+    set north_gap [spread_row $north_row $north_x0 $north_x1 $row4_y 0]
+
+    switch $arrangement {
+        band {
+            # One lane band between two rows of four banks, which start at the
+            # west keep-out. The band's east end holds the twiddle table and
+            # further logic.
+            set bank_x [expr {$core_x0 + $edge_keepout}]
+            set bank_x1 [packed_row {u_bank4 u_bank5 u_bank6 u_bank7} $bank_x $row2_y 1 [expr {$bank_x + 2 * $bank_w + $macro_gap / 2.0}]]
+            packed_row {u_bank0 u_bank1 u_bank2 u_bank3} $bank_x $row3_y 0 [expr {$bank_x + 2 * $bank_w + $macro_gap / 2.0}]
+            set table_x [expr {$core_x1 - $edge_keepout - $table_w}]
+            place_sram u_twiddle $table_x [expr {($lane_y0 + $lane_y1 - $table_h) / 2.0}] [orientation 0 1]
         }
+        blocks {
+            # Two blocks of 2 x 2 banks, each with its own lane strip, at the west
+            # and east keep-outs. The column between them holds the crossbars, with
+            # the twiddle table at its top.
+            set west_x [expr {$core_x0 + $edge_keepout}]
+            set east_x [expr {$core_x1 - $edge_keepout - 2 * $bank_w - $macro_gap}]
+            set west_centre [expr {$west_x + 2 * $bank_w + $macro_gap}]
+            packed_row {u_bank2 u_bank3} $west_x $row2_y 1 $west_centre
+            packed_row {u_bank0 u_bank1} $west_x $row3_y 0 $west_centre
+            packed_row {u_bank6 u_bank7} $east_x $row2_y 1 $east_x
+            packed_row {u_bank4 u_bank5} $east_x $row3_y 0 $east_x
+            set column_x0 [expr {$west_x + 2 * $bank_w + $macro_gap}]
+            set column_x1 $east_x
+            if {!$table_in_row} {
+                place_sram u_twiddle [expr {($column_x0 + $column_x1 - $table_w) / 2.0}] \
+                    [expr {$row3_y + $bank_h - $table_h}] [orientation 0 0]
+            }
+        }
+        hub {
+            # Both bank rows and both 2 kB rows packed from the west keep-out, so
+            # that one column along the east edge holds the crossbars, the lanes
+            # and the measurement, with the twiddle table at the band's height.
+            set bank_x [expr {$core_x0 + $edge_keepout}]
+            packed_row {u_bank4 u_bank5 u_bank6 u_bank7} $bank_x $row2_y 1 $core_x1
+            packed_row {u_bank0 u_bank1 u_bank2 u_bank3} $bank_x $row3_y 0 $core_x1
+            set table_x [expr {$core_x1 - $edge_keepout - $table_w}]
+            place_sram u_twiddle $table_x [expr {($lane_y0 + $lane_y1 - $table_h) / 2.0}] [orientation 0 1]
+        }
+        default { error "unknown arrangement $arrangement" }
     }
-    hub {
-        # Both bank rows and both 2 kB rows packed from the west keep-out, so
-        # that one column along the east edge holds the crossbars, the lanes
-        # and the measurement, with the twiddle table at the band's height.
-        set bank_x [expr {$core_x0 + $edge_keepout}]
-        packed_row {u_bank4 u_bank5 u_bank6 u_bank7} $bank_x $row2_y 1 $core_x1
-        packed_row {u_bank0 u_bank1 u_bank2 u_bank3} $bank_x $row3_y 0 $core_x1
-        set table_x [expr {$core_x1 - $edge_keepout - $table_w}]
-        place_sram u_twiddle $table_x [expr {($lane_y0 + $lane_y1 - $table_h) / 2.0}] [orientation 0 1]
-    }
-    default { error "unknown arrangement $arrangement" }
+
 }
 
 # ==============================================================================

@@ -34,6 +34,11 @@ while {[gets $order line] >= 0} {
         set from $strip_from
         set to   $strip_to
         set words [lrange $line 2 end]
+    } elseif {[lindex $line 1] eq "band"} {
+        # The lane band's height, inside its halos
+        set from [expr {$lane_y0 + $macro_halo}]
+        set to   [expr {$lane_y1 - $macro_halo}]
+        set words [lrange $line 2 end]
     } else {
         set length [expr {$edge in {west east} ? $die_h : $die_w}]
         set from [expr {[lindex $line 1] * $length}]

@@ -33,10 +33,14 @@ add_pdn_stripe  -grid core_grid -layer met5 -width $met5_strap_width -pitch $met
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
-# SRAM rings have met4 sides, which the met5 straps cross
+# SRAM rings have met4 sides, which the met5 straps cross. A turned macro
+# (the columns arrangement, a trial only) has its met4 sides parallel to the
+# straps and gets no grid here: such a floorplan has unconnected SRAM
+# supplies, and the floorplan check fails its orientation.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
     -cells {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary \
+    -orient {R0 R180 MX MY}
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen

@@ -57,6 +57,48 @@ proc pin_span {inst pattern} {
     list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys]
 }
 
+# The same for pins on a west or east edge: y range and x of the pins
+proc pin_span_y {inst pattern} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        lappend ys [expr {[$box yMin] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    }
+    list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] [tcl::mathfunc::min {*}$xs]
+}
+
+# A port edge is west or east where its data pins share one x
+proc port_edge_vertical {inst pattern} {
+    lassign [pin_span $inst $pattern] x0 x1
+    expr {$x1 - $x0 < 5.0}
+}
+
+# Free width beyond a macro's west or east edge, up to the facing macro
+# (halved) or the core edge, in um
+proc room_side {wrapper eastward} {
+    set y0 [edge $wrapper y0]
+    set y1 [edge $wrapper y1]
+    if {$eastward} {
+        set limit [expr {$::core_x1 - [edge $wrapper x1] - $::macro_halo}]
+        foreach other [dict keys $::macro_boxes] {
+            if {[edge $other y1] <= $y0 || [edge $other y0] >= $y1 || [edge $other x0] < [edge $wrapper x1]} continue
+            set gap [expr {([edge $other x0] - [edge $wrapper x1] - 2 * $::macro_halo) / 2.0}]
+            if {$gap < $limit} { set limit $gap }
+        }
+    } else {
+        set limit [expr {[edge $wrapper x0] - $::macro_halo - $::core_x0}]
+        foreach other [dict keys $::macro_boxes] {
+            if {[edge $other y1] <= $y0 || [edge $other y0] >= $y1 || [edge $other x1] > [edge $wrapper x0]} continue
+            set gap [expr {([edge $wrapper x0] - [edge $other x1] - 2 * $::macro_halo) / 2.0}]
+            if {$gap < $limit} { set limit $gap }
+        }
+    }
+    return $limit
+}
+
 # Free height beyond a macro edge, up to the facing macro (halved) or the core
 # edge, in um
 proc room_beyond {wrapper upward} {
@@ -90,6 +132,27 @@ foreach wrapper [dict keys $macro_insts] {
     foreach port {0 1} {
         set span [pin_span $inst "dout${port}*"]
         if {![llength $span]} continue
+        if {[port_edge_vertical $inst "dout${port}*"]} {
+            # A turned macro: the strip stands beside a west or east edge, of
+            # whole sites, and is made taller where narrow.
+            lassign [pin_span_y $inst "dout${port}*"] pin_y0 pin_y1 pin_x
+            set y0 [expr {max($core_y0, $pin_y0 - $capture_margin)}]
+            set y1 [expr {min($core_y1, $pin_y1 + $capture_margin)}]
+            set eastward [expr {abs($pin_x - [edge $wrapper x1]) < abs($pin_x - [edge $wrapper x0])}]
+            set depth [expr {min($capture_depth, [room_side $wrapper $eastward] - 0.5)}]
+            if {$eastward} {
+                set x0 [expr {ceil(([edge $wrapper x1] + $macro_halo) / 0.46) * 0.46}]
+                set x1 [expr {floor(([edge $wrapper x1] + $macro_halo + $depth) / 0.46) * 0.46}]
+            } else {
+                set x1 [expr {floor(([edge $wrapper x0] - $macro_halo) / 0.46) * 0.46}]
+                set x0 [expr {ceil(([edge $wrapper x0] - $macro_halo - $depth) / 0.46) * 0.46}]
+            }
+            set widen [expr {max(0.0, ($capture_room / max($x1 - $x0, 0.46) - ($y1 - $y0)) / 2.0)}]
+            set y0 [row_above [expr {max($core_y0, $y0 - $widen)}]]
+            set y1 [row_below [expr {min($core_y1, $y1 + $widen)}]]
+            dict set region_boxes "${wrapper}_p$port" [list [list $x0 $y0 $x1 $y1]]
+            continue
+        }
         lassign $span pin_x0 pin_x1 pin_y
         set x0 [expr {max($core_x0, $pin_x0 - $capture_margin)}]
         set x1 [expr {min($core_x1, $pin_x1 + $capture_margin)}]

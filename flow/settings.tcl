@@ -25,6 +25,18 @@ set macro_gap            60.0
 set row_channel          60.0
 set north_channel        50.0
 
+# Columns arrangement: the streets between the west and east core edges and
+# the edge columns, and the street between the upper tier and the north row
+set west_street          60.0
+set east_street          30.0
+set upper_street         80.0
+# The upper tier faces the north edge with address edges only, so its
+# channel keeps the 30 um keep-out and no more
+set tier_north_channel   50.0
+# Least widths of the five streets between the columns and the banks, west
+# to east: two halos, and 20 um of capture rows for each read port edge
+set column_streets       {60.0 80.0 40.0 80.0 60.0}
+
 # Pass-through strip along the south edge. Its 265 wires and the 40 port 0
 # pins of each south row macro need 305 tracks, about 127 um at 2.4 usable
 # tracks per um (met3 and part of met1). The pins take 181 um at the met3
@@ -46,6 +58,7 @@ set macro_row_offset     0.82
 # ==============================================================================
 
 set pin_order_file       flow/pin_order
+if {[info exists env(PIN_ORDER)] && $env(PIN_ORDER) ne ""} { set pin_order_file $env(PIN_ORDER) }
 set pin_layer_hor        met3
 set pin_layer_ver        met2
 set signal_layers        met1-met4

@@ -38,8 +38,8 @@ def read_pin_order(path):
         if not words:
             continue
         edge = words[0]
-        if words[1] == "strip":
-            span, ports = "strip", words[2:]
+        if words[1] in ("strip", "band"):
+            span, ports = words[1], words[2:]
         else:
             span, ports = (float(words[1]), float(words[2])), words[3:]
         expanded = []
