@@ -54,7 +54,9 @@ utilization holds. At four lanes A is 0.743 mm2, which gives a die of
 No arrangement routes at that outline. Four macro rows take 1,628 um of the
 2,013 um core height, and the crossbars of four lanes need about twice the
 tracks that the lane rows left between the bank rows give (runs place_24 to
-place_43). The outline is therefore the smallest at which the chosen
+place_43). With the macros turned into columns and two tiers (arrangement D,
+runs place_45 to place_60) the macros and their streets need 2,833 um of
+the 2,682 um core width. The outline is therefore the smallest at which the chosen
 arrangement routes: 6.6 mm2 at the same aspect. At 6.3 mm2 it overflowed by
 60,517 tracks at global route, and at 6.6 mm2 the router finished with no
 violation.
@@ -127,6 +129,21 @@ Die (mm2)   A           B           C
 5.50        146,765     not legal   189,234
 6.99        75,765      9,046       81,581
 =========== =========== =========== ===========
+
+A fourth arrangement, D (columns), was run after release 1.0 (runs place_45
+to place_60 and route_22 and route_23): the macros turned so that their port
+edges face west and east, the records and two spectra in edge columns, the
+banks in two tiers of four whose port edges face vertical streets that open
+into one lane band, and the other two spectra in the middle of the band. Its
+width does not fit the 55% outline or 5.65 mm2 (2,833 um of core against
+2,682 and 2,725). Its best placement overflows by 18,868 tracks at 6.50 mm2,
+but its route trials at 6.39 and 6.50 mm2 end with thousands of router
+violations at the pass-through corners, where the edge columns meet the
+register columns. Below 6.5 mm2 at the 4:3 aspect the twiddle table has no
+room outside those corners, and at an aspect of 1.29 it places no better.
+B at 6.6 mm2 stays. The columns arrangement remains in the
+scripts (``ARRANGEMENT=columns``) for trials only: its turned macros get no
+supply connection from the grid.
 
 3.3 Keep-outs and blockages
 ---------------------------

@@ -5,97 +5,115 @@ Runs
 Each row is one run of the flow at full size. Runs that decided something
 have a record of their own.
 
-========================= ========== ======== ========= ======= ========== ===== ========== ======================
-Run                       Stage      WNS (ns) TNS (ns)  Hold    Overflow   DRC   Area (mm2) Record
-========================= ========== ======== ========= ======= ========== ===== ========== ======================
-synth_01                  synthesis  n/a      n/a       n/a     n/a        n/a   0.712      `synth_01.rst`_
-place_01                  placement  -2.38    -277      n/a     42,011     n/a   0.928      `place_01.rst`_
-place_02                  placement  +0.20    0         n/a     49,078     n/a   0.955      `place_02.rst`_
-place_03                  placement  +0.08    0         n/a     106,069    n/a   0.958      `place_03.rst`_
-synth_02                  synthesis  n/a      n/a       n/a     n/a        n/a   0.698      `place_03.rst`_
-place_04                  placement  -0.65    -103      n/a     156,276    n/a   0.992      `place_03.rst`_
-place_05                  placement  -0.81    -108      n/a     95,299     n/a   0.952      `place_03.rst`_
-place_06                  placement  -0.04    -0.1      n/a     144,209    n/a   0.957      `place_03.rst`_
-place_07                  placement  -0.08    -0.3      n/a     145,966    n/a   0.989      `place_03.rst`_
-place_08                  placement  -2.38    -433      n/a     210,354    n/a   1.002      `place_03.rst`_
-place_09                  placement  +0.10    0         n/a     51,002     n/a   0.924      `place_03.rst`_
-cts_01                    clock tree -1.84    -377      +0.10   n/a        n/a   n/a        `cts_01.rst`_
-cts_02                    clock tree -1.62    -341      +0.02   n/a        n/a   n/a        `cts_01.rst`_
-cts_03                    clock tree stopped  stopped   n/a     n/a        n/a   n/a        `cts_01.rst`_
-cts_04                    clock tree -1.65    -3.2      +0.10   n/a        n/a   n/a        `cts_01.rst`_
-place_10                  placement  +0.17    0         n/a     27,238     n/a   0.926      `place_03.rst`_
-route_01                  global rt. -4.05    -393      +0.01   30,851     n/a   n/a        `route_01.rst`_
-place_11                  placement  +0.23    0         n/a     34,042     n/a   0.935      `place_03.rst`_
-route_02                  global rt. -1.46    -196      -0.14   30,260     n/a   n/a        `route_01.rst`_
-cts_05                    clock tree -0.27    -0.9      +0.10   n/a        n/a   n/a        `cts_01.rst`_
-route_04                  global rt. -2.11    -523      -0.17   29,572     n/a   n/a        `route_01.rst`_
-place_12                  placement  +0.09    0         n/a     80,811     n/a   0.982      `place_12.rst`_
-place_13                  placement  +0.29    0         n/a     37,081     n/a   0.958      `place_12.rst`_
-place_14                  placement  +0.16    0         n/a     38,226     n/a   0.948      `place_12.rst`_
-synth_03                  synthesis  n/a      n/a       n/a     n/a        n/a   0.540      `place_12.rst`_
-place_15                  placement  +0.20    0         n/a     15,388     n/a   0.736      `place_12.rst`_
-place_16                  placement  +0.33    0         n/a     12,046     n/a   0.734      `place_12.rst`_
-place_17                  placement  +0.34    0         n/a     3,563      n/a   0.725      `place_12.rst`_
-cts_07                    clock tree +0.21    0         +0.10   n/a        n/a   n/a        `route_05.rst`_
-route_05                  routed     -0.32    -13.5     +0.07   3,381      0     0.776      `route_05.rst`_
-signoff_01                sign-off   -0.31    n/a       -0.14   n/a        15    0.776      `route_05.rst`_
-place_18                  placement  +0.36    0         n/a     17,576     n/a   0.752      `route_05.rst`_
-route_06                  global rt. -1.57    -125      -0.01   11,491     n/a   n/a        `route_05.rst`_
-place_19                  placement  +0.29    0         n/a     8,422      n/a   0.741      `route_05.rst`_
-place_20                  placement  +0.29    0         n/a     7,328      n/a   0.739      `route_05.rst`_
-place_21                  placement  n/a      n/a       n/a     2,686      n/a   n/a        `route_05.rst`_
-route_07                  routed     +0.03    0         +0.10   3,049      0     n/a        `route_05.rst`_
-place_22                  placement  n/a      n/a       n/a     4,563      n/a   n/a        `route_08.rst`_
-route_08                  routed     -1.49    -6.2      +0.12   5,051      0     n/a        `route_08.rst`_
-place_23                  placement  +0.50    0         n/a     11,211     n/a   0.726      `route_08.rst`_
-cts_08                    clock tree -0.43    -1.4      +0.10   n/a        n/a   n/a        `route_08.rst`_
-route_09                  routed     +0.01    0         +0.11   11,517     0     n/a        `route_08.rst`_
-signoff_02                sign-off   stopped  n/a       n/a     n/a        n/a   n/a        `route_08.rst`_
-signoff_03                sign-off   +0.06    0         +0.11   n/a        0     0.765      `route_08.rst`_
-route_10                  routed     -0.45    -1.4      -0.01   11,517     0     n/a        `route_08.rst`_
-eco_01                    ECO        -0.01    -0.02     +0.11   n/a        0     n/a        `eco_01.rst`_
-synth_04                  synthesis  n/a      n/a       n/a     n/a        n/a   0.669      `place_24.rst`_
-place_24                  placement  -0.09    n/a       n/a     146,765    n/a   n/a        `place_24.rst`_
-place_25                  placement  stopped  n/a       n/a     n/a        n/a   n/a        `place_24.rst`_
-place_26                  placement  -0.72    -12.4     n/a     189,234    n/a   n/a        `place_24.rst`_
-place_27                  placement  +0.19    0         n/a     75,765     n/a   0.918      `place_24.rst`_
-place_28                  placement  +0.47    0         n/a     9,046      n/a   0.894      `place_24.rst`_
-place_29                  placement  -0.06    -0.2      n/a     81,581     n/a   0.902      `place_24.rst`_
-place_30                  placement  stopped  n/a       n/a     n/a        n/a   n/a        `place_24.rst`_
-place_31                  placement  +0.26    0         n/a     45,948     n/a   0.896      `place_24.rst`_
-place_32                  placement  stopped  n/a       n/a     n/a        n/a   n/a        `place_24.rst`_
-place_33                  placement  +0.30    0         n/a     54,395     n/a   n/a        `place_24.rst`_
-place_34                  placement  +0.53    0         n/a     27,572     n/a   n/a        `place_24.rst`_
-place_35                  placement  +0.45    0         n/a     20,566     n/a   n/a        `place_24.rst`_
-place_36                  placement  +0.54    0         n/a     7,807      n/a   n/a        `place_24.rst`_
-place_37                  placement  +0.47    0         n/a     30,895     n/a   n/a        `place_24.rst`_
-place_38                  placement  +0.42    0         n/a     25,139     n/a   n/a        `place_24.rst`_
-place_39                  placement  +0.62    0         n/a     10,574     n/a   n/a        `place_24.rst`_
-place_40                  placement  +0.58    0         n/a     22,388     n/a   0.898      `place_24.rst`_
-place_41                  placement  +0.42    0         n/a     10,248     n/a   n/a        `place_24.rst`_
-place_42                  placement  +0.58    0         n/a     8,095      n/a   n/a        `place_24.rst`_
-place_43                  placement  +0.35    0         n/a     57,148     n/a   n/a        `place_24.rst`_
-route_11                  routed     stopped  n/a       n/a     n/a        1,350 n/a        `place_24.rst`_
-route_12                  global rt. -1.02    -68.2     -0.04   23,137     n/a   n/a        `place_24.rst`_
-route_13                  routed     -0.00    0         +0.12   12,496     0     n/a        `place_24.rst`_
-route_14                  routed     +0.00    0         +0.12   21,111     0     n/a        `place_24.rst`_
-route_15                  routed     stopped  n/a       n/a     n/a        1,704 n/a        `place_24.rst`_
-route_16                  routed     -0.13    n/a       +0.13   8,997      0     n/a        `place_24.rst`_
-route_17                  global rt. n/a      -1.0      n/a     60,517     n/a   n/a        `place_24.rst`_
-place_44                  placement  +0.58    0         n/a     22,388     n/a   0.898      `route_18.rst`_
-cts_09                    clock tree -0.78    -1.3      +0.10   n/a        n/a   n/a        `route_18.rst`_
-route_18                  routed     -0.15    -1.6      +0.12   21,111     0     n/a        `route_18.rst`_
-route_19                  routed     -0.35    -7.7      +0.12   n/a        0     n/a        `route_18.rst`_
-route_20                  routed     -0.11    -1.1      +0.12   n/a        0     n/a        `route_18.rst`_
-route_21                  routed     -0.11    -1.1      +0.12   n/a        0     0.981      `route_18.rst`_
-signoff_04                sign-off   +0.06    0         +0.11   n/a        0     0.981      `route_18.rst`_
-eco_02                    synthesis  n/a      n/a       n/a     n/a        n/a   n/a        `eco_02.rst`_
-eco_03                    ECO layout -0.74    -36.5     +0.12   n/a        0     n/a        `eco_03.rst`_
-signoff_05                sign-off   -0.50    -23.8     +0.11   n/a        0     0.983      `eco_03.rst`_
-eco_04                    ECO layout -0.12    -1.2      +0.12   n/a        0     n/a        `eco_04.rst`_
-signoff_06                sign-off   +0.06    0         +0.11   n/a        0     0.981      `release_1_0.rst`_
-signoff_07                sign-off   +0.05    0         +0.11   n/a        0     0.982      `release_1_0.rst`_
-========================= ========== ======== ========= ======= ========== ===== ========== ======================
+========================= ========== ======== ========= ======= ========== ====== ========== ======================
+Run                       Stage      WNS (ns) TNS (ns)  Hold    Overflow   DRC    Area (mm2) Record
+========================= ========== ======== ========= ======= ========== ====== ========== ======================
+synth_01                  synthesis  n/a      n/a       n/a     n/a        n/a    0.712      `synth_01.rst`_
+place_01                  placement  -2.38    -277      n/a     42,011     n/a    0.928      `place_01.rst`_
+place_02                  placement  +0.20    0         n/a     49,078     n/a    0.955      `place_02.rst`_
+place_03                  placement  +0.08    0         n/a     106,069    n/a    0.958      `place_03.rst`_
+synth_02                  synthesis  n/a      n/a       n/a     n/a        n/a    0.698      `place_03.rst`_
+place_04                  placement  -0.65    -103      n/a     156,276    n/a    0.992      `place_03.rst`_
+place_05                  placement  -0.81    -108      n/a     95,299     n/a    0.952      `place_03.rst`_
+place_06                  placement  -0.04    -0.1      n/a     144,209    n/a    0.957      `place_03.rst`_
+place_07                  placement  -0.08    -0.3      n/a     145,966    n/a    0.989      `place_03.rst`_
+place_08                  placement  -2.38    -433      n/a     210,354    n/a    1.002      `place_03.rst`_
+place_09                  placement  +0.10    0         n/a     51,002     n/a    0.924      `place_03.rst`_
+cts_01                    clock tree -1.84    -377      +0.10   n/a        n/a    n/a        `cts_01.rst`_
+cts_02                    clock tree -1.62    -341      +0.02   n/a        n/a    n/a        `cts_01.rst`_
+cts_03                    clock tree stopped  stopped   n/a     n/a        n/a    n/a        `cts_01.rst`_
+cts_04                    clock tree -1.65    -3.2      +0.10   n/a        n/a    n/a        `cts_01.rst`_
+place_10                  placement  +0.17    0         n/a     27,238     n/a    0.926      `place_03.rst`_
+route_01                  global rt. -4.05    -393      +0.01   30,851     n/a    n/a        `route_01.rst`_
+place_11                  placement  +0.23    0         n/a     34,042     n/a    0.935      `place_03.rst`_
+route_02                  global rt. -1.46    -196      -0.14   30,260     n/a    n/a        `route_01.rst`_
+cts_05                    clock tree -0.27    -0.9      +0.10   n/a        n/a    n/a        `cts_01.rst`_
+route_04                  global rt. -2.11    -523      -0.17   29,572     n/a    n/a        `route_01.rst`_
+place_12                  placement  +0.09    0         n/a     80,811     n/a    0.982      `place_12.rst`_
+place_13                  placement  +0.29    0         n/a     37,081     n/a    0.958      `place_12.rst`_
+place_14                  placement  +0.16    0         n/a     38,226     n/a    0.948      `place_12.rst`_
+synth_03                  synthesis  n/a      n/a       n/a     n/a        n/a    0.540      `place_12.rst`_
+place_15                  placement  +0.20    0         n/a     15,388     n/a    0.736      `place_12.rst`_
+place_16                  placement  +0.33    0         n/a     12,046     n/a    0.734      `place_12.rst`_
+place_17                  placement  +0.34    0         n/a     3,563      n/a    0.725      `place_12.rst`_
+cts_07                    clock tree +0.21    0         +0.10   n/a        n/a    n/a        `route_05.rst`_
+route_05                  routed     -0.32    -13.5     +0.07   3,381      0      0.776      `route_05.rst`_
+signoff_01                sign-off   -0.31    n/a       -0.14   n/a        15     0.776      `route_05.rst`_
+place_18                  placement  +0.36    0         n/a     17,576     n/a    0.752      `route_05.rst`_
+route_06                  global rt. -1.57    -125      -0.01   11,491     n/a    n/a        `route_05.rst`_
+place_19                  placement  +0.29    0         n/a     8,422      n/a    0.741      `route_05.rst`_
+place_20                  placement  +0.29    0         n/a     7,328      n/a    0.739      `route_05.rst`_
+place_21                  placement  n/a      n/a       n/a     2,686      n/a    n/a        `route_05.rst`_
+route_07                  routed     +0.03    0         +0.10   3,049      0      n/a        `route_05.rst`_
+place_22                  placement  n/a      n/a       n/a     4,563      n/a    n/a        `route_08.rst`_
+route_08                  routed     -1.49    -6.2      +0.12   5,051      0      n/a        `route_08.rst`_
+place_23                  placement  +0.50    0         n/a     11,211     n/a    0.726      `route_08.rst`_
+cts_08                    clock tree -0.43    -1.4      +0.10   n/a        n/a    n/a        `route_08.rst`_
+route_09                  routed     +0.01    0         +0.11   11,517     0      n/a        `route_08.rst`_
+signoff_02                sign-off   stopped  n/a       n/a     n/a        n/a    n/a        `route_08.rst`_
+signoff_03                sign-off   +0.06    0         +0.11   n/a        0      0.765      `route_08.rst`_
+route_10                  routed     -0.45    -1.4      -0.01   11,517     0      n/a        `route_08.rst`_
+eco_01                    ECO        -0.01    -0.02     +0.11   n/a        0      n/a        `eco_01.rst`_
+synth_04                  synthesis  n/a      n/a       n/a     n/a        n/a    0.669      `place_24.rst`_
+place_24                  placement  -0.09    n/a       n/a     146,765    n/a    n/a        `place_24.rst`_
+place_25                  placement  stopped  n/a       n/a     n/a        n/a    n/a        `place_24.rst`_
+place_26                  placement  -0.72    -12.4     n/a     189,234    n/a    n/a        `place_24.rst`_
+place_27                  placement  +0.19    0         n/a     75,765     n/a    0.918      `place_24.rst`_
+place_28                  placement  +0.47    0         n/a     9,046      n/a    0.894      `place_24.rst`_
+place_29                  placement  -0.06    -0.2      n/a     81,581     n/a    0.902      `place_24.rst`_
+place_30                  placement  stopped  n/a       n/a     n/a        n/a    n/a        `place_24.rst`_
+place_31                  placement  +0.26    0         n/a     45,948     n/a    0.896      `place_24.rst`_
+place_32                  placement  stopped  n/a       n/a     n/a        n/a    n/a        `place_24.rst`_
+place_33                  placement  +0.30    0         n/a     54,395     n/a    n/a        `place_24.rst`_
+place_34                  placement  +0.53    0         n/a     27,572     n/a    n/a        `place_24.rst`_
+place_35                  placement  +0.45    0         n/a     20,566     n/a    n/a        `place_24.rst`_
+place_36                  placement  +0.54    0         n/a     7,807      n/a    n/a        `place_24.rst`_
+place_37                  placement  +0.47    0         n/a     30,895     n/a    n/a        `place_24.rst`_
+place_38                  placement  +0.42    0         n/a     25,139     n/a    n/a        `place_24.rst`_
+place_39                  placement  +0.62    0         n/a     10,574     n/a    n/a        `place_24.rst`_
+place_40                  placement  +0.58    0         n/a     22,388     n/a    0.898      `place_24.rst`_
+place_41                  placement  +0.42    0         n/a     10,248     n/a    n/a        `place_24.rst`_
+place_42                  placement  +0.58    0         n/a     8,095      n/a    n/a        `place_24.rst`_
+place_43                  placement  +0.35    0         n/a     57,148     n/a    n/a        `place_24.rst`_
+route_11                  routed     stopped  n/a       n/a     n/a        1,350  n/a        `place_24.rst`_
+route_12                  global rt. -1.02    -68.2     -0.04   23,137     n/a    n/a        `place_24.rst`_
+route_13                  routed     -0.00    0         +0.12   12,496     0      n/a        `place_24.rst`_
+route_14                  routed     +0.00    0         +0.12   21,111     0      n/a        `place_24.rst`_
+route_15                  routed     stopped  n/a       n/a     n/a        1,704  n/a        `place_24.rst`_
+route_16                  routed     -0.13    n/a       +0.13   8,997      0      n/a        `place_24.rst`_
+route_17                  global rt. n/a      -1.0      n/a     60,517     n/a    n/a        `place_24.rst`_
+place_44                  placement  +0.58    0         n/a     22,388     n/a    0.898      `route_18.rst`_
+cts_09                    clock tree -0.78    -1.3      +0.10   n/a        n/a    n/a        `route_18.rst`_
+route_18                  routed     -0.15    -1.6      +0.12   21,111     0      n/a        `route_18.rst`_
+route_19                  routed     -0.35    -7.7      +0.12   n/a        0      n/a        `route_18.rst`_
+route_20                  routed     -0.11    -1.1      +0.12   n/a        0      n/a        `route_18.rst`_
+route_21                  routed     -0.11    -1.1      +0.12   n/a        0      0.981      `route_18.rst`_
+signoff_04                sign-off   +0.06    0         +0.11   n/a        0      0.981      `route_18.rst`_
+eco_02                    synthesis  n/a      n/a       n/a     n/a        n/a    n/a        `eco_02.rst`_
+eco_03                    ECO layout -0.74    -36.5     +0.12   n/a        0      n/a        `eco_03.rst`_
+signoff_05                sign-off   -0.50    -23.8     +0.11   n/a        0      0.983      `eco_03.rst`_
+eco_04                    ECO layout -0.12    -1.2      +0.12   n/a        0      n/a        `eco_04.rst`_
+signoff_06                sign-off   +0.06    0         +0.11   n/a        0      0.981      `release_1_0.rst`_
+signoff_07                sign-off   +0.05    0         +0.11   n/a        0      0.982      `release_1_0.rst`_
+place_45                  placement  n/a      n/a       n/a     n/a        n/a    n/a        `place_45.rst`_
+place_46                  floorplan  n/a      n/a       n/a     n/a        n/a    n/a        `place_45.rst`_
+place_47                  placement  -2.29    -132      n/a     66,782     n/a    0.885      `place_45.rst`_
+place_48                  placement  +0.55    0         n/a     59,286     n/a    0.889      `place_45.rst`_
+place_49                  floorplan  n/a      n/a       n/a     n/a        n/a    n/a        `place_45.rst`_
+place_50                  placement  +0.59    0         n/a     34,106     n/a    0.902      `place_45.rst`_
+place_51                  placement  +0.61    0         n/a     34,014     n/a    0.895      `place_45.rst`_
+place_52                  placement  +0.55    0         n/a     20,975     n/a    0.898      `place_45.rst`_
+route_22                  routed     stopped  n/a       n/a     22,936     10,539 n/a        `place_45.rst`_
+place_53                  placement  +0.19    0         n/a     86,423     n/a    0.903      `place_45.rst`_
+place_54                  placement  +0.35    0         n/a     58,408     n/a    0.905      `place_45.rst`_
+place_55                  floorplan  n/a      n/a       n/a     n/a        n/a    n/a        `place_45.rst`_
+place_56                  placement  +0.59    0         n/a     18,868     n/a    0.892      `place_45.rst`_
+place_57                  placement  n/a      n/a       n/a     n/a        n/a    n/a        `place_45.rst`_
+place_58                  placement  +0.58    0         n/a     27,005     n/a    0.894      `place_45.rst`_
+route_23                  routed     stopped  n/a       n/a     24,257     4,979  n/a        `place_45.rst`_
+place_59                  placement  -2.27    -142      n/a     24,659     n/a    0.870      `place_45.rst`_
+place_60                  placement  +0.43    0         n/a     21,541     n/a    0.889      `place_45.rst`_
+========================= ========== ======== ========= ======= ========== ====== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
 Setup is at the slow corner, with ideal clocks before the clock tree; hold is
@@ -123,3 +141,4 @@ repair; their clock tree figures are in their record.
 .. _eco_03.rst: eco_03.rst
 .. _eco_04.rst: eco_04.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _place_45.rst: place_45.rst
