@@ -19,7 +19,10 @@
 # * The lane band between the tiers holds the lanes, the crossbars, the
 #   sequencer and the measurement, and reaches both edge columns.
 # * Middle row: u_refspec0 and u_refspec1 unturned in the middle of the lane
-#   band, port 1 down and port 0 up, so that the band surrounds them.
+#   band, port 1 down and port 0 up, so that the band surrounds them. With
+#   band_macros "turned" the two stand turned at the band's ends instead, the
+#   twiddle table unturned in its middle, and the edge columns round the
+#   band's middle (runs/place_45.rst, form D4).
 # * The pass-through strip along the south edge, under the lower tier, which
 #   faces it with only the port 1 address edges of the banks.
 #
@@ -99,8 +102,22 @@ set column_y [expr {$core_y0 + $pass_pin_span + 10.0 + $macro_halo}]
 
 set west_x [expr {$core_x0 + $west_street}]
 set east_x [expr {$core_x1 - $east_street - $turned_record_w}]
+if {$band_macros eq "turned"} {
+    # The column pair stands round the middle of the band with a gap for the
+    # sample and result pins, well above the pass-through registers, so that
+    # the pins at the strip's ends have room beside the register columns.
+    set band_middle [expr {($lane_y0 + $lane_y1) / 2.0}]
+    set column_y [expr {$band_middle - $column_pin_gap / 2.0 - $turned_record_h}]
+    set column_top_y [expr {$band_middle + $column_pin_gap / 2.0}]
+    set column_floor [expr {$core_y0 + $pass_pin_span + 10.0 + $macro_halo + $pass_clearance}]
+    if {$column_y < $column_floor || $column_top_y + $turned_record_h > $tiers_top} {
+        error [format "the edge columns need %.1f um of height, %.1f are free" \
+            [expr {2 * $turned_record_h + $column_pin_gap}] [expr {$tiers_top - $column_floor}]]
+    }
+} else {
+    set column_top_y [expr {$tiers_top - $turned_record_h}]
+}
 place_turned u_record1 $west_x $column_y 1 1
-set column_top_y [expr {$tiers_top - $turned_record_h}]
 place_turned u_record0 $west_x $column_top_y 1 0
 place_turned u_refspec2 $east_x $column_y 0 1
 place_turned u_refspec3 $east_x $column_top_y 0 0
@@ -136,6 +153,32 @@ foreach lower {u_bank2 u_bank3 u_bank6 u_bank7} upper {u_bank0 u_bank1 u_bank4 u
         x $bank_xs port1_east {1 0 1 0} {
     place_turned $lower $x $tier1_y $port1_east 1
     place_turned $upper $x $tier2_y $port1_east 0
+}
+
+# ==============================================================================
+# Band macros
+# ==============================================================================
+
+if {$band_macros eq "turned"} {
+    # u_refspec0 and u_refspec1 turned at the two ends of the band, their
+    # port 1 edges towards its middle, and the twiddle table unturned in its
+    # middle: the band joins above, below and between all three.
+    set band_y [expr {($lane_y0 + $lane_y1 - $turned_record_h) / 2.0}]
+    set free [expr {$span_x1 - $span_x0 - 2 * $turned_record_w - $bank_w}]
+    set band_gap [expr {$free / 4.0}]
+    if {$band_gap < 2 * $macro_halo + $capture_depth} {
+        error [format "the band leaves gaps of %.1f um beside its macros" $band_gap]
+    }
+    if {$lane_y1 - $lane_y0 < $turned_record_h + 2 * $macro_halo + 2 * $band_rows} {
+        error [format "the lane band of %.1f um does not hold the turned spectra" [expr {$lane_y1 - $lane_y0}]]
+    }
+    place_turned u_refspec0 [expr {$span_x0 + $band_gap}] $band_y 1 0
+    place_turned u_refspec1 [expr {$span_x1 - $band_gap - $turned_record_w}] $band_y 0 0
+    place_sram u_twiddle [expr {($span_x0 + $span_x1 - $bank_w) / 2.0}] \
+        [expr {($lane_y0 + $lane_y1 - $bank_h) / 2.0}] [orientation 0 0]
+    set north_gap $band_gap
+    set south_gap [lindex $streets 1]
+    return
 }
 
 # ==============================================================================

@@ -36,6 +36,15 @@ set tier_north_channel   50.0
 # Least widths of the five streets between the columns and the banks, west
 # to east: two halos, and 20 um of capture rows for each read port edge
 set column_streets       {60.0 80.0 40.0 80.0 60.0}
+# Where the two spectra and the twiddle table stand: "row" puts the spectra
+# unturned in the middle of the lane band and the table in the west column's
+# gap, "turned" the spectra turned at the band's ends and the table in its
+# middle, with the edge columns round the band's middle and a gap of
+# column_pin_gap between their macros, and at least band_rows of rows above
+# and below the turned spectra.
+set band_macros          row
+set column_pin_gap       100.0
+set band_rows            60.0
 
 # Pass-through strip along the south edge. Its 265 wires and the 40 port 0
 # pins of each south row macro need 305 tracks, about 127 um at 2.4 usable
