@@ -113,6 +113,9 @@ place_58                  placement  +0.58    0         n/a     27,005     n/a  
 route_23                  routed     stopped  n/a       n/a     24,257     4,979  n/a        `place_45.rst`_
 place_59                  placement  -2.27    -142      n/a     24,659     n/a    0.870      `place_45.rst`_
 place_60                  placement  +0.43    0         n/a     21,541     n/a    0.889      `place_45.rst`_
+place_61                  placement  n/a      n/a       n/a     n/a        n/a    n/a        `place_45.rst`_
+place_62                  placement  +0.37    0         n/a     99,589     n/a    0.908      `place_45.rst`_
+place_63                  placement  +0.30    0         n/a     88,602     n/a    0.912      `place_45.rst`_
 ========================= ========== ======== ========= ======= ========== ====== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).

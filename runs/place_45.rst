@@ -1,5 +1,5 @@
 ==============================================================
-place_45 to place_60: arrangement D, the columns arrangement
+place_45 to place_63: arrangement D, the columns arrangement
 ==============================================================
 
 These runs try a fourth arrangement of the four-lane block, D, after the
@@ -15,8 +15,8 @@ scripts are ``flow/columns.tcl`` with the settings of ``flow/settings.tcl``
 FLOW_DIR=build/trials/NAME/flow ARRANGEMENT=columns DIE_AREA=... 
 PIN_ORDER=flow/pin_order_columns``, whose sample and result groups take the
 span ``band``, and a route trial is ``make route`` with the same settings
-and THREADS=8; place_59 and place_60 add CORE_ASPECT=1.29. The forms D1 and D3 and the other settings that were taken
-back are described below; the scripts as committed make D2 with the
+and THREADS=8; place_59 and place_60 add CORE_ASPECT=1.29. The forms D1, D3 and D4 and the other settings that
+were taken back are described below; the scripts as committed make D2 with the
 columns above the pass-through registers (place_56).
 
 1. Why D differs in kind
@@ -44,11 +44,15 @@ tiers of banks:
 * the pass-through strip runs under the lower tier, which faces it with the
   port 1 address edges only, so that no crossbar wire crosses it.
 
-Three forms were run. D1 has a north row of u_refspec0, u_twiddle and
+Four forms were run. D1 has a north row of u_refspec0, u_twiddle and
 u_refspec1 above the upper tier. D2 puts u_refspec0 and u_refspec1 unturned
 in the middle of the band (port 1 down, port 0 up) and the twiddle table
 turned in the gap of the west column. D3 puts the twiddle table turned
-between u_refspec0 and u_refspec1 in the middle row.
+between u_refspec0 and u_refspec1 in the middle row. D4 turns u_refspec0 and
+u_refspec1 too, at the two ends of the band, puts the twiddle table unturned
+in the band's middle, and stands the edge columns round the band's middle,
+well above the pass-through registers (``band_macros turned`` in the
+settings; D2 is ``row``).
 
 2. Budget
 =========
@@ -163,6 +167,9 @@ place_58 D2    6.498  31.6%  1,053.0 n/a      27,005   +0.58    as place_56 with
                                                                 taken back
 place_59 D2    6.379  34.1%  1,069.4 92,773   24,659   -2.27    core aspect 1.29
 place_60 D2    6.415  33.7%  1,074.8 92,777   21,541   +0.43    core aspect 1.29
+place_61 D4    6.149  37.1%  n/a     n/a      n/a      n/a      not legal
+place_62 D4    6.247  35.4%  1,009.5 96,685   99,589   +0.37    lane band 67,787
+place_63 D4    6.344  33.8%  1,025.8 96,458   88,602   +0.30    lane band 56,037
 ======== ===== ====== ====== ======= ======== ======== ======== ==========================================
 
 Overflow by region of ``flow/congestion.tcl`` for the D2 runs:
@@ -238,6 +245,11 @@ multiplier, and 21,541 tracks at 6.42 mm2 (+0.43 ns). Neither beats
 place_56, and both keep the corners of route_22 and route_23; they were not
 routed.
 
+D4 frees the corners (1,933 and 5,841 tracks in the strip) and fits a
+smaller die, but the three macros in the band take its rows and split it
+into pieces: the band overflows by 56,000 to 68,000 tracks at 6.25 and 6.34
+mm2, and its cells grow to 0.91 mm2 after repair.
+
 A supply connection for the turned macros was written and tried on one
 floorplan: full-width met5 straps of 1.6 um over one vccd1 and one vssd1 ring
 side of each turned macro, with the macros moved by up to a strap step so
@@ -256,7 +268,7 @@ place_56 at 6.498 mm2, overflows by 18,868 tracks, less than B at 6.6 mm2
 violations: both keep thousands at the pass-through corners, where B, with
 the same register columns, had none. Below 6.5 mm2 at the 4:3 aspect D2
 leaves the twiddle table no room except beside the pass-through corners, at
-an aspect of 1.29 it places no better, and D1 and D3 overflow by 58,000
+an aspect of 1.29 it places no better, and D1, D3 and D4 overflow by 58,000
 tracks and more.
 
 Release 1.0's outline therefore stays: arrangement B at 6.596 mm2. The die
