@@ -44,6 +44,10 @@ SYNTH = gatesyn tools/synth.tcl
 # Place and route: OpenROAD Tcl stages under flow/
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# The same with a thread count of its own, for report sessions that run side
+# by side: $(call PNR_WITH,N)
+PNR_WITH = laypnr -threads $(1) -no_splash -exit
+
 # Antenna check of the routed DEF: a plain OpenROAD build, since the router's
 # own check passes nets into SRAM pins that break the rule
 CHECKER = openroad -threads $(THREADS) -no_splash -exit
