@@ -267,6 +267,29 @@ check_floorplan: $(PLACED)
 	    --settings flow/settings.tcl --pending signoff/pending \
 	    --pin-order flow/pin_order --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(VIEW_LEFS))
 
+# Setup and hold of the laid-out level by corner and mode, each in a session
+# of its own with the corner's own library and extraction rules, against the
+# sign-off command's figures of the last whole run
+CORNER_REPORTS := $(FLOW_DIR)/corners
+CORNER_NAMES   := slow_func slow_shift typical_func typical_shift fast_func fast_shift
+CORNER_THREADS ?= 2
+corner_lib = $(if $(findstring slow,$(1)),$(CELL_LIB_SLOW),$(if $(findstring fast,$(1)),$(CELL_LIB_FAST),$(CELL_LIB_TYPICAL)))
+corner_rcx = $(if $(findstring slow,$(1)),$(RCX_RULES),$(if $(findstring fast,$(1)),$(RCX_RULES_FAST),$(RCX_RULES_TYPICAL)))
+corner_sdc = $(if $(findstring shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
+SIGNOFF_REPORT ?= build/signoff/pcv_top-base/report.json
+
+$(CORNER_REPORTS)/%.txt: $(LAID_OUT) scripts/corner_timing.tcl $(SDC_FILES)
+	@mkdir -p $(CORNER_REPORTS)
+	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" SRAM_LIBS="$(VIEW_LIBS)" \
+	    CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) CELL_LIB=$(call corner_lib,$*) \
+	    RCX_RULES=$(call corner_rcx,$*) MODE_SDC=$(call corner_sdc,$*) ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb \
+	    REPORT_DIR=$(CORNER_REPORTS) $(call PNR_WITH,$(CORNER_THREADS)) -log $(CORNER_REPORTS)/$*.log \
+	    scripts/corner_timing.tcl > /dev/null
+
+.PHONY: corner-timing
+corner-timing: $(addprefix $(CORNER_REPORTS)/,$(addsuffix .txt,$(CORNER_NAMES)))
+	python3 scripts/corner_compare.py --signoff $(SIGNOFF_REPORT) $^
+
 clean_flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
