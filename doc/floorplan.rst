@@ -55,7 +55,7 @@ No arrangement routes at that outline. Four macro rows take 1,628 um of the
 2,013 um core height, and the crossbars of four lanes need about twice the
 tracks that the lane rows left between the bank rows give (runs place_24 to
 place_43). With the macros turned into columns and two tiers (arrangement D,
-runs place_45 to place_63) the macros and their streets need 2,833 um of
+runs place_45 to place_65) the macros and their streets need 2,833 um of
 the 2,682 um core width. The outline is therefore the smallest at which the chosen
 arrangement routes: 6.6 mm2 at the same aspect. At 6.3 mm2 it overflowed by
 60,517 tracks at global route, and at 6.6 mm2 the router finished with no
@@ -131,7 +131,7 @@ Die (mm2)   A           B           C
 =========== =========== =========== ===========
 
 A fourth arrangement, D (columns), was run after release 1.0 (runs place_45
-to place_63 and route_22 and route_23): the macros turned so that their port
+to place_65 and route_22 and route_23): the macros turned so that their port
 edges face west and east, the records and two spectra in edge columns, the
 banks in two tiers of four whose port edges face vertical streets that open
 into one lane band, and the other two spectra in the middle of the band. Its

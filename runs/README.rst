@@ -116,6 +116,8 @@ place_60                  placement  +0.43    0         n/a     21,541     n/a  
 place_61                  placement  n/a      n/a       n/a     n/a        n/a    n/a        `place_45.rst`_
 place_62                  placement  +0.37    0         n/a     99,589     n/a    0.908      `place_45.rst`_
 place_63                  placement  +0.30    0         n/a     88,602     n/a    0.912      `place_45.rst`_
+place_64                  placement  +0.51    0         n/a     43,405     n/a    0.900      `place_45.rst`_
+place_65                  placement  +0.48    0         n/a     33,466     n/a    0.891      `place_45.rst`_
 ========================= ========== ======== ========= ======= ========== ====== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).

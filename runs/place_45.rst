@@ -1,5 +1,5 @@
 ==============================================================
-place_45 to place_63: arrangement D, the columns arrangement
+place_45 to place_65: arrangement D, the columns arrangement
 ==============================================================
 
 These runs try a fourth arrangement of the four-lane block, D, after the
@@ -258,8 +258,28 @@ builder took them, but it added straps of its own for three macros whose
 straps it had not kept, and the result was checked by neither LVS nor DRC.
 It was taken back, since no D layout routes.
 
-5. Decision
-===========
+5. Arrangement B between 6.3 and 6.6 mm2
+========================================
+
+Two placements filled the outlines that ``place_24.rst`` left out for B, on
+the release 1.0 settings with only DIE_AREA set:
+
+======== ====== ====== ======== ======== ======== ==================================================
+Run      Die    Start  Cells    Overflow WNS (ns) Largest regions
+         (mm2)  util.
+======== ====== ====== ======== ======== ======== ==================================================
+place_64 6.449  32.5%  93,565   43,405   +0.51    pass-through strip 21,648, lane rows 8,732,
+                                                  south row channel 5,070
+place_65 6.498  31.8%  93,193   33,466   +0.48    pass-through strip 12,455, lane rows 11,035,
+                                                  south row channel 4,284
+======== ====== ====== ======== ======== ======== ==================================================
+
+At 6.6 mm2 (place_40) the same regions read 12,512, 5,753 and 1,353 of
+22,388. Both exceed what the router has cleared (21,111 at the route stage
+of route_14), so neither was routed.
+
+6. Decision
+============
 
 No form of D places within reach of routing at the 55% outline or at 5.65
 mm2: its width does not fit there (section 2.1). The best D placement,
