@@ -276,7 +276,7 @@ CORNER_THREADS ?= 2
 corner_lib = $(if $(findstring slow,$(1)),$(CELL_LIB_SLOW),$(if $(findstring fast,$(1)),$(CELL_LIB_FAST),$(CELL_LIB_TYPICAL)))
 corner_rcx = $(if $(findstring slow,$(1)),$(RCX_RULES),$(if $(findstring fast,$(1)),$(RCX_RULES_FAST),$(RCX_RULES_TYPICAL)))
 corner_sdc = $(if $(findstring shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
-SIGNOFF_REPORT ?= build/signoff/pcv_top-base/report.json
+SIGNOFF_REPORT ?= build/signoff/full/report.json
 
 $(CORNER_REPORTS)/%.txt: $(LAID_OUT) scripts/corner_timing.tcl $(SDC_FILES)
 	@mkdir -p $(CORNER_REPORTS)

@@ -17,15 +17,22 @@ CORNERS = {"slow": "ss", "typical": "tt", "fast": "ff"}
 LINE = re.compile(r"^corner (\w+) mode (\w+) setup (\S+) hold (\S+) rules (\S+) library (\S+)$")
 
 
-def signoff_slack(report, kind, mode, corner):
+def signoff_slack(report, kind, mode, corners):
     """Worst slack of the sign-off's items kind/mode/corner, or None."""
     figures = report.get("figures", {})
-    key = f"{kind}_slack_{mode}_{corner}_ns"
-    if key in figures:
-        return float(figures[key])
-    for check in report.get("checks", []):
-        for item in check.get("items", []):
-            if item.get("name") == f"{kind}/{mode}/{corner}":
+    for corner in corners:
+        key = f"{kind}_slack_{mode}_{corner}_ns"
+        if key in figures:
+            return float(figures[key])
+    checks = report.get("checks", [])
+    if isinstance(checks, dict):
+        checks = list(checks.values())
+    for check in checks:
+        items = check.get("items", []) if isinstance(check, dict) else []
+        if isinstance(items, dict):
+            items = [dict(value, name=name) for name, value in items.items()]
+        for item in items:
+            if item.get("name") in [f"{kind}/{mode}/{corner}" for corner in corners]:
                 for field in ("value", "figure", "slack_ns", "slack"):
                     if isinstance(item.get(field), (int, float)):
                         return float(item[field])
@@ -59,10 +66,12 @@ def main():
             print(f"FAIL  {path}: unread line '{text}'")
             failures += 1
             continue
-        corner, mode, setup, hold, rules, _ = match.groups()
+        corner, mode, setup, hold, rules, library = match.groups()
         setup, hold = float(setup), float(hold)
-        ref_setup = signoff_slack(report, "setup", mode, CORNERS[corner])
-        ref_hold = signoff_slack(report, "hold", mode, CORNERS[corner])
+        # The sign-off command names a corner by its library's, such as ss_100C_1v60
+        names = [re.sub(r"^.*__|\.lib$", "", library), CORNERS[corner]]
+        ref_setup = signoff_slack(report, "setup", mode, names)
+        ref_hold = signoff_slack(report, "hold", mode, names)
         if ref_setup is None or ref_hold is None:
             print(f"FAIL  {corner} {mode}: the sign-off report has no setup or hold figure")
             failures += 1
