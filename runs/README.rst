@@ -118,6 +118,8 @@ place_62                  placement  +0.37    0         n/a     99,589     n/a  
 place_63                  placement  +0.30    0         n/a     88,602     n/a    0.912      `place_45.rst`_
 place_64                  placement  +0.51    0         n/a     43,405     n/a    0.900      `place_45.rst`_
 place_65                  placement  +0.48    0         n/a     33,466     n/a    0.891      `place_45.rst`_
+signoff_08                sign-off   +0.06    0         +0.11   n/a        0      0.981      `signoff_08.rst`_
+signoff_09                sign-off   +0.05    0         +0.11   n/a        0      0.982      `signoff_08.rst`_
 ========================= ========== ======== ========= ======= ========== ====== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -147,3 +149,4 @@ repair; their clock tree figures are in their record.
 .. _eco_04.rst: eco_04.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _place_45.rst: place_45.rst
+.. _signoff_08.rst: signoff_08.rst
