@@ -39,6 +39,49 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_sink_slew $clock_sink_slew
+
+# Cells of the tree whose loads all lie in one of the named regions join that
+# region's group and move to the middle of their loads; leaves first, then
+# the levels above them, until no cell changes.
+proc pull_clock_cells_into_regions {region_names} {
+    set block [ord::get_db_block]
+    set pulled 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![string match "clkbuf_*" [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [$iterm getNet] }
+            }
+            if {$output eq ""} continue
+            set group ""
+            set xs {}
+            set ys {}
+            foreach iterm [$output getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                set load_group [$load getGroup]
+                if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} { set group "NULL"; break }
+                set group $load_group
+                set box [$load getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            if {$group eq "" || $group eq "NULL"} continue
+            if {[$group getRegion] eq "NULL" || [[$group getRegion] getName] ni $region_names} continue
+            $group addInst $inst
+            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+            incr pulled
+            set changed 1
+        }
+    }
+    puts "clock tree cells pulled into [join $region_names {, }]: $pulled"
+}
+pull_clock_cells_into_regions $clock_pull_regions
 detailed_placement
 save_stage $out 1_tree
 

@@ -96,8 +96,12 @@ set scan_chains_apb      1
 # Placement
 # ==============================================================================
 
-# Cells that synthesis leaves out as well
-set dont_use_cells       {sky130_fd_sc_hd__and2_0}
+# Cells that synthesis leaves out as well. The probe cells drive their output
+# on met3 to met5, under the power straps; timing repair once took two of them
+# as buffers, and the sign-off extraction could not order their nets. The
+# low-power cells want supplies that the grid does not have.
+set dont_use_cells       {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+                          sky130_fd_sc_hd__lpflow_*}
 
 set place_density        0.62
 set routing_adjustment   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
@@ -124,7 +128,20 @@ set capture_room         2400.0
 # of 0.6 to 0.7 ns and most of the skew.
 set clock_root_buffer    sky130_fd_sc_hd__clkbuf_16
 set clock_buffers        {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_max_skew       0.25
+# The tree builder keeps back a reserve for what legalizing and routing may
+# add (443 to 519 ps on this level). With a limit of 0.25 ns, below that
+# reserve, it balanced by padding, with stacks of up to eleven clkbuf_8 on a
+# branch, and core_clk's latency was 6.5 ns at ss; with 0.40 ns it was 3.4 to
+# 3.7 ns on release 1.0's placement and 4.8 to 5.1 ns on this one, the same
+# tree as with 0.60 ns (runs/cts_10.rst).
+set clock_max_skew       0.40
+# The tree builder leaves its cells outside the placement regions, so the
+# leaves of the pass-through strips stood at the strips' edges, 60 to 100 um
+# from their registers, and one clkbuf_16 drove 23 of them along two edges of
+# the west strip (0.195 ns at tt, and 34 register clock pins at 163 to 193 ps
+# against the 150 ps limit). Cells of the tree whose loads all lie in one of
+# these regions join it and stand at the middle of their loads.
+set clock_pull_regions   {pass_west pass_east}
 set clock_cluster_size   24
 # Clock pins must see at most 150 ps at the typical corner. The tree is built
 # at the slow corner, about 1.5 times slower, and leaves of short span keep
