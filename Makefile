@@ -290,6 +290,31 @@ $(CORNER_REPORTS)/%.txt: $(LAID_OUT) scripts/corner_timing.tcl $(SDC_FILES)
 corner-timing: $(addprefix $(CORNER_REPORTS)/,$(addsuffix .txt,$(CORNER_NAMES)))
 	python3 scripts/corner_compare.py --signoff $(SIGNOFF_REPORT) $^
 
+# A clock tree trial on the placed level: the tree builder with
+# CLOCK_TREE_ARGS added, its latency and skew, setup and hold before repair,
+# and the depth and way of the tree sink by sink (runs/cts_10.rst). Changes
+# no stage of the flow.
+CLOCK_TRIAL      ?= default
+CLOCK_TREE_ARGS  ?=
+CLOCK_TREE_FANOUT ?=
+CLOCK_TRIAL_DIR  := build/trials/clock/$(CLOCK_TRIAL)
+
+.PHONY: clock-trial clock-depth
+clock-trial: $(PLACED)
+	@mkdir -p $(CLOCK_TRIAL_DIR)
+	env $(CORNER_ENV) PLACED_DB=$(PLACED) STAGE_DIR=$(CLOCK_TRIAL_DIR) CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)" \
+	    CLOCK_TREE_FANOUT=$(CLOCK_TREE_FANOUT) $(call PNR_WITH,$(CORNER_THREADS)) -log $(CLOCK_TRIAL_DIR)/trial.log scripts/clock_trial.tcl > /dev/null
+	grep -E 'CTS-0901|CTS-0102|CTS-0018' $(CLOCK_TRIAL_DIR)/trial.log
+	@cat $(CLOCK_TRIAL_DIR)/summary.rpt
+	env DB=$(CLOCK_TRIAL_DIR)/tree.odb OUT=$(CLOCK_TRIAL_DIR)/depth.rpt CLOCK_PORTS="core_clk apb_clk" \
+	    $(call PNR_WITH,1) -log $(CLOCK_TRIAL_DIR)/depth.log scripts/clock_depth.tcl > /dev/null
+
+# The depth and way of the flow's own trees after the clock tree stage
+clock-depth: $(CTS_DB)
+	env DB=$(CTS_DB) OUT=$(CTS_DIR)/clock_depth.rpt CLOCK_PORTS="core_clk apb_clk" \
+	    $(call PNR_WITH,1) -log $(CTS_DIR)/clock_depth.log scripts/clock_depth.tcl > /dev/null
+	@cat $(CTS_DIR)/clock_depth.rpt
+
 clean_flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 

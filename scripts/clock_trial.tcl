@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------------------
+# clock_trial.tcl : one clock tree on the placed level, for comparing trees
+# ------------------------------------------------------------------------------
+#
+# Builds the clock trees as flow/cts.tcl does (the scan enable tree first),
+# with CLOCK_TREE_ARGS added to the tree builder's options, and saves the
+# result for scripts/clock_depth.tcl. No timing repair: the tree builder's
+# own latency and skew lines (CTS-0901) and setup and hold on placement
+# estimates before repair are what a trial compares. The flow's stage is
+# flow/cts.tcl; this script changes no build result.
+
+source flow/settings.tcl
+source flow/views.tcl
+
+set out $env(STAGE_DIR)
+file mkdir $out
+
+read_db $env(PLACED_DB)
+read_sdc $env(FUNC_SDC)
+read_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+estimate_parasitics -placement
+repair_design -case_ports
+
+set extra {}
+if {[info exists env(CLOCK_TREE_ARGS)]} { set extra $env(CLOCK_TREE_ARGS) }
+puts "clock trial: extra options {$extra}"
+# A fanout limit that the tree builder heeds, set for the tree alone
+if {[info exists env(CLOCK_TREE_FANOUT)] && $env(CLOCK_TREE_FANOUT) ne ""} {
+    set_max_fanout $env(CLOCK_TREE_FANOUT) [current_design]
+    lappend extra "(fanout $env(CLOCK_TREE_FANOUT))"
+}
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_sink_slew $clock_sink_slew \
+    {*}[lsearch -all -inline -not -glob $extra (fanout*]
+detailed_placement
+write_db $out/tree.odb
+
+set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+estimate_parasitics -placement
+report_clock_latency -digits 3 > $out/clock_latency.rpt
+set summary [open $out/summary.rpt w]
+puts $summary "extra options            {$extra}"
+puts $summary [format "setup WNS before repair  %10.3f ns" [sta::worst_slack -max]]
+puts $summary [format "setup TNS before repair  %10.1f ns" [sta::total_negative_slack -max]]
+puts $summary [format "hold WNS before repair   %10.3f ns" [sta::worst_slack -min]]
+close $summary
