@@ -251,8 +251,11 @@ $(HANDOFF_DIR)/pcv_top_shift.sdc: $(LAID_OUT) flow/handoff.tcl
 # Pictures and checks
 # ==============================================================================
 
-images: $(PLACED)
+images: $(PLACED) $(FINAL_GDS)
 	@mkdir -p $(IMAGES_DIR)
+	python3 flow/layout_image.py --gds $(FINAL_GDS) --top $(TOP) \
+	    --layers $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp --output $(IMAGES_DIR)/layout.png
+	convert $(IMAGES_DIR)/layout.png -colors 32 $(IMAGES_DIR)/layout.png
 	env PLACED_DEF=$(PLACE_DIR)/placed.def IMAGES_DIR=$(IMAGES_DIR) \
 	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" \
 	    $(VIEWER) -log $(PLACE_DIR)/images.log flow/images.tcl > /dev/null
