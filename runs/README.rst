@@ -120,6 +120,28 @@ place_64                  placement  +0.51    0         n/a     43,405     n/a  
 place_65                  placement  +0.48    0         n/a     33,466     n/a    0.891      `place_45.rst`_
 signoff_08                sign-off   +0.06    0         +0.11   n/a        0      0.981      `signoff_08.rst`_
 signoff_09                sign-off   +0.05    0         +0.11   n/a        0      0.982      `signoff_08.rst`_
+cts_10                    clock tree +0.155   0         -0.203  n/a        n/a    n/a        `cts_10.rst`_
+cts_11                    clock tree +0.178   0         -0.126  n/a        n/a    n/a        `cts_10.rst`_
+cts_12                    clock tree +0.163   0         -0.180  n/a        n/a    n/a        `cts_10.rst`_
+cts_13                    clock tree +0.231   0         -0.019  n/a        n/a    n/a        `cts_10.rst`_
+cts_14                    clock tree +0.231   0         -0.019  n/a        n/a    n/a        `cts_10.rst`_
+cts_15                    clock tree +0.231   0         -0.019  n/a        n/a    n/a        `cts_10.rst`_
+cts_16                    clock tree +0.155   0         -0.203  n/a        n/a    n/a        `cts_10.rst`_
+cts_17                    clock tree +0.155   0         -0.203  n/a        n/a    n/a        `cts_10.rst`_
+cts_18                    clock tree +0.196   0         -0.126  n/a        n/a    n/a        `cts_10.rst`_
+cts_19                    clock tree +0.083   0         -0.121  n/a        n/a    n/a        `cts_10.rst`_
+cts_20                    clock tree +0.219   0         -0.069  n/a        n/a    n/a        `cts_10.rst`_
+cts_21                    clock tree +0.313   0         -0.031  n/a        n/a    n/a        `cts_10.rst`_
+route_24                  routed     +0.21    0         +0.13   26,717     0      n/a        `cts_10.rst`_
+signoff_10                sign-off   +0.30    0         +0.12   n/a        n/a    n/a        `cts_10.rst`_
+route_25                  routed     +0.14    0         +0.13   20,671     0      n/a        `cts_10.rst`_
+signoff_11                sign-off   error    n/a       n/a     n/a        n/a    n/a        `cts_10.rst`_
+place_66                  placement  +0.35    0         n/a     22,541     n/a    0.893      `cts_10.rst`_
+route_26                  routed     stopped  n/a       n/a     25,559     n/a    n/a        `cts_10.rst`_
+cts_22                    clock tree -0.075   -0.2      -0.105  n/a        n/a    n/a        `cts_10.rst`_
+cts_23                    clock tree -0.075   -0.2      -0.105  n/a        n/a    n/a        `cts_10.rst`_
+route_27                  routed     +0.15    0         +0.14   26,637     0      n/a        `cts_10.rst`_
+signoff_12                sign-off   +0.21    0         +0.12   n/a        n/a    n/a        `cts_10.rst`_
 ========================= ========== ======== ========= ======= ========== ====== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -130,13 +152,16 @@ row the count of the sign-off command's DRC markers. Routed rows before
 route_08 give timing from global-route estimates. The clock tree runs cts_01
 to cts_03 start from the placement of place_05, cts_04 from that of place_09.
 The global route rows give timing on global routes before the route stage's
-repair; their clock tree figures are in their record.
+repair; their clock tree figures are in their record. The clock tree rows
+cts_10 to cts_23 are trials of the tree alone, timed before any repair;
+signoff_10 to signoff_12 ran the slack, clocks and electrical checks only.
 
 .. _synth_01.rst: synth_01.rst
 .. _place_01.rst: place_01.rst
 .. _place_02.rst: place_02.rst
 .. _place_03.rst: place_03.rst
 .. _cts_01.rst: cts_01.rst
+.. _cts_10.rst: cts_10.rst
 .. _route_01.rst: route_01.rst
 .. _place_12.rst: place_12.rst
 .. _route_05.rst: route_05.rst

@@ -47,6 +47,7 @@ foreach port_name [split $env(CLOCK_PORTS)] {
     set sinks 0
     set depths {}
     set lengths {}
+    set straights {}
     set deepest {}
     set deepest_depth -1
     set least_padded {}
@@ -79,6 +80,7 @@ foreach port_name [split $env(CLOCK_PORTS)] {
                 lappend depths $depth
                 set length [expr {$way + $step}]
                 lappend lengths $length
+                lappend straights [expr {abs([lindex $here 0] - [lindex $start 0]) + abs([lindex $here 1] - [lindex $start 1])}]
                 if {$length > $longest} { set longest $length }
                 # Hops of under 20 um between cells of the tree are padding
                 # that balances a branch against a longer one; the branch
@@ -109,6 +111,9 @@ foreach port_name [split $env(CLOCK_PORTS)] {
     }
     puts $out [format "  way along the tree, port to sink (um): median %.0f, longest %.0f" \
         [lindex $sorted [expr {[llength $sorted] / 2}]] $longest]
+    set straight [lsort -real $straights]
+    puts $out [format "  straight from the port, x plus y (um): median %.0f, longest %.0f" \
+        [lindex $straight [expr {[llength $straight] / 2}]] [lindex $straight end]]
     foreach {title chosen} [list "deepest path" $deepest "least padded path ($least_short hops under 20 um)" $least_padded] {
     puts $out "  $title, from the port:"
     set from $start
