@@ -30,7 +30,7 @@ apb_clk skew (ns)                   0.03         0.03         0.03         0.01
 =================================== ============ ============ ============ ============
 
 Every run reports a skew over the 0.25 ns limit that it was given, and says
-that it passes (CTS-0912).
+that it passes (tools/logs/clock_trees.rst, section 1).
 
 2. Diagnosis
 ============

@@ -35,10 +35,10 @@ Hold WNS on global routes (ns)      +0.01        -0.14
 =================================== ============ ============
 
 The scan_en tree of route_01 has 1,079 buffers to 11,835 scan enable pins,
-with a fanout of 38 at most. The tree builder reports::
-
-    [INFO CTS-0901]  Latency 5580.4 - 5834.7 ps, skew 254.3 ps, largest slew at a register 167.0 ps
-    [WARNING CTS-0912] The tree of core_clk has a skew of 254.3 ps, and routing may add 260.9 ps.
+with a fanout of 38 at most. The tree builder reports a latency of 5.58 to
+5.83 ns, a skew of 254 ps and a largest slew at a register of 167 ps, and
+expects routing to add 261 ps of skew (tools/logs/clock_trees.rst,
+section 1).
 
 With the free placement the skew came down from 0.59 ns (cts_04) to the
 0.25 ns limit, once the capture registers and their multiplexers sat at the

@@ -14,10 +14,9 @@ route_19 on.
 
 The tree aims at 0.22 ns at the sinks with leaves of at most 60 um, against
 the 150 ps limit at the typical corner that signoff_03 missed with 296 ps at
-23 pins. The tree report gives:
-
-    [INFO CTS-0901]  Latency 6525.3 - 6677.5 ps, skew 152.2 ps, largest slew at a register 166.4 ps
-    [INFO CTS-0901]  Latency 3019.9 - 3053.0 ps, skew 33.1 ps, largest slew at a register 119.8 ps
+23 pins. The tree report gives core_clk a latency of 6.53 to 6.68 ns, a
+skew of 152 ps and a largest slew at a register of 166 ps, and apb_clk 3.02
+to 3.05 ns, 33 ps and 120 ps (tools/logs/clock_trees.rst, section 2).
 
 Setup after the tree and its repair is -0.78 ns and hold +0.096 ns; the
 route stage's repair takes the setup back.
