@@ -382,3 +382,54 @@ results named below.
      - low
      - As R22.
      - As R22.
+
+4. Review of release 1.0
+========================
+
+Release 1.0 was run again from a clean clone with the locked limits beside
+it, ``make signoff`` in one call, and its results were read against the
+README. Its findings besides the die area, each with the run that answers
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R34
+     - The release run was two make calls, the checkout moved during it, and
+       the lock check had no locked files to compare in the clone.
+     - medium
+     - A release is one ``make signoff`` call on one commit from a clean
+       clone that lies beside the locked limits, the checkout not moved.
+     - signoff_08 and signoff_09 (``runs/signoff_08.rst``) and release 1.1's
+       run (``runs/release_1_1.rst``), each with the lock check passing.
+   * - R35
+     - The README named release 1.0 by a tag that the landed repository
+       does not hold.
+     - low
+     - The README names each release by its commit hash.
+     - README, sections 2 and 3.
+   * - R36
+     - core_clk's insertion delay at ss was three quarters of the period.
+     - medium
+     - The tree builder's skew limit lay below its own reserve for routing,
+       so it padded every branch; the limit is raised above it, and the
+       tree's cells of the pass-through strips stand among their registers.
+       A planned trunk is not built.
+     - cts_10 to cts_23 and route_24 to route_27 (``runs/cts_10.rst``), and
+       the own clock report of release 1.1's run.
+   * - R37
+     - The flow's timing read setup -0.114 ns where the sign-off passed with
+       +0.056 ns.
+     - low
+     - ``make corner-timing`` times each corner and mode in a session of its
+       own with its own library and extraction rules. On release 1.1 the flow
+       reads +0.146 ns where the sign-off reads +0.214 ns, and every corner
+       and mode agrees within 0.083 ns; the flow's final repair still times
+       the fast corner on max-rule wires, 21 ps optimistic for hold.
+     - ``runs/signoff_08.rst``, section 4, and ``runs/release_1_1.rst``.

@@ -282,8 +282,11 @@ changed RTL, and it has its own sign-off configuration with the same limits.
 9. Layout figures
 =================
 
-The table gives the figures of the released layout of the base revision,
-from the whole sign-off run signoff_04, whose figures the release run signoff_06 repeats, and the flow's reports of route_21.
+The table gives the figures of release 1.1's layout of the base revision,
+from its whole sign-off run signoff_13 (``runs/release_1_1.rst``), the own
+reports of the same run's ``make layout-checks`` and the flow's reports of
+route_27. Clock latency is the sign-off command's mean arrival at the
+registers, to which the port budgets of section 3 count.
 SRAM timing and power rest on typical-only models and are estimates.
 
 ====================================== ==========================================
@@ -292,23 +295,23 @@ Figure                                 Value
 Die size and core size                 2961.02 x 2227.68 um, core 2940.78 x 2205.92 um
 Die area                               6.596 mm2
 Starting utilization                   30.5%
-Final utilization                      40.3% of the core less macros and halos
-Clock latency, core_clk                7.14 ns (ss), 3.96 ns (tt), 2.63 ns (ff)
-Clock latency, apb_clk                 3.57 ns (ss), 1.98 ns (tt), 1.30 ns (ff)
-Clock skew, core_clk                   0.597 ns (ss, all edges and derates)
-Clock skew, apb_clk                    33 ps (tree, ss, before routing)
-Clock slew at register pins, worst     128 ps
-Port register skew, worst              0.366 ns from the mean arrival
+Final utilization                      38.6% of the core less macros and halos
+Clock latency, core_clk                5.68 ns (ss), 3.14 ns (tt), 2.07 ns (ff)
+Clock latency, apb_clk                 3.08 ns (ss), 1.73 ns (tt), 1.15 ns (ff)
+Clock skew, core_clk                   0.529 ns (ss, all edges and derates)
+Clock skew, apb_clk                    16 ps (tree, ss, before routing)
+Clock slew at register pins, worst     104 ps
+Port register skew, worst              0.322 ns from the mean arrival
 Scan chain lengths, chains 0 to 14     779 or 780 flops
 Scan chain length, chain 15            144 flops
-Setup and hold slack, func, slow       +0.056 ns, +0.433 ns
-Setup and hold slack, func, typical    +2.197 ns, +0.216 ns
-Setup and hold slack, func, fast       +3.008 ns, +0.107 ns
-Setup and hold slack, shift, slow      +21.91 ns, +0.433 ns
-Setup and hold slack, shift, typical   +22.88 ns, +0.216 ns
-Setup and hold slack, shift, fast      +23.24 ns, +0.139 ns
+Setup and hold slack, func, slow       +0.214 ns, +0.513 ns
+Setup and hold slack, func, typical    +2.299 ns, +0.235 ns
+Setup and hold slack, func, fast       +3.106 ns, +0.116 ns
+Setup and hold slack, shift, slow      +21.66 ns, +0.620 ns
+Setup and hold slack, shift, typical   +22.76 ns, +0.279 ns
+Setup and hold slack, shift, fast      +23.19 ns, +0.144 ns
 Static IR drop, vccd1 and vssd1        0.12% (2.2 mV), worst rail
-Power, func                            381 mW at the typical corner on the
+Power, func                            375 mW at the typical corner on the
                                        workload, 207 mW of it in the SRAMs
 ====================================== ==========================================
 

@@ -142,6 +142,8 @@ cts_22                    clock tree -0.075   -0.2      -0.105  n/a        n/a  
 cts_23                    clock tree -0.075   -0.2      -0.105  n/a        n/a    n/a        `cts_10.rst`_
 route_27                  routed     +0.15    0         +0.14   26,637     0      n/a        `cts_10.rst`_
 signoff_12                sign-off   +0.21    0         +0.12   n/a        n/a    n/a        `cts_10.rst`_
+signoff_13                sign-off   +0.21    0         +0.12   n/a        0      0.940      `release_1_1.rst`_
+signoff_14                sign-off   +0.21    0         +0.12   n/a        0      0.941      `release_1_1.rst`_
 ========================= ========== ======== ========= ======= ========== ====== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -162,6 +164,7 @@ signoff_10 to signoff_12 ran the slack, clocks and electrical checks only.
 .. _place_03.rst: place_03.rst
 .. _cts_01.rst: cts_01.rst
 .. _cts_10.rst: cts_10.rst
+.. _release_1_1.rst: release_1_1.rst
 .. _route_01.rst: route_01.rst
 .. _place_12.rst: place_12.rst
 .. _route_05.rst: route_05.rst

@@ -140,11 +140,13 @@ signoff_12 passed all 45 slack items, all 16 clocks items (clock slew
 
 route_27's settings are kept (``flow/settings.tcl``: ``clock_max_skew``
 0.40, ``clock_pull_regions``, ``dont_use_cells``; ``flow/cts.tcl``). Against
-release 1.0 the tree report's core_clk latency falls from 6.53 - 6.68 to
-4.77 - 5.11 ns at ss, the sign-off command's mean arrival of core_clk at ss
-from about 7 to 5.68 ns, the depth from 19 - 24 to 12 - 15 cells, and
-sign-off setup rises from +0.056 to +0.214 ns with hold at +0.116 ns. The
-whole sign-off runs of this layout are in ``runs/release_1_1.rst``.
+release 1.0, the tree report's core_clk latency falls from 6.53 - 6.68 to
+4.77 - 5.11 ns at ss, the own clock report's network latency from 6.19 -
+7.47 to 4.89 - 5.94 ns, the depth from 19 - 24 to 12 - 15 cells, and
+sign-off setup rises from +0.056 to +0.214 ns with hold at +0.116 ns; the
+sign-off command's mean arrival of core_clk at ss is 5.68 ns. The whole
+sign-off runs of this layout, signoff_13 and signoff_14, are in
+``runs/release_1_1.rst``.
 
 Not done: a planned trunk. The tree still reaches a register over 3.9 mm,
 2.4 times its straight distance from the pin (median 3,888 against
