@@ -258,4 +258,11 @@ violation.
 .. image:: images/congestion.png
    :width: 600
 
-The pictures are written by ``make images`` from the placed layout.
+The laid-out level of release 1.1, routing layers met1 to met5 from its
+final GDS:
+
+.. image:: images/layout.png
+   :width: 600
+
+The pictures are written by ``make images``, the first two from the placed
+layout and the last from the final GDS.
