@@ -302,21 +302,41 @@ CLOCK_TREE_ARGS  ?=
 CLOCK_TREE_FANOUT ?=
 CLOCK_TRIAL_DIR  := build/trials/clock/$(CLOCK_TRIAL)
 
+# CLOCK_TRUNK=1 builds the planned trunk of flow/clock_trunk.tcl first, with
+# its settings overridden by CLOCK_TRUNK_END, CLOCK_TAP_SINKS and
+# CLOCK_TAP_SPAN (runs/cts_24.rst)
+CLOCK_TRUNK      ?=
+CLOCK_TRUNK_END  ?=
+CLOCK_TAP_SINKS  ?=
+CLOCK_TAP_SPAN   ?=
+TRUNK_ENV = CLOCK_TRUNK=$(CLOCK_TRUNK) CLOCK_TRUNK_END=$(CLOCK_TRUNK_END) CLOCK_TAP_SINKS=$(CLOCK_TAP_SINKS) \
+            CLOCK_TAP_SPAN=$(CLOCK_TAP_SPAN)
+ARRIVAL_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" SRAM_LIBS="$(VIEW_LIBS)" \
+              CELL_LIB=$(CELL_LIB_SLOW) RC_SETTINGS=$(RC_SETTINGS) RCX_RULES=$(RCX_RULES) FUNC_SDC=$(FUNC_SDC) \
+              CLOCK_PORTS="core_clk apb_clk"
+
 .PHONY: clock-trial clock-depth
 clock-trial: $(PLACED)
 	@mkdir -p $(CLOCK_TRIAL_DIR)
-	env $(CORNER_ENV) PLACED_DB=$(PLACED) STAGE_DIR=$(CLOCK_TRIAL_DIR) CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)" \
+	env $(CORNER_ENV) $(TRUNK_ENV) PLACED_DB=$(PLACED) STAGE_DIR=$(CLOCK_TRIAL_DIR) CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)" \
 	    CLOCK_TREE_FANOUT=$(CLOCK_TREE_FANOUT) $(call PNR_WITH,$(CORNER_THREADS)) -log $(CLOCK_TRIAL_DIR)/trial.log scripts/clock_trial.tcl > /dev/null
 	grep -E 'CTS-0901|CTS-0102|CTS-0018' $(CLOCK_TRIAL_DIR)/trial.log
 	@cat $(CLOCK_TRIAL_DIR)/summary.rpt
 	env DB=$(CLOCK_TRIAL_DIR)/tree.odb OUT=$(CLOCK_TRIAL_DIR)/depth.rpt CLOCK_PORTS="core_clk apb_clk" \
 	    $(call PNR_WITH,1) -log $(CLOCK_TRIAL_DIR)/depth.log scripts/clock_depth.tcl > /dev/null
+	env $(ARRIVAL_ENV) DB=$(CLOCK_TRIAL_DIR)/tree.odb OUT=$(CLOCK_TRIAL_DIR)/arrivals.rpt \
+	    $(call PNR_WITH,2) -log $(CLOCK_TRIAL_DIR)/arrivals.log scripts/clock_arrivals.tcl > /dev/null
+	@sed -n '/^clock /,/^all sinks/p' $(CLOCK_TRIAL_DIR)/arrivals.rpt
 
-# The depth and way of the flow's own trees after the clock tree stage
+# The depth and way of the flow's own trees after the clock tree stage, and
+# the arrival at every sink at ss
 clock-depth: $(CTS_DB)
 	env DB=$(CTS_DB) OUT=$(CTS_DIR)/clock_depth.rpt CLOCK_PORTS="core_clk apb_clk" \
 	    $(call PNR_WITH,1) -log $(CTS_DIR)/clock_depth.log scripts/clock_depth.tcl > /dev/null
 	@cat $(CTS_DIR)/clock_depth.rpt
+	env $(ARRIVAL_ENV) DB=$(CTS_DIR)/1_tree.odb OUT=$(CTS_DIR)/clock_arrivals.rpt \
+	    $(call PNR_WITH,2) -log $(CTS_DIR)/clock_arrivals.log scripts/clock_arrivals.tcl > /dev/null
+	@sed -n '/^clock /,/^all sinks/p' $(CTS_DIR)/clock_arrivals.rpt
 
 clean_flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)

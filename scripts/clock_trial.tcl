@@ -32,14 +32,28 @@ if {[info exists env(CLOCK_TREE_FANOUT)] && $env(CLOCK_TREE_FANOUT) ne ""} {
     set_max_fanout $env(CLOCK_TREE_FANOUT) [current_design]
     lappend extra "(fanout $env(CLOCK_TREE_FANOUT))"
 }
-clock_tree_synthesis \
+# With CLOCK_TRUNK=1 the planned trunk is built first, and the tree builder
+# builds below its taps only
+set tree_nets {}
+if {[info exists env(CLOCK_TRUNK)] && $env(CLOCK_TRUNK) eq "1"} {
+    source flow/clock_trunk.tcl
+    set tree_nets [list -clk_nets $clock_trunk_nets]
+    lappend extra "(trunk)"
+}
+clock_tree_synthesis {*}$tree_nets \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_sink_slew $clock_sink_slew \
-    {*}[lsearch -all -inline -not -glob $extra (fanout*]
+    {*}[lsearch -all -inline -not -glob $extra (*]
+if {[llength $tree_nets]} {
+    set ::clock_tree_built 1
+    read_sdc $env(FUNC_SDC)
+    estimate_parasitics -placement
+    balance_clock_taps
+}
 detailed_placement
 write_db $out/tree.odb
 
