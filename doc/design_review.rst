@@ -433,3 +433,96 @@ it:
        and mode agrees within 0.083 ns; the flow's final repair still times
        the fast corner on max-rule wires, 21 ps optimistic for hold.
      - ``runs/signoff_08.rst``, section 4, and ``runs/release_1_1.rst``.
+
+5. Review of the clock distribution plan
+========================================
+
+The planned trunk of the specification, section 9.1, was reviewed by an
+engineer who had no part in it, against the requirements and the trials'
+databases (cts_31 on release 1.1's placement and cts_32 on place_67). The
+review timed cts_31's database on placement estimates before any repair, at
+ss, tt and ff in sessions of one corner each. The trunk was not adopted
+(``runs/cts_24.rst``, section 3), so each fix below stands for a later trunk,
+and the released trees are covered by release 1.2's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R38
+     - Latency against the port budgets and the bridge: the budgets count
+       from the mean arrival and the crossings ignore latency, so the trunk
+       changes neither. Port registers stood within 0.117 ns of the mean at
+       every corner. The trunk's only gain is a smaller latency for the
+       chip's tree, which it did not reach (4.98 ns at ss against 3.5).
+     - low
+     - Latency is given as an integration figure at ss, tt and ff, not as a
+       reason for the trunk.
+     - Sign-off clocks (port skew) of release 1.2; ``doc/integration.rst``,
+       section 9.
+   * - R39
+     - Hold at ff across taps: a clkbuf_4 pad takes 0.215 to 0.24 ns at ss
+       and 0.075 to 0.08 ns at ff, while wire-loaded stages scale by 2.1 to
+       2.5, so taps balanced at ss spread by 0.165 ns at ff (target 0.15,
+       builder 0.092). Func hold at ff before repair was -0.114 ns with 276
+       ends (builder -0.054 ns, 53), 249 of them at the pass-through inputs
+       in the most crowded strip.
+     - medium
+     - Pads are sized on the mean of the ss and ff arrivals, port registers
+       are kept early at ff, and scan chains are stitched within a tap.
+     - Trunk trials at ff with a count of hold cells; sign-off hold in func
+       and shift at ff.
+   * - R40
+     - The plan puts the SRAM clock pins on the taps of their read capture
+       registers, but the script assigns sinks by place only: of 18 read
+       ports with capture registers, 2 share all 32 with the pin's tap and 9
+       share none. The capture registers stood -0.158 to +0.270 ns from the
+       macro pin at ss; no path failed (read half-cycle +1.97 ns at ss, write
+       hold into the macros +0.155 ns at ff).
+     - medium
+     - Each macro clock pin joins the tap that holds most of its capture
+       registers.
+     - The SRAM lines of ``scripts/clock_arrivals.tcl``; sign-off setup on
+       the read data paths.
+   * - R41
+     - Clock slew at tt: register pins stay at 106 ps at worst against the
+       150 ps limit. Inside the trunk, inputs reach 0.34 to 0.48 ns, since
+       the script measures a wire straight through the macros, which block
+       met1 to met4; routed round them, six branches of 500 to 680 um become
+       1,030 to 1,160 um and one passes the 1,300 um rule.
+     - low
+     - Wire lengths are measured round the macros' obstructions.
+     - Sign-off slew at tt; the input slews of the trunk cells once routed.
+   * - R42
+     - Tracks: the trunk puts 28 mm of clock wire into the pass-through
+       strip (builder 9.5 mm), 41 mm into the south row channel (33 mm) and
+       110 mm into the lane band (75 mm), and column 2's 60 branch cells
+       stand in one cluster of 65 x 27 um at the most crowded spot of the
+       east lane strip.
+     - medium
+     - Branch cells are spread along the band, and the trunk stays out of
+       the pass-through strip.
+     - A global route of a trunk database with overflow by region against
+       route_27.
+   * - R43
+     - Power and size: 70.7 mW of clock power at tt against 37.4 mW, and
+       3,114 clock cells against 1,627, for no requirement. 21 taps have a
+       single sink, and 36 taps of at most three sinks carry 160 of the 630
+       pads.
+     - medium
+     - Small taps are merged into their neighbours; the trunk is not taken
+       into the flow.
+     - ``runs/cts_24.rst``, sections 1 and 3.
+   * - R44
+     - The tree builder's own latency report of a trial reads the earliest
+       arrival at ff and the latest at ss in one session (1.74 ns against
+       4.33 ns in a session of one corner).
+     - low
+     - Trial arrivals are read by ``scripts/clock_arrivals.tcl`` with one
+       corner's library loaded.
+     - ``runs/cts_24.rst``, section 1.

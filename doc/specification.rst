@@ -543,6 +543,75 @@ Mode func holds scan_en and scan_mode at 0. Mode shift holds both at 1 and
 opens every clock gate. Every flop is a scan flop, in 16 chains, 15 on core_clk
 and one on apb_clk.
 
+9.1 Clock distribution
+----------------------
+
+core_clk enters at the middle of the south edge (x = 1,445 um) and reaches
+11,723 sinks: 11,693 register clock pins, 528 of them behind the two
+pass-through clock gates, and the 30 SRAM clock pins. Their centre of mass lies
+at (1,599, 1,096) um, in the centre column at the height of the lane band, and
+the farthest sinks lie in the corners of the north macro row, 3.5 mm from the
+pin along x plus y. The pin faces u_refspec2, so every way from it to the
+core's logic passes a gap of the south macro row. apb_clk enters beside it
+(x = 1,516 um) and reaches 144 registers: 141 of the APB interface and the
+bridge along the north edge, and three reset synchronizer stages beside the
+south pins. Scan shift uses the same ports and trees, with every clock gate
+open.
+
+The planned distribution of core_clk is a trunk of clkbuf_16 cells from the
+pin to tap points, with the tree builder building only below each tap. The
+table gives its levels, which the layout script finds from the floorplan.
+
+=================== ==================================================================
+Level               Placement
+=================== ==================================================================
+Root                beside the pin
+Trunk               through the nearest gap of the south row (x = 1,011 um), up the gap
+                    to the south row channel and to the hub, about 2,050 um
+Hub                 lane band, at the middle of the column cells
+Column cells        beside the hub, one for each column, each driving the wire to its
+                    column's fan cells
+Fan cells           lane band, at the mean x of the column's taps, at most 16 loads each
+Branch cells        beside the fan cells, one for each tap, each driving the wire to its tap
+Taps                at the centre of an area's sinks; areas are cut at the inner edges of
+                    the bank blocks (x = 1,060 and 1,901 um) and the middles of the row
+                    channels and of the lane band (y = 585, 1,155 and 1,720 um), and
+                    halved until each holds at most 400 sinks within 400 um
+Gate taps           one for each pass-through clock gate, on its own branch from the hub
+Pads                clkbuf_4 cells in front of early taps, one for each 0.20 ns that a
+                    tap's sinks see the clock before the latest tap's, on the mean at ss
+=================== ==================================================================
+
+No wire between two trunk cells is longer than 1,300 um, so a stage drives at
+most about 0.25 pF. From the slow-corner library, a clkbuf_16 drives 1,000 um
+of met3 and met4 (0.157 ohm/um, 0.15 to 0.21 fF/um) in about 0.45 ns with an
+edge of about 0.3 ns, and a lightly loaded cell takes 0.17 to 0.26 ns. The
+trunk uses the clock layers met3 and met4 at the default width, and leaves
+met5 to the power grid. The SRAM clock pins join the taps of their read
+capture registers, so that the tree below a tap balances them. apb_clk has too
+few sinks for a trunk of its own, and a tap at the north edge would leave its
+three south sinks on a 2 mm branch back, so the tree builder builds it from
+the port.
+
+The way to the farthest tap is about 3.9 mm (2.05 mm to the hub and 1.9 mm on
+to the north-west corner), which at about 0.5 ns/mm sets at least 2 ns of
+trunk. A tree of three levels below a tap adds about 1.1 ns, so the plan's
+target is a latency of 3.5 ns at ss at the latest sink, with the spread over
+the sinks within 0.3 ns at ss, 0.2 ns at tt and 0.15 ns at ff.
+
+The trunk did not reach the target, and the released trees are the tree
+builder's own, built from the ports. On release 1.1's placement the trunk
+put the latest sink at 4.98 ns at ss against 5.44 ns for the builder's tree,
+with 3,114 clock cells against 1,627 and 71 mW of clock power at tt against
+37 mW, and on a second placement it was 0.35 ns later than the builder's
+tree. What stops the plan is the number of stages at ss. The last trunk cell
+in front of a tap is reached after 2.8 to 3.8 ns (seven cells of 0.28 to
+0.6 ns), the trees that the builder puts below small taps take 0.6 to
+1.6 ns, and the taps of the pass-through gates take 1.6 ns below the tap
+(the gate and a tree of 264 registers). The trials, their figures and the
+review of the plan are in the run record cts_24 and in *Cavaillon-PCV design
+review*, section 5.
+
 10. ECO provision
 =================
 

@@ -50,8 +50,11 @@ the clock tree stage of release 1.1 read by the same reports. cts_33 is the
 clock tree stage of the flow on place_67, whose setup and hold before repair
 the stage does not report.
 
-The same plan as cts_31 was built on a second placement, place_67 (section
-3), beside the builder's own tree there.
+The same plan as cts_31 was built on a second placement, place_67, beside
+the builder's own tree there. place_67 is release 1.2's flow with the
+placer's own buffering and sizing turned off (``global_placement
+-keep_resize_below_overflow 0``), which at release 1.1's first global
+placement had added 19,188 cells (0.113 mm2).
 
 ======== ======================================= =================== ====== ======== ====== ======= =======
 Run      Trunk                                   Arrival at ss (ns)  Spread Clock    Clock  Setup   Hold
@@ -66,11 +69,12 @@ cts_32   as cts_31                               4.65 / 4.95 / 5.12  0.47   2,87
 
 The trunk is slower than planned. In cts_31 the stages reach, at ss: the
 root 0.49 ns, the hub 1.55 ns, the column cells 1.83 to 1.96 ns, the fan
-cells 2.12 to 2.56 ns, and the taps about 3.5 ns after the branch cells and
-one repeater. The plan counted 0.45 ns for 1,000 um; the fan and hub stages,
-loaded with up to 16 cell inputs beside the wire, take 0.5 to 0.6 ns, and the
-way from the pin to the hub alone costs three stages, since the pin faces
-u_refspec2 and the trunk climbs the gap west of it.
+cells 2.12 to 2.56 ns, the branch cells 2.44 to 3.07 ns and the repeater in
+front of each tap 2.78 to 3.75 ns. The plan counted 0.45 ns for 1,000 um;
+the fan and hub stages, loaded with up to 16 cell inputs beside the wire,
+take 0.3 to 0.6 ns each, and the way from the pin to the hub alone costs
+three stages, since the pin faces u_refspec2 and the trunk climbs the gap
+west of it.
 
 The builder's trees below the taps take 0.6 to 2.0 ns, not the 1.1 ns
 planned. A tap of 20 to 60 sinks got 1.2 to 1.4 ns. The taps of the two
@@ -87,15 +91,30 @@ tree, 2,030 with 44 taps and 3,114 with 176, and the clock power at tt from
 (4.98 and 5.12 ns at the latest sink on the two placements, against 5.44 and
 4.77 ns), but on the second placement the builder's own tree is faster.
 
-3. Decision
+3. The second placement
+=======================
+
+place_67 placed 87,714 cells against 93,114, with setup +0.509 ns and a
+global route overflow of 17,555 tracks against +0.354 ns and 22,541. Taken
+through the flow with the builder's tree (cts_33, route_28), it ended with
+95,887 cells but 0.940 mm2 of cell area, the same as release 1.1, since the
+later repairs chose larger cells. Its antenna stage ended at -2.206 ns of
+setup on one input path, pt_in_data[53] to its pass-through register in the
+west strip, through a chain of 22 slew and wire buffers within 200 um of the
+pin, which the repair could not take apart. place_67 is not taken into the
+flow.
+
+4. Decision
 ===========
 
 The trunk does not reach the plan's 3.5 ns, and it beats the builder's tree
 only on release 1.1's placement (by 0.46 ns at the latest sink), at 1.9 times
-the clock power. On place_67, the placement of release 1.2, the builder's tree
-is 0.35 ns faster than the trunk and needs 40% of its clock power. Release 1.2
-keeps the builder's trees from the ports. ``flow/clock_trunk.tcl`` stays as
-a trial (``make clock-trial CLOCK_TRUNK=1``) and is not part of the flow.
+the clock power, with more hold cells at ff and more clock wire in the
+crowded channels (*Cavaillon-PCV design review*, section 5). On place_67 the
+builder's tree is 0.35 ns faster than the trunk and needs 60% of its clock
+power. Release 1.2 keeps the builder's trees from the ports.
+``flow/clock_trunk.tcl`` stays as a trial (``make clock-trial
+CLOCK_TRUNK=1``) and is not part of the flow.
 
 What stops the plan is the stage count at ss. A clkbuf_16 stage takes 0.25 to
 0.6 ns at ss, and a trunk that reaches 170 taps from a pin at the edge needs
@@ -104,7 +123,7 @@ to 15 cells in all. A faster tree would need fewer and stronger stages than
 the kit's clock buffers give, or a pin nearer the centre of the sinks, which
 is the chip's choice (doc/integration.rst, section 9).
 
-4. Not done
+5. Not done
 ===========
 
 The trunk was not routed, so its figures are placement estimates only. No
