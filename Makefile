@@ -78,7 +78,7 @@ FLOW_ENV = THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF
            FUNC_SDC=$(FUNC_SDC)
 
 # Stages behind the clock tree load both corners
-CORNER_ENV = $(FLOW_ENV) CELL_LIB_FAST=$(CELL_LIB_FAST) RCX_RULES=$(RCX_RULES)
+CORNER_ENV = $(FLOW_ENV) CELL_LIB_FAST=$(CELL_LIB_FAST) RCX_RULES=$(RCX_RULES) RCX_RULES_FAST=$(RCX_RULES_FAST)
 
 # ==============================================================================
 # Synthesis
@@ -149,13 +149,13 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha
 # Routing: global route, repair, antennas, detailed route, fill
 # ==============================================================================
 
-ROUTE_TCL := flow/route.tcl flow/congestion.tcl flow/views.tcl flow/settings.tcl
+ROUTE_TCL := flow/route.tcl flow/congestion.tcl flow/repair.tcl flow/views.tcl flow/settings.tcl
 
 # OVERFLOW_LIMIT lets a first pass route past a global route overflow
 OVERFLOW_LIMIT ?=
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
-	$(call write_stamp,$(CTS_DB) $(ROUTE_TCL) $(SDC_FILES),THREADS=$(THREADS) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) RCX=$(RCX_RULES))
+	$(call write_stamp,$(CTS_DB) $(ROUTE_TCL) $(SDC_FILES),THREADS=$(THREADS) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) RCX=$(RCX_RULES) $(RCX_RULES_FAST))
 
 $(ROUTED): $(ROUTE_DIR)/inputs.sha
 	env $(CORNER_ENV) CTS_DB=$(CTS_DB) STAGE_DIR=$(ROUTE_DIR) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) \
@@ -337,6 +337,23 @@ clock-depth: $(CTS_DB)
 	env $(ARRIVAL_ENV) DB=$(CTS_DIR)/1_tree.odb OUT=$(CTS_DIR)/clock_arrivals.rpt \
 	    $(call PNR_WITH,2) -log $(CTS_DIR)/clock_arrivals.log scripts/clock_arrivals.tcl > /dev/null
 	@sed -n '/^clock /,/^all sinks/p' $(CTS_DIR)/clock_arrivals.rpt
+
+# Power by cell group from the sign-off command's table of instance power,
+# and the cells that the tree and each repair stage added
+POWER_TABLE ?= build/signoff/full/power/instances.tsv
+POWER_LABEL ?= base revision
+REPAIR_STAGES = global_place=$(PLACE_DIR)/1_global.odb placed=$(PLACED) tree=$(CTS_DIR)/1_tree.odb \
+                tree_repaired=$(CTS_DB) global_route=$(ROUTE_DIR)/1_global.odb \
+                route_repaired=$(ROUTE_DIR)/3_repaired.odb final=$(ANTENNA_DIR)/$(TOP).odb
+
+.PHONY: power-groups repair-count
+power-groups:
+	python3 scripts/power_groups.py --tsv $(POWER_TABLE) --label "$(POWER_LABEL)" --csv $(FLOW_DIR)/power_groups.csv
+
+repair-count: $(LAID_OUT)
+	env DBS="$(REPAIR_STAGES)" OUT=$(FLOW_DIR)/repair_count.rpt \
+	    $(call PNR_WITH,2) -log $(FLOW_DIR)/repair_count.log scripts/repair_count.tcl > /dev/null
+	@cat $(FLOW_DIR)/repair_count.rpt
 
 clean_flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)

@@ -87,7 +87,21 @@ layout-checks: $(LAID_OUT) $(FINAL_NET)
 	    SRAM_LIBS="$(VIEW_LIBS)" RCX_RULES=$(RCX_RULES) FUNC_SDC=$(FUNC_SDC) \
 	    ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb REPORT_DIR=$(LAYOUT_REPORTS) \
 	    $(PNR) -log $(LAYOUT_REPORTS)/clock_report.log scripts/clock_report.tcl > /dev/null
+	$(MAKE) --no-print-directory clock-latency
 	$(MAKE) --no-print-directory bench-pins PINS_DESIGN=$(FINAL_NET) PINS_DEFINES=-DPCV_NETLIST \
 	    PINS_BUILD=build/bench/pins_final > $(LAYOUT_REPORTS)/butterfly_bound.rpt
 	$(MAKE) -f tools/tools.mk -f tools/equiv.mk equiv-placed PLACED_DB=$(ANTENNA_DIR)/$(TOP).odb \
 	    PLACED_NETLIST=build/equiv/routed/$(TOP).v > $(LAYOUT_REPORTS)/equiv.rpt
+
+# Clock arrival at every sink of the laid-out level at ss, tt and ff, each in
+# a session of its own with its corner's library and extraction rules
+.PHONY: clock-latency
+clock-latency: $(LAID_OUT)
+	@mkdir -p $(LAYOUT_REPORTS)
+	for corner in slow typical fast; do \
+	    env $(ARRIVAL_ENV) DB=$(ANTENNA_DIR)/$(TOP).odb OUT=$(LAYOUT_REPORTS)/clock_arrivals_$$corner.rpt \
+	        CELL_LIB=$$(case $$corner in slow) echo $(CELL_LIB_SLOW);; typical) echo $(CELL_LIB_TYPICAL);; fast) echo $(CELL_LIB_FAST);; esac) \
+	        RCX_RULES=$$(case $$corner in slow) echo $(RCX_RULES);; typical) echo $(RCX_RULES_TYPICAL);; fast) echo $(RCX_RULES_FAST);; esac) \
+	        $(call PNR_WITH,4) -log $(LAYOUT_REPORTS)/clock_arrivals_$$corner.log scripts/clock_arrivals.tcl > /dev/null || exit 1; \
+	    echo "$$corner:"; sed -n '/^clock /p;/^all sinks/p' $(LAYOUT_REPORTS)/clock_arrivals_$$corner.rpt; \
+	done

@@ -82,10 +82,59 @@ puts "antenna: [llength $repeaters] repeaters"
 # there are two.
 set rounds [expr {[info exists env(REPAIR_ROUNDS)] ? $env(REPAIR_ROUNDS) : 2}]
 if {[llength $repeaters]} { set_dont_touch $repeaters }
-for {set round 1} {$round <= $rounds} {incr round} {
-    extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+
+# The last detailed route can still lead a short net far round a crowded
+# spot (2,033 um for 150 um on a scan enable net of release 1.2), whose slew
+# no buffer mends, so up to two more rounds follow while slew or load misses
+# remain with the test ports free, as the sign-off check reads them. Each
+# routes the nets with such a way again from scratch.
+proc electrical_misses {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    set count 0
+    foreach line [split $text "\n"] {
+        if {[regexp {\s(-[0-9.]+)\s+\(VIOLATED\)} $line -> slack] && $slack < -0.01} { incr count }
+    }
+    return $count
+}
+
+proc detoured_nets {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set length [expr {[[$net getWire] getLength] / 1000.0}]
+        if {$length < 500} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            if {$ok} { lappend xs $x; lappend ys $y }
+        }
+        if {[llength $xs] < 2} continue
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+        if {$length > 4 * $span + 300} { lappend nets $net }
+    }
+    return $nets
+}
+
+set round 0
+while {1} {
+    incr round
+    extract_corner_wires $out
+    if {$round > $rounds} {
+        set misses [electrical_misses]
+        puts "antenna: $misses slew and load misses after round [expr {$round - 1}]"
+        if {$misses == 0 || $round > $rounds + 2} break
+    }
     remove_fillers
     global_route -start_incremental
+    if {$round > $rounds} {
+        set detours [detoured_nets]
+        puts "antenna: [llength $detours] nets routed again: [lmap net $detours {$net getName}]"
+        foreach net $detours { odb::dbWire_destroy [$net getWire] }
+    }
     repair_electrical $final_slew_margin $final_cap_margin
     repair_timing -setup -skip_pin_swap -setup_margin $final_setup_margin
     repair_timing -hold -hold_margin $hold_repair_margin
@@ -95,6 +144,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -end_incremental
     detailed_route -output_drc $out/drc_repair$round.rpt -verbose 1
 }
+set extra_rounds [expr {max(0, $round - 1 - $rounds)}]
 if {[llength $repeaters]} { unset_dont_touch $repeaters }
 remove_fillers
 filler_placement $fill_cells
@@ -120,7 +170,7 @@ proc count_markers {file} {
 }
 
 detailed_route -check_only -output_drc $out/drc_final.rpt
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+extract_corner_wires $out
 report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/setup_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
@@ -134,5 +184,7 @@ puts $summary [format "hold WNS                 %10.3f ns" [sta::worst_slack -mi
 puts $summary [format "hold TNS                 %10.1f ns" [sta::total_negative_slack -min]]
 set repeater_count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] antenna_repeater*]]
 puts $summary [format "antenna repeaters        %10d" $repeater_count]
+puts $summary [format "extra repair rounds      %10d" $extra_rounds]
+puts $summary [format "slew and load misses     %10d" [electrical_misses]]
 puts $summary [format "router violations        %10d" [count_markers $out/drc_final.rpt]]
 close $summary

@@ -11,3 +11,17 @@ proc repair_electrical {slew_margin cap_margin} {
     repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
+
+# Each corner is timed on wires from its own extraction rules, the slow
+# corner on the max rules and the fast one on the min rules, so that hold is
+# repaired on the wires that sign-off reads at ff. One extraction with the
+# max rules read hold 21 ps better than sign-off on release 1.1.
+proc extract_corner_wires {folder} {
+    foreach {corner rules} [list slow $::env(RCX_RULES) fast $::env(RCX_RULES_FAST)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $folder/$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $folder/$corner.spef
+    }
+}

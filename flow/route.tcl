@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/views.tcl
+source flow/repair.tcl
 
 set out $env(STAGE_DIR)
 file mkdir $out
@@ -87,7 +88,7 @@ save_stage $out 2_detailed
 # The sign-off extraction reads the wires up to 0.14 ns slower on the longest
 # paths and slews higher, so this repair keeps margins, and includes the nets
 # of the scan enable, which case analysis holds in the functional mode.
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+extract_corner_wires $out
 global_route -start_incremental
 repair_design -case_ports -slew_margin $final_slew_margin -cap_margin $final_cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $final_setup_margin
@@ -130,7 +131,7 @@ check_antennas -report_file $out/antenna.rpt
 detailed_route -check_only -output_drc $out/drc_final.rpt
 lappend extra_figures "router violations" [count_markers $out/drc_final.rpt]
 
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+extract_corner_wires $out
 report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/setup_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
