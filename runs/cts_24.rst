@@ -37,7 +37,7 @@ cts_26   one tap for each column                 4.92 / 5.02 / 6.53  1.61   1,58
 cts_27   44 taps (800 sinks, 600 um), fan and    4.98 / 5.55 / 5.67  0.69   2,026    n/a    +0.026  -0.132
          branch cells, clkbuf_16 pads
 cts_28   cts_27 with wires up to 1,300 um, fans  4.79 / 5.36 / 5.47  0.68   2,030    51.3   +0.013  -0.127
-         of at most 16 loads
+         of at most 16 loads, no tree balance
 cts_29   168 taps (600 sinks, 400 um)            stopped             n/a    n/a      n/a    n/a     n/a
 cts_30   277 taps (200 sinks, 250 um)            stopped             n/a    n/a      n/a    n/a     n/a
 cts_31   176 taps (400 sinks, 400 um), gate      4.68 / 4.82 / 4.98  0.30   3,114    70.7   -0.053  -0.134
