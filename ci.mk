@@ -23,7 +23,7 @@ ci-flow: $(LAID_OUT)
 	python3 scripts/check_flow.py --summary $(ROUTE_DIR)/summary.rpt --pending signoff/pending \
 	    --require "setup WNS" "global route overflow" "router violations"
 	python3 scripts/check_flow.py --summary $(ANTENNA_DIR)/summary.rpt --pending signoff/pending \
-	    --require "setup WNS" "hold WNS" "router violations"
+	    --require "setup WNS" "hold WNS" "router violations" "slew and load misses"
 
 # The synthesized and the routed netlists against the RTL
 ci-equiv: $(LAID_OUT)

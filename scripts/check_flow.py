@@ -51,6 +51,7 @@ def main():
         ("hold WNS", lambda value: value >= 0.0, "flow_hold"),
         ("router violations", lambda value: value == 0, "flow_drc"),
         ("unrouted nets", lambda value: value == 0, "flow_unrouted"),
+        ("slew and load misses", lambda value: value == 0, "flow_electrical"),
     ]
 
     failed = False
