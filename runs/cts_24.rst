@@ -1,5 +1,5 @@
 =================================================
-cts_24 to cts_33: a planned trunk for core_clk
+cts_24 to cts_35: a planned trunk for core_clk
 =================================================
 
 Release 1.1's tree reaches core_clk's sinks 4.89 to 5.94 ns after the pin at
@@ -63,6 +63,27 @@ Run      Trunk                                   Arrival at ss (ns)  Spread Cloc
 cts_33   none: the builder's tree from the port  4.62 / 4.67 / 4.77  0.15   1,725    39.1   n/a     n/a
 cts_32   as cts_31                               4.65 / 4.95 / 5.12  0.47   2,879    65.0   +0.089  -0.115
 ======== ======================================= =================== ====== ======== ====== ======= =======
+
+The trial script also gives the way along each tree from the port to every
+sink (``scripts/clock_depth.tcl``) and the hold cells that the clock tree
+stage's hold repair (margin 0.10 ns) adds to the tree, on the same
+estimates. cts_34 and cts_35 are the builder's own trees made by the trial
+script, without the flow's move of the pass-through strips' tree cells. The
+straight distance from the pin, x plus y, is 1,587 um at the median on both
+placements.
+
+======== ============ ============ ======== ========== ==========
+Run      Placement    Cells, port  Way, um  Hold cells Hold area
+                      to sink      median            (um2)
+======== ============ ============ ======== ========== ==========
+cts_34   place_66     12 - 15      3,886    195        905
+cts_31   place_66     11 - 16      3,165    258        1,261
+cts_35   place_67     10 - 11      4,917    84         397
+cts_32   place_67     11 - 16      3,186    297        1,389
+======== ============ ============ ======== ========== ==========
+
+The trunk shortens the way by a fifth to a third, but not the number of
+cells on it, and it needs more hold cells on both placements.
 
 2. Findings
 ===========

@@ -66,4 +66,21 @@ puts $summary "extra options            {$extra}"
 puts $summary [format "setup WNS before repair  %10.3f ns" [sta::worst_slack -max]]
 puts $summary [format "setup TNS before repair  %10.1f ns" [sta::total_negative_slack -max]]
 puts $summary [format "hold WNS before repair   %10.3f ns" [sta::worst_slack -min]]
+
+# Hold repair as the clock tree stage makes it, counted; the tree's database
+# above is saved without it
+set block [ord::get_db_block]
+set before [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^hold[0-9]+$}]]
+repair_timing -hold -hold_margin $hold_repair_margin
+set hold_cells 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    incr hold_cells
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts $summary [format "hold cells after repair  %10d" [expr {$hold_cells - $before}]]
+puts $summary [format "hold cell area           %10.0f um2" $hold_area]
+puts $summary [format "hold WNS after repair    %10.3f ns" [sta::worst_slack -min]]
 close $summary
