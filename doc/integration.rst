@@ -166,6 +166,30 @@ The constraints define no generated clock. The clock gates are latch-based
 gating cells of the kit behind a wrapper, and a gated clock is timed as its
 source clock.
 
+The chip's clock tree balances against the block's insertion delay, the
+arrival of the clock edge at the block's registers and SRAM clock pins after
+the clock pin. The table gives it for release 1.2's layout, at every sink in
+one session a corner with the corner's library and extraction rules
+(``make clock-latency``, part of ``make layout-checks`` in release 1.2's
+run). The spread is the global skew inside the block. The port budgets of
+section 3 count from the sign-off command's mean arrival, which section 9
+gives.
+
+========= ======= ========= ========= ========= ==========
+Clock     Corner  Earliest  Median    Latest    Spread
+========= ======= ========= ========= ========= ==========
+core_clk  ss      5.396 ns  5.761 ns  5.933 ns  0.537 ns
+core_clk  tt      2.954 ns  3.147 ns  3.248 ns  0.294 ns
+core_clk  ff      1.945 ns  2.068 ns  2.140 ns  0.195 ns
+apb_clk   ss      3.031 ns  3.048 ns  3.102 ns  0.071 ns
+apb_clk   tt      1.678 ns  1.687 ns  1.708 ns  0.030 ns
+apb_clk   ff      1.117 ns  1.124 ns  1.138 ns  0.021 ns
+========= ======= ========= ========= ========= ==========
+
+The block's trees are the tree builder's, from each clock pin. A planned
+trunk for core_clk was tried and not taken (*Cavaillon-PCV specification*,
+section 9.1).
+
 5. Resets
 =========
 
@@ -282,12 +306,12 @@ changed RTL, and it has its own sign-off configuration with the same limits.
 9. Layout figures
 =================
 
-The table gives the figures of release 1.1's layout of the base revision,
-from its whole sign-off run signoff_13 (``runs/release_1_1.rst``), the own
-reports of the same run's ``make layout-checks`` and the flow's reports of
-route_27. Clock latency is the sign-off command's mean arrival at the
-registers, to which the port budgets of section 3 count.
-SRAM timing and power rest on typical-only models and are estimates.
+The table gives the figures of release 1.2's layout of the base revision,
+from its whole sign-off run signoff_17 (``runs/release_1_2.rst``) and the
+own reports of the same run's ``make layout-checks``. Clock latency is the
+sign-off command's mean arrival at the registers, to which the port budgets
+of section 3 count; section 4 gives the arrival at every sink. SRAM timing
+and power rest on typical-only models and are estimates.
 
 ====================================== ==========================================
 Figure                                 Value
@@ -298,22 +322,41 @@ Starting utilization                   30.5%
 Final utilization                      38.6% of the core less macros and halos
 Clock latency, core_clk                5.68 ns (ss), 3.14 ns (tt), 2.07 ns (ff)
 Clock latency, apb_clk                 3.08 ns (ss), 1.73 ns (tt), 1.15 ns (ff)
-Clock skew, core_clk                   0.529 ns (ss, all edges and derates)
-Clock skew, apb_clk                    16 ps (tree, ss, before routing)
-Clock slew at register pins, worst     104 ps
-Port register skew, worst              0.322 ns from the mean arrival
+Clock skew, core_clk                   0.532 ns (ss, all edges and derates);
+                                       0.537, 0.294 and 0.195 ns over the
+                                       sinks at ss, tt and ff
+Clock skew, apb_clk                    0.071, 0.030 and 0.021 ns over the sinks
+                                       at ss, tt and ff
+Clock slew at register pins, worst     105 ps
+Port register skew, worst              0.325 ns from the mean arrival
 Scan chain lengths, chains 0 to 14     779 or 780 flops
 Scan chain length, chain 15            144 flops
-Setup and hold slack, func, slow       +0.214 ns, +0.513 ns
-Setup and hold slack, func, typical    +2.299 ns, +0.235 ns
-Setup and hold slack, func, fast       +3.106 ns, +0.116 ns
-Setup and hold slack, shift, slow      +21.66 ns, +0.620 ns
+Setup and hold slack, func, slow       +0.216 ns, +0.553 ns
+Setup and hold slack, func, typical    +2.301 ns, +0.242 ns
+Setup and hold slack, func, fast       +3.108 ns, +0.118 ns
+Setup and hold slack, shift, slow      +21.66 ns, +0.619 ns
 Setup and hold slack, shift, typical   +22.76 ns, +0.279 ns
-Setup and hold slack, shift, fast      +23.19 ns, +0.144 ns
+Setup and hold slack, shift, fast      +23.19 ns, +0.148 ns
 Static IR drop, vccd1 and vssd1        0.12% (2.2 mV), worst rail
 Power, func                            375 mW at the typical corner on the
                                        workload, 207 mW of it in the SRAMs
 ====================================== ==========================================
+
+The table gives the power by cell group from the same run's table of
+instance power at tt on the workload (``make power-groups``). The switching
+power of a net is booked on its driver, so the clock network carries the
+clock wires and the register and SRAM clock pin loads. The sign-off figure
+above adds 9 mW for each SRAM to the table's 239.8 mW.
+
+==================== ========= ========= =========
+Group                Cells     Power     Share
+==================== ========= ========= =========
+Clock network        1,629     37.3 mW   15.6%
+Registers            11,837    62.0 mW   25.9%
+SRAMs                15        72.4 mW   30.2%
+Repair buffers       26,119    42.0 mW   17.5%
+Combinational        58,673    26.1 mW   10.9%
+==================== ========= ========= =========
 
 10. What was run
 ================

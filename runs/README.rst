@@ -144,6 +144,25 @@ route_27                  routed     +0.15    0         +0.14   26,637     0    
 signoff_12                sign-off   +0.21    0         +0.12   n/a        n/a    n/a        `cts_10.rst`_
 signoff_13                sign-off   +0.21    0         +0.12   n/a        0      0.940      `release_1_1.rst`_
 signoff_14                sign-off   +0.21    0         +0.12   n/a        0      0.941      `release_1_1.rst`_
+cts_24                    clock tree -0.756   n/a       -1.563  n/a        n/a    n/a        `cts_24.rst`_
+cts_25                    clock tree +0.064   0         -1.552  n/a        n/a    n/a        `cts_24.rst`_
+cts_26                    clock tree +0.087   0         -1.489  n/a        n/a    n/a        `cts_24.rst`_
+cts_27                    clock tree +0.026   0         -0.132  n/a        n/a    n/a        `cts_24.rst`_
+cts_28                    clock tree +0.013   0         -0.127  n/a        n/a    n/a        `cts_24.rst`_
+cts_29                    clock tree stopped  n/a       n/a     n/a        n/a    n/a        `cts_24.rst`_
+cts_30                    clock tree stopped  n/a       n/a     n/a        n/a    n/a        `cts_24.rst`_
+cts_31                    clock tree -0.053   -0.1      -0.134  n/a        n/a    n/a        `cts_24.rst`_
+place_67                  placement  +0.51    0         n/a     17,555     n/a    0.881      `cts_24.rst`_
+cts_32                    clock tree +0.089   0         -0.115  n/a        n/a    n/a        `cts_24.rst`_
+cts_33                    clock tree +0.308   0         +0.037  n/a        n/a    n/a        `cts_24.rst`_
+route_28                  routed     -2.21    -2.2      +0.11   18,480     0      0.940      `cts_24.rst`_
+cts_34                    clock tree -0.075   -0.2      -0.105  n/a        n/a    n/a        `cts_24.rst`_
+cts_35                    clock tree +0.200   0         -0.090  n/a        n/a    n/a        `cts_24.rst`_
+route_29                  routed     +0.15    0         +0.13   26,637     0      0.939      `release_1_2.rst`_
+signoff_15                sign-off   +0.22    0         +0.12   n/a        n/a    n/a        `release_1_2.rst`_
+signoff_16                sign-off   +0.22    0         +0.12   n/a        n/a    n/a        `release_1_2.rst`_
+signoff_17                sign-off   +0.22    0         +0.12   n/a        0      0.939      `release_1_2.rst`_
+signoff_18                sign-off   +0.21    0         +0.12   n/a        0      0.941      `release_1_2.rst`_
 ========================= ========== ======== ========= ======= ========== ====== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -156,7 +175,12 @@ to cts_03 start from the placement of place_05, cts_04 from that of place_09.
 The global route rows give timing on global routes before the route stage's
 repair; their clock tree figures are in their record. The clock tree rows
 cts_10 to cts_23 are trials of the tree alone, timed before any repair;
-signoff_10 to signoff_12 ran the slack, clocks and electrical checks only.
+signoff_10 to signoff_12, signoff_15 and signoff_16 ran the slack, clocks and
+electrical checks only.
+The trunk trials cts_24 to cts_32 and the builder's trees cts_34 and cts_35
+are timed before any repair; cts_33 and route_28 are the flow's stages on
+place_67, and route_29 is release 1.2's
+flow on place_66.
 
 .. _synth_01.rst: synth_01.rst
 .. _place_01.rst: place_01.rst
@@ -165,6 +189,8 @@ signoff_10 to signoff_12 ran the slack, clocks and electrical checks only.
 .. _cts_01.rst: cts_01.rst
 .. _cts_10.rst: cts_10.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _cts_24.rst: cts_24.rst
+.. _release_1_2.rst: release_1_2.rst
 .. _route_01.rst: route_01.rst
 .. _place_12.rst: place_12.rst
 .. _route_05.rst: route_05.rst

@@ -74,7 +74,7 @@ placements.
 
 ======== ============ ============ ======== ========== ==========
 Run      Placement    Cells, port  Way, um  Hold cells Hold area
-                      to sink      median            (um2)
+                      to sink      median              (um2)
 ======== ============ ============ ======== ========== ==========
 cts_34   place_66     12 - 15      3,886    195        905
 cts_31   place_66     11 - 16      3,165    258        1,261
