@@ -258,7 +258,7 @@ violation.
 .. image:: images/congestion.png
    :width: 600
 
-The laid-out level of release 1.1, routing layers met1 to met5 from its
+The laid-out level of release 1.2, routing layers met1 to met5 from its
 final GDS:
 
 .. image:: images/layout.png
