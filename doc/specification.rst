@@ -540,7 +540,7 @@ Memory                            core_rst_n                   apb_rst_n
 ================================= ============================ ==============================
 
 Mode func holds scan_en and scan_mode at 0. Mode shift holds both at 1 and
-opens every clock gate. Every flop is a scan flop, in 16 chains, 15 on core_clk
+opens every clock gate through its test enable (section 9.2). Every flop is a scan flop, in 16 chains, 15 on core_clk
 and one on apb_clk.
 
 9.1 Clock distribution
@@ -611,6 +611,83 @@ in front of a tap is reached after 2.8 to 3.8 ns (seven cells of 0.28 to
 (the gate and a tree of 264 registers). The trials, their figures and the
 review of the plan are in the run record cts_24 and in *Cavaillon-PCV design
 review*, section 5.
+
+9.2 Clock gating
+----------------
+
+Release 1.3 gates the core_clk registers whose loads nothing uses in most
+cycles. The gates are pcv_clock_gate instances (an sdlclkp cell) in the RTL,
+each beside the registers that it clocks. Synthesis's own inference was tried
+on release 1.2's RTL and gated 9.7% of the registers: it finds only enables
+that the RTL writes, the pipeline registers load every cycle and have none,
+and it tied the gates' test enable low, so that shift would not open them.
+The log lines are in tools/logs, *clock gating*.
+
+Every gate follows these rules.
+
+- A gate's test enable is scan_en, so shift opens it. In func, scan_en is 0.
+- The enable is a register output or one or two gates behind registers, since
+  the gate's clock arrives before its registers' clock.
+- A register that loaded every cycle is gated by the valid of the data that it
+  loads (for stage k, the valid of stage k-1), and holds in the other cycles.
+  Each reader reads it only in cycles whose valid shows that it was loaded.
+- A register with an enable in the RTL is gated by that enable, whose
+  multiplexer then goes.
+- Registers with a reset are gated only where they change solely while the
+  enable is high, so an asynchronous reset still reaches them. Registers with a
+  synchronous reset, valid bits, state machines, counters, synchronizers and
+  the bridge's held words stay on the free clock.
+
+The table gives each unit's registers in release 1.2's netlist, the enable
+that its gates take and the share of the workload's cycles (twelve 512-sample
+pulses back to back, 64,313 cycles in the bench) in which that enable is low,
+counted on release 1.2's RTL by ``make gate-activity``.
+
+=============================== ========= ============================== ========= ================================
+Unit                            Registers Enable                         Low       Gates
+=============================== ========= ============================== ========= ================================
+Capture writer and its maximum  205       beat valid                     90.5%     by pipeline stage
+Reference builder               566       its step enables, busy         76.4%     by register group
+CORDICs (vectoring, rotating)   747       valid of each stage            90.3%     by stage
+Divider, multiplier, maximum    275       busy, step                     76.4%     by unit
+Sequencer                       1,235     issue valid                    18.8%     none
+Read crossbar                   512       read valid of each stage       18.8%     by stage
+Butterfly lanes with rounding   3,228     valid of each stage            18.8%,    by stage and lane
+                                                                         28.3%
+Twiddle unit                    152       its read and load enables      not known by enable
+Measurement and its FIFO        3,330     valid of each stage, FIFO      95.2%,    by stage, word and register
+                                          write, job enables             97.6%     group
+Core registers                  213       write strobe of each word      above 99% by word
+Register interface, bridge      240       none                                     none
+SRAM wrappers' capture          594       read pending of each port      not known by port
+Pass-through                    528       valid of each stage            50.4%     2, as in release 1.2
+Reset synchronizers             10        none                                     none
+=============================== ========= ============================== ========= ================================
+
+The sequencer stays on the free clock. Its registers hold addresses, counts
+and valid bits with an asynchronous reset, and its issue valid is low in only
+18.8% of the cycles. The register interface and the bridge are on apb_clk or
+cross between the clocks, and their few registers are not worth a gate.
+
+The plan's figures, which release 1.3 is judged against, follow.
+
+=============================================== ===================================================
+Figure                                          Plan
+=============================================== ===================================================
+Registers behind a gate                         about 10,000 of 11,837, at least 75%
+Gated register cycles on the workload           about half of all register cycles
+Power at tt on the workload, registers          62.0 mW to about 40 mW
+Power at tt on the workload, clock network      37.3 mW to about 27 mW
+Cell area                                       within 1% of release 1.2's 0.939 mm2, since about
+                                                900 enable multiplexers go and 150 to 200 gates come
+Gate placement                                  beside its registers, the tree builder building
+                                                below each gate
+Enable setup slack at ss                        above 3 ns, from a register through at most two
+                                                gates, against a gate clock up to 1 ns early
+core_clk latency at ss, tt, ff (latest sink)    within 0.5, 0.3 and 0.2 ns of release 1.2's 5.93,
+                                                3.25 and 2.14 ns
+core_clk global skew at ss, tt, ff              within 0.6, 0.35 and 0.25 ns
+=============================================== ===================================================
 
 10. ECO provision
 =================
