@@ -338,6 +338,13 @@ clock-depth: $(CTS_DB)
 	    $(call PNR_WITH,2) -log $(CTS_DIR)/clock_arrivals.log scripts/clock_arrivals.tcl > /dev/null
 	@sed -n '/^clock /,/^all sinks/p' $(CTS_DIR)/clock_arrivals.rpt
 
+# Clock gates, the registers behind each and the share of workload cycles in
+# which each enable is low, from the synthesized and the laid-out netlist
+.PHONY: gate-count
+gate-count: $(NETLIST) gate-activity
+	python3 scripts/gate_count.py $(NETLIST) --activity $(ACTIVITY_BUILD)/run.log --tsv $(SYNTH_DIR)/gates.tsv
+	@if [ -f $(FINAL_NET) ]; then python3 scripts/gate_count.py $(FINAL_NET) | tail -n 4; fi
+
 # Power by cell group from the sign-off command's table of instance power,
 # and the cells that the tree and each repair stage added
 POWER_TABLE ?= build/signoff/full/power/instances.tsv

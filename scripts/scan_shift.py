@@ -168,6 +168,27 @@ def clock_of(netlist, flop):
     raise ScanError(f"{flop}: clock comes from no clock port")
 
 
+def gates_closed_in_shift(netlist):
+    """Clock gates whose test enable is not scan_en, through buffers and inverter pairs."""
+    closed = []
+    for name, cell in sorted(netlist.cells.items()):
+        if not is_clock_gate(cell):
+            continue
+        net = netlist.pins[name].get("SCE")
+        inverted = False
+        for _ in range(64):
+            if net is None or net == "scan_en" or net not in netlist.driver:
+                break
+            driver, _pin = netlist.driver[net]
+            if is_inverter(netlist.cells[driver]):
+                inverted = not inverted
+            elif not is_buffer(netlist.cells[driver]):
+                break
+            net = netlist.pins[driver].get("A")
+        if net != "scan_en" or inverted:
+            closed.append(name)
+    return closed
+
 def scan_successors(netlist, net, inverted):
     """Scan inputs and scan_out ports reached from a net through buffers and inverters."""
     found = []
@@ -441,6 +462,10 @@ def main():
     problems = []
     if scan_flops - stitched:
         problems.append(f"{len(scan_flops - stitched)} scan flops on no chain, such as {sorted(scan_flops - stitched)[0]}")
+    gates = [name for name, cell in netlist.cells.items() if is_clock_gate(cell)]
+    closed = gates_closed_in_shift(netlist)
+    if closed:
+        problems.append(f"{len(closed)} clock gates whose test enable is not scan_en, such as {closed[0]}")
     children = rtl_modules(rtl)
     report = [f"{'chain':>5}  {'clock':<10} {'edges':<14} {'length':>6}  last flop"]
     for chain in chains:
@@ -460,6 +485,7 @@ def main():
         edge_text = "rising" if "falling" not in edges else f"{edges.count('falling')} falling"
         report.append(f"{chain['index']:>5}  {chain['clock']:<10} {edge_text:<14} {len(chain['flops']):>6}  {last}")
     report.append(f"scan flops {len(scan_flops)}, on chains {len(stitched)}")
+    report.append(f"clock gates {len(gates)}, opened by scan_en {len(gates) - len(closed)}")
     (out / "chains.rpt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
 

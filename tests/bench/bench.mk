@@ -55,3 +55,25 @@ bench-pins: $(PINS_BUILD)/obj/pcv_tb
 	@grep -e '^bank pins' -e '^FIGURE butterfly' -e '^BENCH' $(PINS_BUILD)/run.log
 	@grep -q '^BENCH PASS' $(PINS_BUILD)/run.log && ! grep -q 'BENCH FAIL' $(PINS_BUILD)/run.log
 	@grep -q '^FIGURE butterfly_read_to_write 8$$' $(PINS_BUILD)/run.log
+
+# ----------------------------------------------------------------------------
+# Clock gate activity on the workload
+# ----------------------------------------------------------------------------
+
+# Counters bound into every clock gate and into the units' own enables print
+# the cycles in which each enable is low.
+ACTIVITY_BUILD ?= $(BENCH_BUILD)/activity
+ACTIVITY_RUN   ?= +test=workload +seed=7
+
+$(ACTIVITY_BUILD)/obj/pcv_tb: $(BENCH_TB) tb/pcv_tb_gate_activity.sv $(BENCH_RTL) $(BENCH_MACROS)
+	@mkdir -p $(ACTIVITY_BUILD)
+	verilator --binary --timing -j 8 -Wno-fatal --timescale 1ns/1ps --top-module pcv_tb \
+	  -Mdir $(ACTIVITY_BUILD)/obj -o pcv_tb $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) \
+	  tb/pcv_tb_gate_activity.sv > $(ACTIVITY_BUILD)/verilator.log 2>&1 \
+	  || { grep '%Error' $(ACTIVITY_BUILD)/verilator.log; exit 1; }
+
+.PHONY: gate-activity
+gate-activity: $(ACTIVITY_BUILD)/obj/pcv_tb
+	$< $(ACTIVITY_RUN) +period_ns=$(BENCH_PERIOD) > $(ACTIVITY_BUILD)/run.log 2>&1 || true
+	@grep -q '^BENCH PASS' $(ACTIVITY_BUILD)/run.log && ! grep -q 'BENCH FAIL' $(ACTIVITY_BUILD)/run.log
+	@grep -c '^ACTIVITY' $(ACTIVITY_BUILD)/run.log
