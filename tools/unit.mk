@@ -10,6 +10,10 @@ UNIT_TESTS := pcv_sync pcv_reset_sync pcv_clock_gate pcv_sram pcv_passthru pcv_r
 # The kit's cell model needs FUNCTIONAL, and its SRAM model has no timescale
 UNIT_SIM := poppy sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=
 
+# Clock gates: the wrapper and the kit's model of its cell
+UNIT_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+GATE_MODELS := $(UNIT_CELLS)/primitives.v -v $(UNIT_CELLS)/sky130_fd_sc_hd.v rtl/pcv_clock_gate.sv
+
 .PHONY: unit $(addprefix unit-,$(UNIT_TESTS)) unit-pcv_regs-random
 
 unit: $(addprefix unit-,$(UNIT_TESTS)) unit-pcv_regs-random
@@ -35,9 +39,9 @@ unit-pcv_regs-random:
 # Both testbenches read their files from the project root and print BENCH PASS
 LANE_OUT     := $(UNIT_OUT)/lane
 TABLE_MODEL  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
-BFLY_FILES   := rtl/pcv_round.sv rtl/pcv_bfly.sv $(UNIT_DIR)/bfly_tb.sv
-TWIDDLE_RTL  := rtl/pcv_sram_256x32.sv rtl/pcv_twiddle.sv $(UNIT_DIR)/twiddle_tb.sv
-LANE_BUILD   := verilator --binary --timing -j 8 --timescale 1ns/1ps
+BFLY_FILES   := $(GATE_MODELS) rtl/pcv_round.sv rtl/pcv_bfly.sv $(UNIT_DIR)/bfly_tb.sv
+TWIDDLE_RTL  := $(GATE_MODELS) rtl/pcv_sram_256x32.sv rtl/pcv_twiddle.sv $(UNIT_DIR)/twiddle_tb.sv
+LANE_BUILD   := verilator --binary --timing -j 8 --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=
 
 .PHONY: unit-lane unit-bfly unit-twiddle unit-bfly-verilator unit-twiddle-verilator unit-bfly-eco
 
@@ -86,7 +90,7 @@ unit-twiddle-verilator:
 BUILDER_ROOT    := $(abspath $(UNIT_DIR)/../..)
 BUILDER_OUT     := $(BUILDER_ROOT)/build/unit/builder
 BUILDER_BENCHES := capture refgen
-BUILDER_BUILD   := verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-INITIALDLY
+BUILDER_BUILD   := verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-INITIALDLY -DFUNCTIONAL -DUNIT_DELAY=
 
 .PHONY: unit-builder $(addprefix unit-,$(BUILDER_BENCHES)) $(addsuffix -verilator,$(addprefix unit-,$(BUILDER_BENCHES)))
 
@@ -133,9 +137,9 @@ $(addprefix unit-transform-,$(TRANSFORM_RUNS)): unit-transform-%:
 MEASURE_OUT    := build/measure
 MEASURE_RTL    := rtl/pcv_measure_log_table.sv rtl/pcv_measure_log.sv rtl/pcv_measure_decibel.sv \
                   rtl/pcv_measure_divider.sv rtl/pcv_measure_power.sv rtl/pcv_measure_reduce.sv \
-                  rtl/pcv_measure_walk.sv rtl/pcv_measure_fifo.sv rtl/pcv_measure.sv
-MEASURE_FILES  := $(MEASURE_RTL) $(UNIT_DIR)/measure_tb.sv
-MEASURE_BUILD  := verilator --binary --timing --assert -j 8 -Wno-fatal --timescale 1ns/1ps
+                  rtl/pcv_measure_walk.sv rtl/pcv_measure_fifo.sv rtl/pcv_measure.sv rtl/pcv_clock_gate.sv
+MEASURE_FILES  := $(GATE_MODELS) $(MEASURE_RTL) $(UNIT_DIR)/measure_tb.sv
+MEASURE_BUILD  := verilator --binary --timing --assert -j 8 -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=
 MEASURE_PERIOD ?= 9.43
 
 .PHONY: unit-measure unit-measure-verilator synth-measure
