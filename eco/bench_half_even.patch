@@ -46,7 +46,7 @@
    localparam int LATENCY   = 5;
  
    logic clk = 1'b0;
-@@ -71,6 +71,7 @@
+@@ -72,6 +72,7 @@
    int            saturated = 0;
    int            dropped = 0;
    int            pending[$];
@@ -54,7 +54,7 @@
  
    function automatic bit is_end(logic [VW-1:0] line);
      return $isunknown(line) || line[VW-1:VW-4] == 4'hf;
-@@ -84,6 +85,84 @@
+@@ -85,6 +86,84 @@
    endtask
  
    // ==========================================================================
@@ -139,7 +139,7 @@
    // Checker
    // ==========================================================================
  
-@@ -127,6 +206,7 @@
+@@ -128,6 +207,7 @@
          end
          checked++;
          saturated += int'(sat);
@@ -147,7 +147,7 @@
        end
      end
    end
-@@ -227,6 +307,20 @@
+@@ -228,6 +308,20 @@
      end
      $display("bfly_tb: %0d checked, %0d dropped by the reset, %0d saturated, %0d errors",
               checked, dropped, saturated, errors);

@@ -48,7 +48,8 @@ ECO_LANE_OUT  := $(abspath $(ECO_DIR)/lane)
 eco-lane: eco-src
 	@mkdir -p $(ECO_LANE_OUT)
 	cd $(ECO_SRC) && $(ECO_VERILATOR) --timescale 1ns/1ps --top-module bfly_tb --Mdir $(ECO_LANE_OUT) \
-	    rtl/pcv_round.sv rtl/pcv_bfly.sv tests/unit/bfly_tb.sv > $(ECO_LANE_OUT)/build.log 2>&1
+	    -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_CELLS)/primitives.v -v $(BENCH_CELLS)/sky130_fd_sc_hd.v rtl/pcv_clock_gate.sv rtl/pcv_round.sv rtl/pcv_bfly.sv \
+	    tests/unit/bfly_tb.sv > $(ECO_LANE_OUT)/build.log 2>&1
 	cd $(ECO_SRC) && $(ECO_LANE_OUT)/Vbfly_tb +verilator+quiet +seed=1 > $(ECO_LANE_OUT)/bfly_tb.log 2>&1
 	@grep '^bfly_tb: .* checked' $(ECO_LANE_OUT)/bfly_tb.log
 	@! grep -q 'BENCH FAIL' $(ECO_LANE_OUT)/bfly_tb.log && grep '^BENCH PASS' $(ECO_LANE_OUT)/bfly_tb.log
@@ -120,8 +121,8 @@ ECO_HALF_UP := $(ECO_DIR)/lane_equiv
 eco-base-equiv: eco-src
 	@rm -rf $(ECO_HALF_UP) && mkdir -p $(ECO_HALF_UP)/gold $(ECO_HALF_UP)/gate
 	diff -rq --exclude=pcv_bfly.sv rtl $(ECO_SRC)/rtl
-	cp rtl/pcv_round.sv rtl/pcv_bfly.sv $(ECO_HALF_UP)/gold/
-	cp $(ECO_SRC)/rtl/pcv_round.sv $(ECO_SRC)/rtl/pcv_bfly.sv $(ECO_HALF_UP)/gate/
+	cp rtl/pcv_clock_gate.sv rtl/pcv_round.sv rtl/pcv_bfly.sv $(ECO_HALF_UP)/gold/
+	cp $(ECO_SRC)/rtl/pcv_clock_gate.sv $(ECO_SRC)/rtl/pcv_round.sv $(ECO_SRC)/rtl/pcv_bfly.sv $(ECO_HALF_UP)/gate/
 	cd $(ECO_HALF_UP) && TMPDIR=/tmp yosys -q -l proof.log -s $(abspath eco/lane_equiv.ys) > /dev/null \
 	    || { grep -m 5 'Unproven' proof.log; exit 1; }
 	@grep 'are proven' $(ECO_HALF_UP)/proof.log

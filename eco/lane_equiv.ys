@@ -7,9 +7,14 @@
 # hidden on both sides, and the lane's rounded outputs are no longer ports, so
 # that what is left, every other register and output of the lane, is paired
 # and proved equal. The proof looks seven cycles back, past the lane's five
-# stages.
+# stages. The clock gate cell is a black box on both sides, so each gated
+# register pairs with its twin behind the same gate.
 
-read_slang gold/pcv_round.sv gold/pcv_bfly.sv --top pcv_bfly
+read_verilog -lib <<EOT
+module sky130_fd_sc_hd__sdlclkp_2 (input CLK, input GATE, input SCE, output GCLK);
+endmodule
+EOT
+read_slang gold/pcv_clock_gate.sv gold/pcv_round.sv gold/pcv_bfly.sv --top pcv_bfly
 proc
 flatten
 rename -hide w:u_round.* w:x0_s4 w:x1_s4
@@ -18,7 +23,11 @@ rename pcv_bfly gold
 design -save gold
 
 design -reset
-read_slang gate/pcv_round.sv gate/pcv_bfly.sv --top pcv_bfly
+read_verilog -lib <<EOT
+module sky130_fd_sc_hd__sdlclkp_2 (input CLK, input GATE, input SCE, output GCLK);
+endmodule
+EOT
+read_slang gate/pcv_clock_gate.sv gate/pcv_round.sv gate/pcv_bfly.sv --top pcv_bfly
 proc
 flatten
 rename -hide w:u_round.* w:x0_s4 w:x1_s4

@@ -1,6 +1,6 @@
 --- a/rtl/pcv_bfly.sv
 +++ b/rtl/pcv_bfly.sv
-@@ -345,8 +345,26 @@
+@@ -378,8 +378,26 @@
      end
    end
  
@@ -28,10 +28,10 @@
    // never reads them and they are not registered.
    logic [1:0][XW-1:14] x0_s4;
    logic [1:0][XW-1:14] x1_s4;
-@@ -355,10 +373,10 @@
-   logic [TAG_W-1:0]   tag_s4;
+@@ -396,10 +414,10 @@
+   );
  
-   always_ff @(posedge clk) begin
+   always_ff @(posedge stage4_clk) begin
 -    x0_s4[0] <= x0[0][XW-1:14];
 -    x0_s4[1] <= x0[1][XW-1:14];
 -    x1_s4[0] <= x1[0][XW-1:14];

@@ -7,6 +7,7 @@ module pcv_bfly #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [1:0]       in_mode,
   input  logic [1:0]       in_step,
@@ -144,7 +145,14 @@ module pcv_bfly #(
     end
   end
 
+  // Stage valids
+  logic valid_s1;
+  logic valid_s2;
+  logic valid_s3;
+  logic valid_s4;
+
   // Stage 1 registers
+  logic                   stage1_clk;
   logic [1:0][MW-1:0]     multiplier_s1;
   logic [1:0][MW-1:0]     base_s1;
   logic [1:0][DIGITS-1:0] booth_one_s1;
@@ -157,9 +165,16 @@ module pcv_bfly #(
   logic [1:0]             step_s1;
   logic [TAG_W-1:0]       tag_s1;
 
+  pcv_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (stage1_clk)
+  );
+
   // The w_im products enter the real sum negated, and the imaginary sum
   // negated under conjugation. Flipping the digit signs keeps -32768 exact.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     multiplier_s1 <= multiplier;
     base_s1 <= base;
     booth_one_s1 <= booth_one;
@@ -177,6 +192,16 @@ module pcv_bfly #(
   // ==========================================================================
   // Cycles 1 and 2: partial products and reduction trees
   // ==========================================================================
+
+  // Stage 2 gate, shared by the tree registers
+  logic stage2_clk;
+
+  pcv_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid_s1),
+    .test_enable (scan_en),
+    .gclk        (stage2_clk)
+  );
 
   logic [1:0][XW-1:0] product;
 
@@ -268,7 +293,7 @@ module pcv_bfly #(
         if (LIVE[i]) begin : live
           logic bit_s2;
 
-          always_ff @(posedge clk) begin
+          always_ff @(posedge stage2_clk) begin
             bit_s2 <= level[LEVELS_A].row[r][i];
           end
 
@@ -290,6 +315,7 @@ module pcv_bfly #(
   logic               x1_enable_s2;
   logic [1:0]         step_s2;
   logic [TAG_W-1:0]   tag_s2;
+  logic               stage3_clk;
   logic [1:0][XW-1:0] product_s3;
   logic [1:0][MW-1:0] base_s3;
   logic               forward_s3;
@@ -298,7 +324,7 @@ module pcv_bfly #(
   logic [1:0]         step_s3;
   logic [TAG_W-1:0]   tag_s3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     base_s2 <= base_s1;
     forward_s2 <= forward_s1;
     negate_s2 <= negate_s1;
@@ -307,7 +333,14 @@ module pcv_bfly #(
     tag_s2 <= tag_s1;
   end
 
-  always_ff @(posedge clk) begin
+  pcv_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (valid_s2),
+    .test_enable (scan_en),
+    .gclk        (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
     product_s3 <= product;
     base_s3 <= base_s2;
     forward_s3 <= forward_s2;
@@ -353,8 +386,16 @@ module pcv_bfly #(
   logic               x1_enable_s4;
   logic [1:0]         step_s4;
   logic [TAG_W-1:0]   tag_s4;
+  logic               stage4_clk;
 
-  always_ff @(posedge clk) begin
+  pcv_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (valid_s3),
+    .test_enable (scan_en),
+    .gclk        (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
     x0_s4[0] <= x0[0][XW-1:14];
     x0_s4[1] <= x0[1][XW-1:14];
     x1_s4[0] <= x1[0][XW-1:14];
@@ -368,16 +409,12 @@ module pcv_bfly #(
   // Cycle 4: scaling, rounding and saturation
   // ==========================================================================
 
-  logic valid_s1;
-  logic valid_s2;
-  logic valid_s3;
-  logic valid_s4;
-
   pcv_round #(
     .XW (XW)
   ) u_round (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (valid_s4),
     .in_step      (step_s4),
     .in_x1_enable (x1_enable_s4),
@@ -392,7 +429,19 @@ module pcv_bfly #(
     .out_max      (out_max)
   );
 
-  always_ff @(posedge clk) begin
+  // Output tag
+  // The sequencer and the write crossbar read the lane outputs only under
+  // out_valid, so the output registers hold between butterflies.
+  logic output_clk;
+
+  pcv_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid_s4),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     out_tag <= tag_s4;
   end
 

@@ -5,6 +5,7 @@
 module pcv_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        setup_swap_iq,
   input  logic        setup_negate_q,
@@ -148,7 +149,18 @@ module pcv_capture (
   logic [9:0]  beat_index;
   logic [31:0] beat_data;
 
-  always_ff @(posedge clk) begin
+  // s_tvalid arrives late in the cycle, so the gate takes ready_q alone. The
+  // write stage reads the beat only after an accept, when ready_q was high.
+  logic        beat_clk;
+
+  pcv_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_data <= s_tdata;
     beat_last <= s_tlast;
     beat_keep <= keep;
@@ -193,7 +205,17 @@ module pcv_capture (
   logic        write_trunc;
   logic [9:0]  write_index;
 
-  always_ff @(posedge clk) begin
+  // Every reader qualifies these with wr_en or write_valid
+  logic        write_clk;
+
+  pcv_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     wr_rec <= beat_slot;
     wr_addr <= beat_index[8:0];
     wr_data <= {stored_q, entry_i};
@@ -221,6 +243,7 @@ module pcv_capture (
   pcv_cmax u_cmax (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (wr_en),
     .in_first  (write_first),
     .in_word   (wr_data),
@@ -237,8 +260,20 @@ module pcv_capture (
   logic        end_slot;
   logic        end_trunc;
   logic [9:0]  end_len;
+  logic        end_enable;
+  logic        end_clk;
 
-  always_ff @(posedge clk) begin
+  // Loaded with the last beat of each pulse, and read only with end_valid
+  assign end_enable = write_valid & write_last;
+
+  pcv_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (end_enable),
+    .test_enable (scan_en),
+    .gclk        (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
     end_slot <= wr_rec;
     end_trunc <= write_trunc & ~write_discard;
     end_len <= write_trunc ? write_index : write_index + 10'd1;
@@ -254,7 +289,18 @@ module pcv_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sequencer takes these with done, and done_seen_rec is read with
+  // done_seen
+  logic        result_clk;
+
+  pcv_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (end_valid),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     done_rec <= end_slot;
     done_len <= end_len;
     done_trunc <= end_trunc;

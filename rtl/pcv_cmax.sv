@@ -5,6 +5,7 @@
 module pcv_cmax (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic [31:0] in_word,
@@ -30,7 +31,17 @@ module pcv_cmax (
   assign negated_i = ~word_i + 16'd1;
   assign negated_q = ~word_q + 16'd1;
 
-  always_ff @(posedge clk) begin
+  // The maximum takes the magnitudes only with magnitude_valid
+  logic        magnitude_clk;
+
+  pcv_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
     magnitude_i <= word_i[15] ? negated_i : word_i;
     magnitude_q <= word_q[15] ? negated_q : word_q;
   end
@@ -62,10 +73,20 @@ module pcv_cmax (
   assign word_max = i_above_q ? magnitude_i : magnitude_q;
   assign word_above_max = i_above_q ? i_above_max : q_above_max;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The comparison stays behind the gate, off the enable path
+  logic        maximum_clk;
+
+  pcv_clock_gate u_maximum_gate (
+    .clk         (clk),
+    .enable      (magnitude_valid),
+    .test_enable (scan_en),
+    .gclk        (maximum_clk)
+  );
+
+  always_ff @(posedge maximum_clk or negedge rst_n) begin
     if (!rst_n) begin
       max_value <= '0;
-    end else if (magnitude_valid && (magnitude_first || word_above_max)) begin
+    end else if (magnitude_first || word_above_max) begin
       max_value <= word_max;
     end
   end

@@ -7,6 +7,7 @@ module pcv_cordic_rot #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [15:0]      in_angle,
   input  logic [TAG_W-1:0] in_tag,
@@ -86,9 +87,11 @@ module pcv_cordic_rot #(
 
   // Stage 0 folds and takes iterations 0 and 1, whose x and y come from a few
   // constants. Stages 1 to 6 take two iterations each.
-  vector_t             stage_value [STAGES];
+  // Every stage has its own gated clock. The split_var marks let Verilator
+  // treat the stages as separate signals, not one array on several clocks.
+  vector_t             stage_value [STAGES] /*verilator split_var*/;
   logic [STAGES-1:0]   stage_valid;
-  logic [TAG_W-1:0]    stage_tag [STAGES];
+  logic [TAG_W-1:0]    stage_tag [STAGES] /*verilator split_var*/;
   vector_t             stage_next [STAGES];
 
   assign stage_next[0] = iterate(iterate(entry, 0), 1);
@@ -97,10 +100,34 @@ module pcv_cordic_rot #(
     assign stage_next[s] = iterate(iterate(stage_value[s-1], 2 * s), 2 * s + 1);
   end
 
-  always_ff @(posedge clk) begin
+  // Stage 0
+  logic entry_clk;
+
+  pcv_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     stage_value[0] <= stage_next[0];
     stage_tag[0] <= in_tag;
-    for (int s = 1; s < STAGES; s++) begin
+  end
+
+  // Stages 1 to 6
+  // A stage is read only by the next one, and the last only with out_valid.
+  for (genvar s = 1; s < STAGES; s++) begin : g_register
+    logic stage_clk;
+
+    pcv_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_valid[s-1]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       stage_value[s] <= stage_next[s];
       stage_tag[s] <= stage_tag[s-1];
     end

@@ -5,6 +5,7 @@
 module pcv_core_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        table_rst_n,
 
   // Access from the clock-domain bridge
@@ -87,8 +88,21 @@ module pcv_core_regs (
   logic [2:0]  setup_q;
   logic [31:0] chirp_start_q;
   logic [31:0] chirp_rate_q;
+  logic        setup_write;
+  logic        setup_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens for every write that reaches the core, and the write rule
+  // still decides in the registers. This keeps the enable one gate deep.
+  assign setup_write = access_valid & access_write;
+
+  pcv_clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup_write),
+    .test_enable (scan_en),
+    .gclk        (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_q <= 3'b000;
       chirp_start_q <= 32'h0;
@@ -147,6 +161,7 @@ module pcv_core_regs (
   logic        table_access;
   logic        table_read_wait;
   logic        table_read_ready;
+  logic        table_port_clk;
 
   assign table_access = access_valid & sel_twiddle & ~refused;
 
@@ -176,12 +191,17 @@ module pcv_core_regs (
   // Address, data and mask load with every access, not only with a table
   // access: the write rule reads core state that a core reset clears at any
   // time, and must never split the address of the word that is written.
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      twl_addr_q <= access_addr[7:0];
-      twl_wdata_q <= access_wdata;
-      twl_wmask_q <= access_strb;
-    end
+  pcv_clock_gate u_table_port_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gclk        (table_port_clk)
+  );
+
+  always_ff @(posedge table_port_clk) begin
+    twl_addr_q <= access_addr[7:0];
+    twl_wdata_q <= access_wdata;
+    twl_wmask_q <= access_strb;
   end
 
   assign twl_en = twl_en_q;
@@ -198,6 +218,8 @@ module pcv_core_regs (
   logic        done_q;
   logic [31:0] rdata_q;
   logic        error_q;
+  logic        answer_load;
+  logic        answer_clk;
 
   always_comb begin
     read_value = 32'h0;
@@ -229,22 +251,42 @@ module pcv_core_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_q <= 1'b0;
+    end else if (access_valid && !table_access) begin
+      done_q <= 1'b1;
+    end else if (twl_en_q && twl_we_q) begin
+      done_q <= 1'b1;
+    end else if (table_read_ready) begin
+      done_q <= 1'b1;
+    end else begin
+      done_q <= 1'b0;
+    end
+  end
+
+  // Answer word
+  // The enable also opens for a table access, in which the word holds. This
+  // keeps the enable two gates deep instead of waiting for the write rule.
+  assign answer_load = access_valid | (twl_en_q & twl_we_q) | table_read_ready;
+
+  pcv_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (scan_en),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       error_q <= 1'b0;
       rdata_q <= 32'h0;
     end else if (access_valid && !table_access) begin
-      done_q <= 1'b1;
       error_q <= refused;
       rdata_q <= (access_write || refused) ? 32'h0 : read_value;
     end else if (twl_en_q && twl_we_q) begin
-      done_q <= 1'b1;
       error_q <= 1'b0;
       rdata_q <= 32'h0;
     end else if (table_read_ready) begin
-      done_q <= 1'b1;
       error_q <= 1'b0;
       rdata_q <= twl_rdata;
-    end else begin
-      done_q <= 1'b0;
     end
   end
 

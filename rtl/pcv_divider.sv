@@ -8,6 +8,7 @@ module pcv_divider #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          start,
   input  logic [DW-1:0] dividend,
   input  logic [YW-1:0] divisor,
@@ -40,12 +41,38 @@ module pcv_divider #(
   assign trial = {1'b0, shifted} - {2'b00, denominator};
   assign fits = ~trial[YW+1];
 
-  always_ff @(posedge clk) begin
+  // Divisor
+  logic denominator_clk;
+
+  pcv_clock_gate u_denominator_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (denominator_clk)
+  );
+
+  always_ff @(posedge denominator_clk) begin
+    denominator <= divisor;
+  end
+
+  // Remainder and quotient
+  logic step_enable;
+  logic step_clk;
+
+  assign step_enable = start | running;
+
+  pcv_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       remainder <= '0;
-      denominator <= divisor;
       quotient <= dividend;
-    end else if (running) begin
+    end else begin
       remainder <= fits ? trial[YW-1:0] : shifted[YW-1:0];
       quotient <= {quotient[DW-2:0], fits};
     end

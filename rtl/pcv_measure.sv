@@ -5,6 +5,7 @@
 module pcv_measure (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Job control
   output logic             slot_ok,
@@ -73,18 +74,25 @@ module pcv_measure (
   logic [5:0] job_exponent;
   logic [9:0] low;
   logic [9:0] high;
+  logic       job_clk;
+
+  // Job field clock
+  pcv_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (job_clk)
+  );
 
   // The extent is 512 - (N - 1) to 512 + (N - 1)
-  always_ff @(posedge clk) begin
-    if (start) begin
-      job_frame <= start_frame;
-      job_length <= start_len;
-      job_truncated <= start_trunc;
-      job_saturated <= start_sat;
-      job_exponent <= start_exp;
-      low <= 10'd513 - start_len;
-      high <= 10'd511 + start_len;
-    end
+  always_ff @(posedge job_clk) begin
+    job_frame <= start_frame;
+    job_length <= start_len;
+    job_truncated <= start_trunc;
+    job_saturated <= start_sat;
+    job_exponent <= start_exp;
+    low <= 10'd513 - start_len;
+    high <= 10'd511 + start_len;
   end
 
   // ==========================================================================
@@ -137,14 +145,18 @@ module pcv_measure (
   // the words back in order, and its register is stage 3.
   assign rd_rotation = tag_group[2][2:0] ^ tag_group[2][5:3] ^ {2'b00, tag_group[2][6]};
 
-  // Magnitude squared
+  // Magnitude squared. The reduction and the walk read the powers only under
+  // tag_valid[5], so each stage of the unit is clocked by the valid of its input.
   logic [7:0][31:0] power;
 
   for (genvar i = 0; i < 8; i++) begin : g_power
     pcv_measure_power u_power (
-      .clk   (clk),
-      .word  (bank_word[i]),
-      .power (power[i])
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .word_valid    (tag_valid[3]),
+      .product_valid (tag_valid[4]),
+      .word          (bank_word[i]),
+      .power         (power[i])
     );
   end
 
@@ -191,6 +203,7 @@ module pcv_measure (
   pcv_measure_reduce u_reduce (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .clear           (reduce_clear),
     .in_valid        (reduce_valid),
     .in_group        (tag_group[5]),
@@ -207,15 +220,22 @@ module pcv_measure (
   logic [41:0] energy;
   logic        no_signal;
   logic        at_edge;
+  logic        peak_clk;
 
   assign no_signal = (reduce_maximum == 32'd0);
   assign at_edge = (reduce_address <= low) || (reduce_address >= high);
 
-  always_ff @(posedge clk) begin
-    if (state == Decide) begin
-      peak <= reduce_maximum;
-      energy <= reduce_total;
-    end
+  // Peak pass clock
+  pcv_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (state == Decide),
+    .test_enable (scan_en),
+    .gclk        (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    peak <= reduce_maximum;
+    energy <= reduce_total;
   end
 
   // ==========================================================================
@@ -241,6 +261,7 @@ module pcv_measure (
   pcv_measure_walk u_walk (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .clear                (walk_clear),
     .low                  (low),
     .high                 (high),
@@ -310,6 +331,7 @@ module pcv_measure (
   pcv_measure_divider u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (divider_start),
     .x_plus   (divider_x_plus),
     .x_minus  (divider_x_minus),
@@ -323,15 +345,22 @@ module pcv_measure (
   logic signed [9:0] delay_fraction;
   logic signed [9:0] left_fraction;
   logic signed [9:0] right_fraction;
+  logic              fraction_clk;
 
-  always_ff @(posedge clk) begin
-    if (divider_done) begin
-      case (state)
-        LeftDivide: left_fraction <= divider_quotient;
-        RightDivide: right_fraction <= divider_quotient;
-        default: delay_fraction <= divider_quotient;
-      endcase
-    end
+  // Fraction clock
+  pcv_clock_gate u_fraction_gate (
+    .clk         (clk),
+    .enable      (divider_done),
+    .test_enable (scan_en),
+    .gclk        (fraction_clk)
+  );
+
+  always_ff @(posedge fraction_clk) begin
+    case (state)
+      LeftDivide: left_fraction <= divider_quotient;
+      RightDivide: right_fraction <= divider_quotient;
+      default: delay_fraction <= divider_quotient;
+    endcase
   end
 
   // Crossings and width in 1/256 sample
@@ -341,25 +370,32 @@ module pcv_measure (
   logic        [41:0] side_energy;
   logic        [41:0] main_energy;
   logic        [31:0] sidelobe;
+  logic               crossing_clk;
 
   assign main_energy = reduce_total;
   assign sidelobe = reduce_maximum;
   assign span = right_crossing - left_crossing;
 
-  always_ff @(posedge clk) begin
-    if (state == Width) begin
-      if (left_found) begin
-        left_crossing <= {2'b00, left, 8'd0} + 20'(left_fraction);
-      end else begin
-        left_crossing <= {2'b00, low, 8'd0};
-      end
-      if (right_found) begin
-        right_crossing <= {2'b00, right - 10'd1, 8'd0} + 20'(right_fraction);
-      end else begin
-        right_crossing <= {2'b00, high, 8'd0};
-      end
-      side_energy <= energy - main_energy;
+  // Crossing clock
+  pcv_clock_gate u_crossing_gate (
+    .clk         (clk),
+    .enable      (state == Width),
+    .test_enable (scan_en),
+    .gclk        (crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk) begin
+    if (left_found) begin
+      left_crossing <= {2'b00, left, 8'd0} + 20'(left_fraction);
+    end else begin
+      left_crossing <= {2'b00, low, 8'd0};
     end
+    if (right_found) begin
+      right_crossing <= {2'b00, right - 10'd1, 8'd0} + 20'(right_fraction);
+    end else begin
+      right_crossing <= {2'b00, high, 8'd0};
+    end
+    side_energy <= energy - main_energy;
   end
 
   // ==========================================================================
@@ -379,6 +415,7 @@ module pcv_measure (
   pcv_measure_decibel u_decibel (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (decibel_start),
     .numerator   (decibel_numerator),
     .denominator (decibel_denominator),
@@ -396,8 +433,17 @@ module pcv_measure (
   logic [15:0] width;
   logic [15:0] sidelobe_level;
   logic [15:0] integrated_level;
+  logic        record_clk;
 
-  always_ff @(posedge clk) begin
+  // Record field clock
+  pcv_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      ((state == Decide) | (state == Limit) | decibel_done),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (state == Decide) begin
       flag_no_signal <= no_signal;
       flag_edge <= ~no_signal & at_edge;
@@ -588,6 +634,7 @@ module pcv_measure (
   pcv_measure_fifo u_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push        (push),
     .push_record (short_rec ? short_record : measured_record),
     .full        (fifo_full),

@@ -8,6 +8,7 @@
 module pcv_measure_divider (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic        [32:0] x_plus,
   input  logic        [32:0] x_minus,
@@ -36,16 +37,32 @@ module pcv_measure_divider (
   logic        [33:0] y_difference_q;
   logic        [33:0] x_magnitude_q;
   logic               negative_q;
+  logic               difference_clk;
+  logic               magnitude_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      x_difference_q <= 34'(x_plus) - 34'(x_minus);
-      y_difference_q <= 34'(y_plus) - 34'(y_minus) - 34'(y_extra);
-    end
-    if (state == Magnitude) begin
-      x_magnitude_q <= x_difference_q[33] ? 34'(-x_difference_q) : 34'(x_difference_q);
-      negative_q <= x_difference_q[33];
-    end
+  pcv_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    x_difference_q <= 34'(x_plus) - 34'(x_minus);
+    y_difference_q <= 34'(y_plus) - 34'(y_minus) - 34'(y_extra);
+  end
+
+  // Magnitude of x
+  pcv_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (state == Magnitude),
+    .test_enable (scan_en),
+    .gclk        (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    x_magnitude_q <= x_difference_q[33] ? 34'(-x_difference_q) : 34'(x_difference_q);
+    negative_q <= x_difference_q[33];
   end
 
   // Restoring division of 2|x| + y by 2y, with x = 256 dx and y = 2 dy
@@ -53,24 +70,42 @@ module pcv_measure_divider (
   logic [44:0] divisor_q;
   logic [45:0] trial;
   logic [8:0]  magnitude_q;
+  logic        division_clk;
+  logic        quotient_clk;
 
   assign trial = {1'b0, remainder_q} - {1'b0, divisor_q};
 
-  always_ff @(posedge clk) begin
+  pcv_clock_gate u_division_gate (
+    .clk         (clk),
+    .enable      ((state == Operands) | (state == Divide)),
+    .test_enable (scan_en),
+    .gclk        (division_clk)
+  );
+
+  always_ff @(posedge division_clk) begin
     if (state == Operands) begin
       remainder_q <= {2'd0, x_magnitude_q, 9'd0} + {10'd0, y_difference_q, 1'b0};
       divisor_q <= {1'b0, y_difference_q, 10'd0};
       magnitude_q <= 9'd0;
-    end else if (state == Divide) begin
+    end else begin
       if (!trial[45]) begin
         remainder_q <= trial[44:0];
       end
       divisor_q <= divisor_q >> 1;
       magnitude_q <= {magnitude_q[7:0], ~trial[45]};
     end
-    if (state == Finish) begin
-      quotient <= negative_q ? -10'(magnitude_q) : 10'(magnitude_q);
-    end
+  end
+
+  // Signed quotient
+  pcv_clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (state == Finish),
+    .test_enable (scan_en),
+    .gclk        (quotient_clk)
+  );
+
+  always_ff @(posedge quotient_clk) begin
+    quotient <= negative_q ? -10'(magnitude_q) : 10'(magnitude_q);
   end
 
   // Sequence

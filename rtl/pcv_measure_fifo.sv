@@ -5,6 +5,7 @@
 module pcv_measure_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         push,
   input  logic [127:0] push_record,
   output logic         full,
@@ -22,23 +23,79 @@ module pcv_measure_fifo (
   logic [1:0]        read_pointer;
   logic [2:0]        count;
   logic              beat;
+  logic              slot0_clk;
+  logic              slot1_clk;
+  logic              slot2_clk;
+  logic              slot3_clk;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slot_q[write_pointer] <= push_record;
-    end
+  // One clock per slot
+  pcv_clock_gate u_slot0_gate (
+    .clk         (clk),
+    .enable      (push & (write_pointer == 2'd0)),
+    .test_enable (scan_en),
+    .gclk        (slot0_clk)
+  );
+
+  always_ff @(posedge slot0_clk) begin
+    slot_q[0] <= push_record;
+  end
+
+  pcv_clock_gate u_slot1_gate (
+    .clk         (clk),
+    .enable      (push & (write_pointer == 2'd1)),
+    .test_enable (scan_en),
+    .gclk        (slot1_clk)
+  );
+
+  always_ff @(posedge slot1_clk) begin
+    slot_q[1] <= push_record;
+  end
+
+  pcv_clock_gate u_slot2_gate (
+    .clk         (clk),
+    .enable      (push & (write_pointer == 2'd2)),
+    .test_enable (scan_en),
+    .gclk        (slot2_clk)
+  );
+
+  always_ff @(posedge slot2_clk) begin
+    slot_q[2] <= push_record;
+  end
+
+  pcv_clock_gate u_slot3_gate (
+    .clk         (clk),
+    .enable      (push & (write_pointer == 2'd3)),
+    .test_enable (scan_en),
+    .gclk        (slot3_clk)
+  );
+
+  always_ff @(posedge slot3_clk) begin
+    slot_q[3] <= push_record;
   end
 
   // Output register
   // Only the load enable depends on res_ready. The next beat is selected from
   // registers alone, to keep the input path short.
-  logic        have_beat;
-  logic [63:0] next_beat;
-  logic        load;
-  logic        pop;
+  logic         have_beat;
+  logic [127:0] read_record;
+  logic [63:0]  next_beat;
+  logic         load;
+  logic         pop;
+  logic         output_clk;
+
+  // The slot is selected by a case because the slots are written on clocks of
+  // their own, and lint rejects a variable index into them.
+  always_comb begin
+    case (read_pointer)
+      2'd0: read_record = slot_q[0];
+      2'd1: read_record = slot_q[1];
+      2'd2: read_record = slot_q[2];
+      default: read_record = slot_q[3];
+    endcase
+  end
 
   assign have_beat = (count != 3'd0);
-  assign next_beat = beat ? slot_q[read_pointer][127:64] : slot_q[read_pointer][63:0];
+  assign next_beat = beat ? read_record[127:64] : read_record[63:0];
   assign load = have_beat & (~res_valid | res_ready);
   assign pop = load & beat;
 
@@ -49,7 +106,16 @@ module pcv_measure_fifo (
   assign count_up = count + 3'd1;
   assign count_down = count - 3'd1;
 
-  always_ff @(posedge clk) begin
+  // Output clock. Its enable leaves out res_ready, which arrives late from the
+  // port, so load still selects between the new beat and the held one.
+  pcv_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (have_beat),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (load) begin
       res_data <= next_beat;
     end

@@ -5,6 +5,7 @@
 module pcv_measure_log (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [41:0] in_value,
   output logic        out_valid,
@@ -16,6 +17,7 @@ module pcv_measure_log (
   logic [5:0]  lead_q;
   logic [41:0] value_q;
   logic        valid_q;
+  logic        lead_clk;
 
   always_comb begin
     lead = 6'd0;
@@ -26,7 +28,16 @@ module pcv_measure_log (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The decibel unit reads the result only under out_valid, so every stage
+  // loads on the valid of its input.
+  pcv_clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (lead_clk)
+  );
+
+  always_ff @(posedge lead_clk) begin
     lead_q <= lead;
     value_q <= in_value;
   end
@@ -38,25 +49,41 @@ module pcv_measure_log (
   logic [5:0]  exponent_q;
   logic        fraction_valid_q;
   logic [41:0] unused_aligned;
+  logic        fraction_clk;
 
   assign extended = {value_q, 8'd0};
   assign aligned = extended >> lead_q;
   assign unused_aligned = aligned[49:8];
 
-  always_ff @(posedge clk) begin
+  pcv_clock_gate u_fraction_gate (
+    .clk         (clk),
+    .enable      (valid_q),
+    .test_enable (scan_en),
+    .gclk        (fraction_clk)
+  );
+
+  always_ff @(posedge fraction_clk) begin
     fraction_q <= aligned[7:0];
     exponent_q <= lead_q;
   end
 
   // Table and result
   logic [7:0] table_value;
+  logic       result_clk;
 
   pcv_measure_log_table u_table (
     .fraction (fraction_q),
     .value    (table_value)
   );
 
-  always_ff @(posedge clk) begin
+  pcv_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (fraction_valid_q),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     out_log <= {exponent_q, table_value};
   end
 

@@ -5,6 +5,7 @@
 module pcv_measure_walk (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             clear,
   input  logic [9:0]       low,
   input  logic [9:0]       high,
@@ -39,26 +40,40 @@ module pcv_measure_walk (
   logic [10:0] peak_wide;
   logic [10:0] peak_plus_1;
   logic [10:0] peak_plus_2;
+  logic        bounds_clk;
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      low_plus_1 <= 11'(low) + 11'd1;
-      high_wide <= 11'(high);
-      peak_minus_1 <= 11'(peak_address) - 11'd1;
-      peak_wide <= 11'(peak_address);
-      peak_plus_1 <= 11'(peak_address) + 11'd1;
-      peak_plus_2 <= 11'(peak_address) + 11'd2;
-    end
+  pcv_clock_gate u_bounds_gate (
+    .clk         (clk),
+    .enable      (clear),
+    .test_enable (scan_en),
+    .gclk        (bounds_clk)
+  );
+
+  always_ff @(posedge bounds_clk) begin
+    low_plus_1 <= 11'(low) + 11'd1;
+    high_wide <= 11'(high);
+    peak_minus_1 <= 11'(peak_address) - 11'd1;
+    peak_wide <= 11'(peak_address);
+    peak_plus_1 <= 11'(peak_address) + 11'd1;
+    peak_plus_2 <= 11'(peak_address) + 11'd2;
   end
 
   // Window of nine words
   logic [31:0]      last_power_q;
   logic [8:0][31:0] window;
+  logic             pair_clk;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      last_power_q <= in_power[7];
-    end
+  // Pair stage clock, shared with the last word. Stage 2 reads these
+  // registers only under pair_valid_q.
+  pcv_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    last_power_q <= in_power[7];
   end
 
   always_comb begin
@@ -111,7 +126,7 @@ module pcv_measure_walk (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_clk) begin
     pair_group_q <= in_group;
     window_q <= window;
     for (int k = 0; k < 8; k++) begin
@@ -163,6 +178,7 @@ module pcv_measure_walk (
   assign right_null_any = |right_null_q;
 
   logic right_null_found;
+  logic point_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,12 +202,20 @@ module pcv_measure_walk (
     end
   end
 
+  // Point clock
+  pcv_clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (clear | pair_valid_q),
+    .test_enable (scan_en),
+    .gclk        (point_clk)
+  );
+
   // The left points take the last pair seen, the right ones the first
-  always_ff @(posedge clk) begin
+  always_ff @(posedge point_clk) begin
     if (clear) begin
       left_null <= low;
       right_null <= high;
-    end else if (pair_valid_q) begin
+    end else begin
       if (left_3db_any) begin
         left <= {pair_group_q, left_3db_index} - 10'd1;
         left_power <= window_q[left_3db_index];

@@ -8,6 +8,7 @@ module pcv_multiplier #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 start,
   input  logic [AW-1:0]        multiplicand,
   input  logic [BW-1:0]        multiplier,
@@ -39,12 +40,38 @@ module pcv_multiplier #(
   assign addend = lower[0] ? {operand[AW-1], operand} : '0;
   assign sum = {upper[AW-1], upper} + addend;
 
-  always_ff @(posedge clk) begin
+  // Operand
+  logic operand_clk;
+
+  pcv_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand <= multiplicand;
+  end
+
+  // Partial product
+  logic step_enable;
+  logic step_clk;
+
+  assign step_enable = start | running;
+
+  pcv_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
-      operand <= multiplicand;
       upper <= '0;
       lower <= multiplier;
-    end else if (running) begin
+    end else begin
       upper <= sum[AW:1];
       lower <= {sum[0], lower[BW-1:1]};
     end

@@ -5,6 +5,7 @@
 module pcv_refgen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Job
   input  logic        start,
@@ -160,13 +161,24 @@ module pcv_refgen (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
-      fixed_ref <= setup_fixed_ref;
-      area <= start_area;
-      last_index <= start_len[8:0] - 9'd1;
-      rd_rec <= start_rec;
-    end
+  // Job parameters
+  logic        job_enable;
+  logic        job_clk;
+
+  assign job_enable = (state == IDLE) & start;
+
+  pcv_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_enable),
+    .test_enable (scan_en),
+    .gclk        (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    fixed_ref <= setup_fixed_ref;
+    area <= start_area;
+    last_index <= start_len[8:0] - 9'd1;
+    rd_rec <= start_rec;
   end
 
   assign busy = (state != IDLE) | done;
@@ -216,6 +228,7 @@ module pcv_refgen (
   ) u_vector (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (return_tag[2]),
     .in_word   (rd_data),
     .in_tag    (return_tag[1:0]),
@@ -242,14 +255,36 @@ module pcv_refgen (
   logic [8:0]         index;
   logic [17:0]        index_squared;
 
-  always_ff @(posedge clk) begin
-    if (phase_valid) begin
-      phase_previous <= phase;
-      difference <= phase - phase_previous;
-    end
-    if (phase_valid && phase_tag[1]) begin
-      phase_first <= phase;
-    end
+  // Phase history
+  logic               phase_clk;
+
+  pcv_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_valid),
+    .test_enable (scan_en),
+    .gclk        (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    phase_previous <= phase;
+    difference <= phase - phase_previous;
+  end
+
+  // First phase
+  logic               phase_first_enable;
+  logic               phase_first_clk;
+
+  assign phase_first_enable = phase_valid & phase_tag[1];
+
+  pcv_clock_gate u_phase_first_gate (
+    .clk         (clk),
+    .enable      (phase_first_enable),
+    .test_enable (scan_en),
+    .gclk        (phase_first_clk)
+  );
+
+  always_ff @(posedge phase_first_clk) begin
+    phase_first <= phase;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,7 +300,22 @@ module pcv_refgen (
   end
 
   // Sums over n = 1 to M: Sd, T = sum of Sd before each step, S1 and S2
-  always_ff @(posedge clk) begin
+  // The clear acts only in the IDLE cycle that takes start, because nothing
+  // reads the sums between jobs. A gate open for all of IDLE would clock them
+  // in most cycles of the workload.
+  logic               sum_enable;
+  logic               sum_clk;
+
+  assign sum_enable = job_enable | difference_valid;
+
+  pcv_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (state == IDLE) begin
       sum_d <= '0;
       sum_partial <= '0;
@@ -273,7 +323,7 @@ module pcv_refgen (
       sum_n2 <= '0;
       index <= 9'd1;
       index_squared <= 18'd1;
-    end else if (difference_valid) begin
+    end else begin
       sum_d <= sum_d + 25'(difference);
       sum_partial <= sum_partial + 33'(sum_d);
       sum_n <= sum_n + 17'(index);
@@ -349,6 +399,7 @@ module pcv_refgen (
   ) u_multiplier (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (mult_start),
     .multiplicand (mult_a),
     .multiplier   (mult_b),
@@ -358,17 +409,25 @@ module pcv_refgen (
 
   assign fit_minuend = (state == MUL_A) ? {{5{sum_d[24]}}, sum_d, 20'd0} : fit_acc;
 
-  always_ff @(posedge clk) begin
-    if (mult_done) begin
-      case (state)
-        MUL_NUM_SD: fit_acc <= product;
-        MUL_NUM_T:  fit_acc <= fit_minuend - product;
-        MUL_DEN_S2: den <= product[34:0];
-        MUL_DEN_S1: den <= den - product[34:0];
-        MUL_A:      fit_acc <= fit_minuend - product;
-        default:    ;
-      endcase
-    end
+  // Numerators and denominator
+  logic               fit_clk;
+
+  pcv_clock_gate u_fit_gate (
+    .clk         (clk),
+    .enable      (mult_done),
+    .test_enable (scan_en),
+    .gclk        (fit_clk)
+  );
+
+  always_ff @(posedge fit_clk) begin
+    case (state)
+      MUL_NUM_SD: fit_acc <= product;
+      MUL_NUM_T:  fit_acc <= fit_minuend - product;
+      MUL_DEN_S2: den <= product[34:0];
+      MUL_DEN_S1: den <= den - product[34:0];
+      MUL_A:      fit_acc <= fit_minuend - product;
+      default:    ;
+    endcase
   end
 
   // Division with rounding half away from zero
@@ -394,6 +453,7 @@ module pcv_refgen (
   ) u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (div_start),
     .dividend (div_dividend),
     .divisor  (div_divisor),
@@ -418,7 +478,22 @@ module pcv_refgen (
   assign b_limited = fit_negative ? 32'h8000_0000 : 32'h7FFF_FFFF;
   assign a_limited = fit_negative ? 36'h8_0000_0000 : 36'h7_FFFF_FFFF;
 
-  always_ff @(posedge clk) begin
+  // Coefficients
+  // The gate opens for every stream end and quotient, and the conditions
+  // below still pick the cycles that load.
+  logic        coefficient_enable;
+  logic        coefficient_clk;
+
+  assign coefficient_enable = stream_end | div_done;
+
+  pcv_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (coefficient_enable),
+    .test_enable (scan_en),
+    .gclk        (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
     if (state == STREAM && stream_end && fixed_ref) begin
       a_q <= {setup_chirp_start, 4'd0};
       b_q <= setup_chirp_rate;
@@ -445,17 +520,28 @@ module pcv_refgen (
   assign frequency_base = (state == PREPARE) ? a_q : frequency;
   assign emit_valid = (state == SYNTH);
 
-  always_ff @(posedge clk) begin
+  // Phase and frequency steps
+  logic        accumulator_enable;
+  logic        accumulator_clk;
+
+  assign accumulator_enable = (state == PREPARE) | emit_valid;
+
+  pcv_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulator_enable),
+    .test_enable (scan_en),
+    .gclk        (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     if (state == PREPARE) begin
       accumulator <= {phase_first, 20'd0};
       emit_index <= '0;
-    end else if (emit_valid) begin
+    end else begin
       accumulator <= accumulator + frequency;
       emit_index <= emit_index + 9'd1;
     end
-    if (state == PREPARE || emit_valid) begin
-      frequency <= frequency_base + 36'(b_q);
-    end
+    frequency <= frequency_base + 36'(b_q);
   end
 
   // ==========================================================================
@@ -471,6 +557,7 @@ module pcv_refgen (
   ) u_rotate (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (emit_valid),
     .in_angle  (accumulator[35:20]),
     .in_tag    ({emit_index == 9'd0, emit_last}),
@@ -494,6 +581,21 @@ module pcv_refgen (
     end else if (sample_valid) begin
       write_index <= write_index + 9'd1;
     end
+  end
+
+  // Write port
+  // The spectrum memory, the maximum and the end flag read these only with
+  // wr_en.
+  logic        write_clk;
+
+  pcv_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     wr_mem <= write_index[8:7];
     wr_addr <= {area, 1'b0, write_index[6:0]};
     wr_data <= sample;
@@ -514,6 +616,7 @@ module pcv_refgen (
   pcv_cmax u_cmax (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (wr_en),
     .in_first  (write_first),
     .in_word   (wr_data),
@@ -530,14 +633,28 @@ module pcv_refgen (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
+    end else begin
+      done <= write_end;
+    end
+  end
+
+  // Fit results
+  logic        result_clk;
+
+  pcv_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (write_end),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fit_start <= '0;
       fit_rate <= '0;
     end else begin
-      done <= write_end;
-      if (write_end) begin
-        fit_start <= a_q[35:4];
-        fit_rate <= b_q;
-      end
+      fit_start <= a_q[35:4];
+      fit_rate <= b_q;
     end
   end
 

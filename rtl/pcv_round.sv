@@ -7,6 +7,7 @@ module pcv_round #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          in_valid,
   input  logic [1:0]    in_step,
   input  logic          in_x1_enable,
@@ -92,7 +93,19 @@ module pcv_round #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Result registers
+  // Every reader takes the results only under out_valid, so they hold between
+  // inputs.
+  logic output_clk;
+
+  pcv_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     out_x0 <= {result[1], result[0]};
     out_x1 <= in_x1_enable ? {result[3], result[2]} : 32'd0;
     out_sat <= overflow[0] | overflow[1] | (in_x1_enable & (overflow[2] | overflow[3]));

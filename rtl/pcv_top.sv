@@ -196,6 +196,7 @@ module pcv_top #(
   pcv_core_regs u_core_regs (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .table_rst_n       (access_rst_n),
     .access_valid      (access_valid),
     .access_write      (access_write),
@@ -243,6 +244,7 @@ module pcv_top #(
   pcv_capture u_capture (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .enable         (core_enable),
     .setup_swap_iq  (setup_swap_iq),
     .setup_negate_q (setup_negate_q),
@@ -288,6 +290,7 @@ module pcv_top #(
   pcv_refgen u_refgen (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .start             (rg_start),
     .start_rec         (rg_rec),
     .start_len         (rg_len),
@@ -460,6 +463,7 @@ module pcv_top #(
   pcv_measure u_measure (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .slot_ok      (ms_slot_ok),
     .reserve      (ms_reserve),
     .start        (ms_start),

@@ -234,26 +234,32 @@ module pcv_transform #(
   logic [LANES-1:0][31:0] lane_b;
   logic [LANES-1:0][31:0] lane_w;
   logic [LANES-1:0][31:0] ref_rdata;
+  logic                   lane_read_valid;
 
   pcv_xbar_rd #(
     .LANES (LANES)
   ) u_xbar_rd (
-    .clk           (clk),
-    .bank_rdata    (bank_p1_rdata),
-    .rec_p0_rdata  (rec_p0_rdata),
-    .rec_p1_rdata  (rec_p1_rdata),
-    .spec_rdata    (spec_p1_rdata),
-    .a_src         (xr_a_src),
-    .a_zero        (xr_a_zero),
-    .b_bank        (xr_b_bank),
-    .b_zero        (xr_b_zero),
-    .rec_sel       (xr_rec),
-    .ref_mem       (xr_ref_mem),
-    .meas_rotation (ms_rd_rotation),
-    .lane_a        (lane_a),
-    .lane_b        (lane_b),
-    .ref_rdata     (ref_rdata),
-    .meas_word     (ms_bank_word)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .lane_read       (lane_issue),
+    .measure_read    (ms_rd_en),
+    .bank_rdata      (bank_p1_rdata),
+    .rec_p0_rdata    (rec_p0_rdata),
+    .rec_p1_rdata    (rec_p1_rdata),
+    .spec_rdata      (spec_p1_rdata),
+    .a_src           (xr_a_src),
+    .a_zero          (xr_a_zero),
+    .b_bank          (xr_b_bank),
+    .b_zero          (xr_b_zero),
+    .rec_sel         (xr_rec),
+    .ref_mem         (xr_ref_mem),
+    .meas_rotation   (ms_rd_rotation),
+    .lane_read_valid (lane_read_valid),
+    .lane_a          (lane_a),
+    .lane_b          (lane_b),
+    .ref_rdata       (ref_rdata),
+    .meas_word       (ms_bank_word)
   );
 
   pcv_twiddle #(
@@ -261,6 +267,7 @@ module pcv_transform #(
   ) u_twiddle (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .rd_en       (tw_rd_en),
     .rd_addr0    (tw_rd_addr0),
     .rd_addr1    (tw_rd_addr1),
@@ -268,6 +275,7 @@ module pcv_transform #(
     .lane_rot    (lane_rot),
     .lane_ref    (lane_ref),
     .ref_rdata   (ref_rdata),
+    .lane_valid  (lane_read_valid),
     .lane_w      (lane_w),
     .twl_en      (twl_en),
     .twl_we      (twl_we),
@@ -296,6 +304,7 @@ module pcv_transform #(
     ) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (ln_valid[i]),
       .in_mode   (ln_mode),
       .in_step   (ln_step),
@@ -499,9 +508,5 @@ module pcv_transform #(
     !((|lane_spec_wr_en) && own_spec_refgen) && !(rg_wr_en && !own_spec_refgen));
 
   twiddle_load_idle : assert property (@(posedge clk) disable iff (!rst_n || !checking) !(twl_en && tw_rd_en));
-
-  // Unused input
-  logic unused_scan_en;
-  assign unused_scan_en = scan_en;
 
 endmodule

@@ -7,6 +7,7 @@ module pcv_twiddle #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   rd_en,
   input  logic [7:0]             rd_addr0,
   input  logic [7:0]             rd_addr1,
@@ -14,6 +15,7 @@ module pcv_twiddle #(
   input  logic [LANES-1:0]       lane_rot,
   input  logic [LANES-1:0]       lane_ref,
   input  logic [LANES-1:0][31:0] ref_rdata,
+  input  logic                   lane_valid,
   output logic [LANES-1:0][31:0] lane_w,
   input  logic                   twl_en,
   input  logic                   twl_we,
@@ -77,8 +79,19 @@ module pcv_twiddle #(
   end
 
   // Lane twiddle registers
+  // A lane takes its twiddle only under in_valid, which is set in the cycle
+  // after its own read valid, and lane_valid is the OR of those.
+  logic lane_clk;
+
+  pcv_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_valid),
+    .test_enable (scan_en),
+    .gclk        (lane_clk)
+  );
+
   for (genvar l = 0; l < LANES; l++) begin : lane
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clk) begin
       if (ref_s2[l]) begin
         lane_w[l] <= ref_rdata[l];
       end else if (rot_s2[l]) begin

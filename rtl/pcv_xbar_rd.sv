@@ -6,6 +6,12 @@ module pcv_xbar_rd #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // Reads, cycle c
+  input  logic [LANES-1:0]      lane_read,
+  input  logic                  measure_read,
 
   // Memory read data, cycle c+2
   input  logic [7:0][31:0]      bank_rdata,
@@ -22,6 +28,9 @@ module pcv_xbar_rd #(
   input  logic [LANES-1:0][1:0] ref_mem,
   input  logic [2:0]            meas_rotation,
 
+  // Read valid of any lane, cycle c+2
+  output logic                   lane_read_valid,
+
   // Lane operands, cycle c+3
   output logic [LANES-1:0][31:0] lane_a,
   output logic [LANES-1:0][31:0] lane_b,
@@ -33,10 +42,31 @@ module pcv_xbar_rd #(
   output logic [7:0][31:0]       meas_word
 );
 
+  logic                   lane_read_s1;
+  logic                   lane_read_s2;
+  logic                   measure_read_s1;
+  logic                   measure_read_s2;
   logic [LANES-1:0][31:0] a_word;
   logic [LANES-1:0][31:0] b_word;
   logic [31:0]            rec_word0;
   logic [31:0]            rec_word1;
+
+  // Read valids, cycles c+1 and c+2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_read_s1 <= 1'b0;
+      lane_read_s2 <= 1'b0;
+      measure_read_s1 <= 1'b0;
+      measure_read_s2 <= 1'b0;
+    end else begin
+      lane_read_s1 <= |lane_read;
+      lane_read_s2 <= lane_read_s1;
+      measure_read_s1 <= measure_read;
+      measure_read_s2 <= measure_read_s1;
+    end
+  end
+
+  assign lane_read_valid = lane_read_s2;
 
   assign rec_word0 = rec_p0_rdata[rec_sel];
   assign rec_word1 = rec_p1_rdata[rec_sel];
@@ -77,12 +107,35 @@ module pcv_xbar_rd #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Measurement words
+  // The measurement uses the words only under its own read tags.
+  logic measure_clk;
+
+  pcv_clock_gate u_measure_gate (
+    .clk         (clk),
+    .enable      (measure_read_s2),
+    .test_enable (scan_en),
+    .gclk        (measure_clk)
+  );
+
+  always_ff @(posedge measure_clk) begin
     meas_word <= swap_4;
   end
 
   // Lane input registers
-  always_ff @(posedge clk) begin
+  // A lane takes its operands only under in_valid, which is set in the cycle
+  // after its own read valid. One gate serves all lanes, so that lane_a and
+  // lane_b keep a single clock and their names.
+  logic lane_clk;
+
+  pcv_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_read_s2),
+    .test_enable (scan_en),
+    .gclk        (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
     lane_a <= a_word;
     lane_b <= b_word;
   end

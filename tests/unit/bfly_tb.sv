@@ -39,6 +39,7 @@ module bfly_tb;
   ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_mode   (in_mode),
     .in_step   (in_step),

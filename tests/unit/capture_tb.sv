@@ -49,6 +49,7 @@ module capture_tb;
   pcv_capture dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .enable         (enable),
     .setup_swap_iq  (setup_swap_iq),
     .setup_negate_q (setup_negate_q),

@@ -54,6 +54,7 @@ module measure_tb;
   pcv_measure dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .slot_ok      (slot_ok),
     .reserve      (reserve),
     .start        (start),

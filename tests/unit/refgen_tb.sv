@@ -46,6 +46,7 @@ module refgen_tb;
   pcv_refgen dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .start             (start),
     .start_rec         (start_rec),
     .start_len         (start_len),

@@ -175,6 +175,7 @@ module tb_pcv_regs;
   pcv_core_regs u_core_regs (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (1'b0),
     .table_rst_n       (access_rst_n),
     .access_valid      (access_valid),
     .access_write      (access_write),

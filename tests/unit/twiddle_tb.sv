@@ -45,6 +45,7 @@ module twiddle_tb;
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .rd_en       (rd_en),
     .rd_addr0    (rd_addr0),
     .rd_addr1    (rd_addr1),
@@ -52,6 +53,7 @@ module twiddle_tb;
     .lane_rot    (lane_rot),
     .lane_ref    (lane_ref),
     .ref_rdata   (ref_rdata),
+    .lane_valid  (1'b1),
     .lane_w      (lane_w),
     .twl_en      (twl_en),
     .twl_we      (twl_we),
