@@ -340,10 +340,23 @@ clock-depth: $(CTS_DB)
 
 # Clock gates, the registers behind each and the share of workload cycles in
 # which each enable is low, from the synthesized and the laid-out netlist
+# The expected table is this target's own --tsv output, kept in tests/cases
+GATE_TABLE ?= tests/cases/gate_activity/gates.tsv
+
 .PHONY: gate-count
 gate-count: $(NETLIST) gate-activity
-	python3 scripts/gate_count.py $(NETLIST) --activity $(ACTIVITY_BUILD)/run.log --tsv $(SYNTH_DIR)/gates.tsv
+	python3 scripts/gate_count.py $(NETLIST) --activity $(ACTIVITY_BUILD)/run.log --tsv $(SYNTH_DIR)/gates.tsv \
+	    --expect $(GATE_TABLE)
 	@if [ -f $(FINAL_NET) ]; then python3 scripts/gate_count.py $(FINAL_NET) | tail -n 4; fi
+
+# Setup slack of every clock gate enable at ss on the laid-out level
+.PHONY: gate-slack
+gate-slack: $(LAID_OUT)
+	@mkdir -p $(LAYOUT_REPORTS)
+	env $(ARRIVAL_ENV) DB=$(ANTENNA_DIR)/$(TOP).odb OUT=$(LAYOUT_REPORTS)/gate_enable_slack.rpt \
+	    $(call PNR_WITH,4) -log $(LAYOUT_REPORTS)/gate_enable_slack.log scripts/gate_enable_slack.tcl > /dev/null
+	@head -n 6 $(LAYOUT_REPORTS)/gate_enable_slack.rpt
+	@tail -n 1 $(LAYOUT_REPORTS)/gate_enable_slack.rpt
 
 # Power by cell group from the sign-off command's table of instance power,
 # and the cells that the tree and each repair stage added
