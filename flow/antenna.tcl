@@ -119,14 +119,43 @@ proc detoured_nets {} {
     return $nets
 }
 
+# A delay cell that hold repair put on a path which sign-off's slow corner
+# now misses, while its fast-corner hold slack is far above what the cell
+# adds there, becomes a plain buffer. On release 1.3 one pass-through input
+# kept a 1.0 ns delay cell with 1.07 ns of hold slack at ff and missed setup
+# by 0.045 ns at ss.
+proc setup_misses {} {
+    return [expr {[sta::worst_slack -max] < 0}]
+}
+
+proc delay_cells_to_trim {hold_floor} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {__(clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} [[$inst getMaster] getName]]} continue
+        set pin [get_pins [string map {\\ {}} [$inst getName]]/X]
+        set setup [sta::Pin_slack $pin max]
+        set hold [sta::Pin_slack $pin min]
+        if {$setup eq "" || $hold eq ""} continue
+        if {$setup < 0 && $hold > $hold_floor * 1e-9} { lappend cells $inst }
+    }
+    return $cells
+}
+
+set trim_hold_floor 0.6
+set trim_buffer     sky130_fd_sc_hd__buf_2
+set trimmed         0
 set round 0
 while {1} {
     incr round
     extract_corner_wires $out
     if {$round > $rounds} {
         set misses [electrical_misses]
-        puts "antenna: $misses slew and load misses after round [expr {$round - 1}]"
-        if {$misses == 0 || $round > $rounds + 2} break
+        set late [setup_misses]
+        puts "antenna: $misses slew and load misses, setup missed $late, after round [expr {$round - 1}]"
+        if {($misses == 0 && !$late) || $round > $rounds + 2} break
+        set trim [delay_cells_to_trim $trim_hold_floor]
+    } else {
+        set trim {}
     }
     remove_fillers
     global_route -start_incremental
@@ -134,6 +163,11 @@ while {1} {
         set detours [detoured_nets]
         puts "antenna: [llength $detours] nets routed again: [lmap net $detours {$net getName}]"
         foreach net $detours { odb::dbWire_destroy [$net getWire] }
+        foreach inst $trim {
+            puts "antenna: delay cell [$inst getName] ([[$inst getMaster] getName]) becomes $trim_buffer"
+            replace_cell [$inst getName] $trim_buffer
+            incr trimmed
+        }
     }
     repair_electrical $final_slew_margin $final_cap_margin
     repair_timing -setup -skip_pin_swap -setup_margin $final_setup_margin
@@ -185,6 +219,7 @@ puts $summary [format "hold TNS                 %10.1f ns" [sta::total_negative_
 set repeater_count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] antenna_repeater*]]
 puts $summary [format "antenna repeaters        %10d" $repeater_count]
 puts $summary [format "extra repair rounds      %10d" $extra_rounds]
+puts $summary [format "delay cells trimmed      %10d" $trimmed]
 puts $summary [format "slew and load misses     %10d" [electrical_misses]]
 puts $summary [format "router violations        %10d" [count_markers $out/drc_final.rpt]]
 close $summary
