@@ -526,3 +526,92 @@ and the released trees are covered by release 1.2's sign-off run.
      - Trial arrivals are read by ``scripts/clock_arrivals.tcl`` with one
        corner's library loaded.
      - ``runs/cts_24.rst``, section 1.
+
+6. Review of the clock gating plan
+==================================
+
+The clock gating plan of the specification, section 9.2, was reviewed by an
+engineer who had no part in it, against the requirements and the plan. The
+review timed release 1.2's routed database at ss with the sign-off
+extraction and simulated the kit's model of the gate cell. Each finding was
+fixed before the gated level was laid out, and the table names the run or
+test of release 1.3 that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R45
+     - Enable setup: the plan's 3 ns with a gate clock at most 1 ns early
+       fails for enables that are not local registers. Release 1.2's
+       pass-through stage-1 gate takes pt_in_valid from a port with a
+       4.2 ns budget and a 1.45 ns hold delay cell, +0.645 ns at sign-off,
+       with its gate clock 1.3 to 1.7 ns before its registers'. The
+       capture writer's accept comes from s_axis_tvalid (3.3 ns budget),
+       and a per-word strobe of the core registers passes ten levels of
+       address decode.
+     - medium
+     - The target is set per class (section 9.2): register enables above
+       1.5 ns, port enables met. The capture beat gate takes ready_q, a
+       register, in place of accept; the core registers' gates take
+       access_valid and access_write; the pass-through gate stays as
+       released, its port enable timed by sign-off.
+     - ``make gate-slack``: the enable slack of every gate at ss on the
+       laid-out level; sign-off slack in func and shift.
+   * - R46
+     - SRAM read capture: the macro's dout has only falling-edge arcs, so
+       static timing checks hold against the earlier rising edge, while
+       the model holds dout only until the next rising edge. A gate adds
+       0.58 ns at ss (0.18 ns at ff) to the capture clock, which already
+       comes 0.13 to 0.44 ns after the macro pin at ss. No check would see
+       the race.
+     - high
+     - The 594 capture registers stay on the free clock in the leaves of
+       their macro's clock pin, as in section 9.1; the SRAM wrappers are
+       not gated.
+     - ``make layout-checks`` clock report with every SRAM clock pin and
+       its capture registers.
+   * - R47
+     - Core registers: a gate per word in place of the byte strobe
+       multiplexer would let a write with pstrb = 0001 overwrite bytes 3
+       to 1, and a gate that opens before the write rule decides would let
+       a refused write change a register.
+     - medium
+     - The configuration gate opens on access_valid and access_write, and
+       the byte and write-rule multiplexers stay.
+     - Bench run test=regs: all 16 strobe patterns on CHIRP_START and the
+       refused SETUP, CHIRP_START and CHIRP_RATE writes while enabled.
+   * - R48
+     - Named enables miss load conditions. In the multiply pass the
+       twiddle unit's read enable is 0 while lane_w loads the reference
+       spectrum, and the reduction's running maximum and total are cleared
+       by clear in cycles whose stage valid is 0.
+     - medium
+     - Each gate's enable is the OR of every load condition of its
+       registers: the twiddle gate takes the crossbar's lane read valid,
+       and the reduction's result gate clear or the last stage's valid.
+       Section 9.2 names the built enables.
+     - Bench run test=workload (12 pulses with multiply passes, falling
+       peaks); the measurement unit bench.
+   * - R49
+     - A gate that never closes changes no output, so the mutation check
+       proves such a mutant equivalent and replaces it, and no test would
+       see the lost power.
+     - medium
+     - ``make gate-count`` compares each gate's share of cycles with its
+       enable low on the workload with the table in tests/cases and fails
+       beyond 2 points.
+     - ``make gate-count``; seen to fail with the FIFO's slot-0 gate held
+       open (enable low 0.000 against 1.000).
+   * - R50
+     - The specification's section 10 still puts the ECO in the rounding
+       module, where the ECO revision writes the half-to-even increment at
+       the stage-4 register inputs of pcv_bfly.
+     - low
+     - Section 10 restated.
+     - None needed.

@@ -621,55 +621,69 @@ each beside the registers that it clocks. Synthesis's own inference was tried
 on release 1.2's RTL and gated 9.7% of the registers: it finds only enables
 that the RTL writes, the pipeline registers load every cycle and have none,
 and it tied the gates' test enable low, so that shift would not open them.
-The log lines are in tools/logs, *clock gating*.
+The log lines are in *Log excerpts of the clock gating trial*, section 1.
 
 Every gate follows these rules.
 
 - A gate's test enable is scan_en, so shift opens it. In func, scan_en is 0.
-- The enable is a register output or one or two gates behind registers, since
-  the gate's clock arrives before its registers' clock.
+- The enable is a register output or a few gates behind registers, since the
+  gate's clock arrives 1.3 to 1.7 ns before its registers' clock at ss.
 - A register that loaded every cycle is gated by the valid of the data that it
   loads (for stage k, the valid of stage k-1), and holds in the other cycles.
   Each reader reads it only in cycles whose valid shows that it was loaded.
-- A register with an enable in the RTL is gated by that enable, whose
-  multiplexer then goes.
-- Registers with a reset are gated only where they change solely while the
-  enable is high, so an asynchronous reset still reaches them. Registers with a
-  synchronous reset, valid bits, state machines, counters, synchronizers and
-  the bridge's held words stay on the free clock.
+- A register with an enable in the RTL is gated by that enable. Where the
+  enable is one term of several (byte strobes, the write rule), the gate takes
+  the common term and the multiplexer stays.
+- The enable is the OR of every load condition of the registers behind it, a
+  synchronous clear included, so a clear still reaches them. An asynchronous
+  reset needs no clock edge.
+- Valid bits, state machines, counters, synchronizers, the bridge's held words
+  and the SRAM read capture registers stay on the free clock.
 
 The table gives each unit's registers in release 1.2's netlist, the enable
 that its gates take and the share of the workload's cycles (twelve 512-sample
 pulses back to back, 64,313 cycles in the bench) in which that enable is low,
-counted on release 1.2's RTL by ``make gate-activity``.
+as planned from release 1.2's RTL and as built. Both shares come from
+``make gate-activity``; the built gates and registers are counted in the
+synthesized netlist by ``make gate-count``.
 
-=============================== ========= ============================== ========= ================================
-Unit                            Registers Enable                         Low       Gates
-=============================== ========= ============================== ========= ================================
-Capture writer and its maximum  205       beat valid                     90.5%     by pipeline stage
-Reference builder               566       its step enables, busy         76.4%     by register group
-CORDICs (vectoring, rotating)   747       valid of each stage            90.3%     by stage
-Divider, multiplier, maximum    275       busy, step                     76.4%     by unit
-Sequencer                       1,235     issue valid                    18.8%     none
-Read crossbar                   512       read valid of each stage       18.8%     by stage
-Butterfly lanes with rounding   3,228     valid of each stage            18.8%,    by stage and lane
+=============================== ========= ============================== ========= ===== ========= =========
+Unit                            Registers Enable                         Low,      Gates Registers Low,
+                                                                         plan            gated     built
+=============================== ========= ============================== ========= ===== ========= =========
+Capture writer and its maximum  205       ready, beat and write valids   90.5%     6     175       88.4%
+Reference builder               566       its step enables               76.4%     9     529       94.8%
+CORDICs (vectoring, rotating)   747       valid of each stage            90.3%     15    732       90.4%
+Divider, multiplier, maximum    275       start and busy, valid          76.4%     6     258       97.1%
+Sequencer                       1,235     issue valid                    18.8%     0     0
+Read crossbar                   512       read valid of each port        18.8%     2     512       55.8%
+Butterfly lanes with rounding   3,228     valid of each stage            18.8%,    24    3,208     23.6%
                                                                          28.3%
-Twiddle unit                    152       its read and load enables      not known by enable
-Measurement and its FIFO        3,330     valid of each stage, FIFO      95.2%,    by stage, word and register
-                                          write, job enables             97.6%     group
-Core registers                  213       write strobe of each word      above 99% by word
-Register interface, bridge      240       none                                     none
-SRAM wrappers' capture          594       read pending of each port      not known by port
-Pass-through                    528       valid of each stage            50.4%     2, as in release 1.2
-Reset synchronizers             10        none                                     none
-=============================== ========= ============================== ========= ================================
+Twiddle unit                    152       lanes' operand valid           not known 1     128       18.8%
+Measurement and its FIFO        3,330     valid of each stage, FIFO      95.2%,    46    3,191     97.2%
+                                          write, job enables, clears     97.6%
+Core registers                  213       access valid and write         above 99% 3     144       99.5%
+Register interface, bridge      240       none                                     0     0
+SRAM wrappers' capture          594       none (R46)                     not known 0     0
+Pass-through                    528       valid of each stage            50.4%     2     528       50.4%
+Reset synchronizers             10        none                                     0     0
+Total                           11,837                                             114   9,405
+                                (11,841
+                                built)
+=============================== ========= ============================== ========= ===== ========= =========
 
 The sequencer stays on the free clock. Its registers hold addresses, counts
 and valid bits with an asynchronous reset, and its issue valid is low in only
 18.8% of the cycles. The register interface and the bridge are on apb_clk or
-cross between the clocks, and their few registers are not worth a gate.
+cross between the clocks, and their few registers are not worth a gate. The
+SRAM read capture registers stay in the leaves of their macro's clock pin,
+because the macro holds dout only until its next rising edge and no timing
+check would see a gate's delay in their clock (*Cavaillon-PCV design
+review*, section 6, R46). The read crossbar gained four read-valid flops for
+its gates, so the built netlist holds 11,841 registers.
 
-The plan's figures, which release 1.3 is judged against, follow.
+The plan's figures, which release 1.3 is judged against, follow. The built
+figures are in *Cavaillon-PCV integration notes*, sections 4 and 9.
 
 =============================================== ===================================================
 Figure                                          Plan
@@ -682,8 +696,8 @@ Cell area                                       within 1% of release 1.2's 0.939
                                                 900 enable multiplexers go and 150 to 200 gates come
 Gate placement                                  beside its registers, the tree builder building
                                                 below each gate
-Enable setup slack at ss                        above 3 ns, from a register through at most two
-                                                gates, against a gate clock up to 1 ns early
+Enable setup slack at ss                        above 1.5 ns from registers; ports met at sign-off
+                                                (the pass-through stage-1 gate takes pt_in_valid)
 core_clk latency at ss, tt, ff (latest sink)    within 0.5, 0.3 and 0.2 ns of release 1.2's 5.93,
                                                 3.25 and 2.14 ns
 core_clk global skew at ss, tt, ff              within 0.6, 0.35 and 0.25 ns
@@ -693,5 +707,8 @@ core_clk global skew at ss, tt, ff              within 0.6, 0.35 and 0.25 ns
 =================
 
 The ECO revision changes ``rhu`` in section 5.2 to rounding half to even, in
-every lane and every pass. pcv_round is kept as its own module with about 5%
-free area around its cells, so that the change stays local.
+every lane and every pass. It writes the half-to-even increment into the half
+bit at the inputs of each lane's stage-4 registers, which the unchanged
+rounding stage then adds, so it adds no flop and no clock cell. The stage-4
+registers stay behind their stage gate, whose enable (the stage-3 valid)
+covers every load. pcv_round is kept as its own module.
