@@ -166,7 +166,7 @@ $(ROUTED): $(ROUTE_DIR)/inputs.sha
 # Antennas: the routed DEF checked by the open tools, repeaters where it fails
 # ==============================================================================
 
-ANTENNA_TCL := flow/antenna.tcl flow/antenna_check.tcl flow/repair.tcl flow/views.tcl flow/settings.tcl
+ANTENNA_TCL := flow/antenna.tcl flow/antenna_check.tcl flow/repair.tcl flow/views.tcl flow/settings.tcl flow/scan_ends.tcl
 
 $(ANTENNA_DIR)/inputs.sha: $(ROUTED) FORCE
 	$(call write_stamp,$(ROUTED) $(ANTENNA_TCL) $(SDC_FILES),THREADS=$(THREADS) CHECK=$(CHECK_TECH_LEF) $(CHECK_CELL_LEF) RCX=$(RCX_RULES))
@@ -176,7 +176,7 @@ $(LAID_OUT): $(ANTENNA_DIR)/inputs.sha
 	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt \
 	    $(CHECKER) -log $(ANTENNA_DIR)/check.log flow/antenna_check.tcl > /dev/null
 	env $(CORNER_ENV) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb STAGE_DIR=$(ANTENNA_DIR) \
-	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt \
+	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
 	    $(PNR) -log $(ANTENNA_DIR)/antenna.log flow/antenna.tcl > /dev/null
 	env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$@ \
 	    ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \
@@ -185,7 +185,7 @@ $(LAID_OUT): $(ANTENNA_DIR)/inputs.sha
 	@# repeater in a second pass, without repair.
 	if grep -q VIOLATED $(ANTENNA_DIR)/antenna.rpt; then \
 	    env $(CORNER_ENV) ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb STAGE_DIR=$(ANTENNA_DIR) REPAIR_ROUNDS=0 \
-	        ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \
+	        ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
 	        $(PNR) -log $(ANTENNA_DIR)/antenna_pass2.log flow/antenna.tcl > /dev/null && \
 	    env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$@ \
 	        ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/views.tcl
 source flow/repair.tcl
+source flow/scan_ends.tcl
 
 set out $env(STAGE_DIR)
 file mkdir $out
@@ -50,9 +51,10 @@ puts "antenna: [dict size $violations] pins break a rule"
 # gate area is twelve times that of an SRAM input, and drives the pin over a
 # short one.
 set repeaters {}
-if {[dict size $violations]} {
-    remove_fillers
-    global_route -start_incremental
+remove_fillers
+global_route -start_incremental
+set ends_moved [end_chains_off_first_stages $env(SCAN_CHAINS)]
+if {[dict size $violations] || $ends_moved} {
     foreach {key entry} $violations {
         lassign $entry net_name pin_name
         set iterm [$block findITerm $pin_name]
@@ -68,8 +70,10 @@ if {[dict size $violations]} {
     check_placement -verbose
     global_route -end_incremental
     detailed_route -output_drc $out/drc.rpt -verbose 1
+} else {
+    global_route -end_incremental
 }
-puts "antenna: [llength $repeaters] repeaters"
+puts "antenna: [llength $repeaters] repeaters, $ends_moved scan chain ends moved"
 
 # ==============================================================================
 # Repair on the extracted routes

@@ -39,19 +39,14 @@ proc net_of {inst pin} {
     return [$iterm getNet]
 }
 
-# Buffers and inverters, which placement's own buffering puts on any net
-proc is_repeater {inst} {
-    regexp {^sky130_fd_sc_hd__(\w*buf\w*|clkinv\w*|inv)_[0-9]+$} [[$inst getMaster] getName]
-}
-
-# The flop driving a net, through buffers and inverters only
+# The flop driving a net, through buffers only
 proc flop_behind {net} {
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
         if {$driver eq ""} { return "" }
         if {[is_scan_flop $driver]} { return $driver }
-        if {![is_repeater $driver]} { return "" }
+        if {![string match sky130_fd_sc_hd__*buf* [[$driver getMaster] getName]]} { return "" }
         set net [net_of $driver A]
     }
     return ""
@@ -80,7 +75,7 @@ proc tied {net} {
         if {$driver eq ""} { return 0 }
         set master [[$driver getMaster] getName]
         if {[string match sky130_fd_sc_hd__conb* $master]} { return 1 }
-        if {![is_repeater $driver]} { return 0 }
+        if {![string match sky130_fd_sc_hd__*buf* $master]} { return 0 }
         set net [net_of $driver A]
     }
     return 0
