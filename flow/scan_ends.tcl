@@ -131,15 +131,18 @@ proc end_chains_off_first_stages {file} {
             set after  [lindex $order [expr {$k - 1}]]
             if {$before ne $after} { scan_reconnect [$inst findITerm SCD] $after }
         }
-        # The repeater next to the old last flop on the way to scan_out
+        # The repeater farthest from scan_out whose input net feeds nothing
+        # else, so that no functional load follows the new last flop
         set net [[$::block findBTerm "scan_out\[$index\]"] getNet]
         set buffer ""
         for {set depth 0} {$depth < 16} {incr depth} {
             set driver [scan_driver $net]
             if {$driver eq "" || ![scan_is_repeater $driver]} break
-            set net [[$driver findITerm A] getNet]
             set buffer $driver
-            if {[lindex [scan_source $net] 0] eq "flop" && [scan_driver $net] eq [lindex [scan_source $net] 1]} break
+            set net [[$driver findITerm A] getNet]
+            set loads 0
+            foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+            if {$loads > 1} break
         }
         if {$buffer eq ""} { error "scan_ends: no buffer before scan_out\[$index\]" }
         if {[lindex [scan_source [[$buffer findITerm A] getNet]] 1] eq $last} continue
