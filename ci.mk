@@ -4,18 +4,22 @@
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan model unit
+.PHONY: ci ci-function ci-gates ci-flow ci-equiv ci-early ci-floorplan ci-scan model unit
 
 # ==============================================================================
 # CI: function checks, the flow as far as it goes, equivalence, own checks
 # ==============================================================================
 
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan
+ci: ci-function ci-gates ci-flow ci-equiv ci-early ci-floorplan ci-scan
 	@echo "CI PASS"
 
 # Testbench, coverage and mutants on the RTL, by the sign-off command
 ci-function:
 	signoff run signoff/pcv_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# Clock gates and their enable activity on the workload against the table
+ci-gates: $(NETLIST)
+	$(MAKE) --no-print-directory gate-count
 
 # Flow at full size through detailed routing; negative slack, overflow and
 # router violations must stand in signoff/pending

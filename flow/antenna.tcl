@@ -92,13 +92,23 @@ if {[llength $repeaters]} { set_dont_touch $repeaters }
 # no buffer mends, so up to two more rounds follow while slew or load misses
 # remain with the test ports free, as the sign-off check reads them. Each
 # routes the nets with such a way again from scratch.
+# The sign-off extraction read a port's slew 23 ps above the flow's in
+# release 1.3 (0.773 ns against a limit of 0.75), so a worst slew within
+# 0.04 ns of its limit counts as a miss too.
 proc electrical_misses {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    with_output_to_variable worst { report_check_types -max_slew }
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     set count 0
     foreach line [split $text "\n"] {
         if {[regexp {\s(-[0-9.]+)\s+\(VIOLATED\)} $line -> slack] && $slack < -0.01} { incr count }
+    }
+    if {$count == 0} {
+        if {![regexp {\s(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $worst -> slack]} {
+            error "antenna: no slew slack in: $worst"
+        }
+        if {$slack < 0.04} { incr count }
     }
     return $count
 }
@@ -145,6 +155,27 @@ proc delay_cells_to_trim {hold_floor} {
     return $cells
 }
 
+# A small buffer that drives an output port over the slew limit is sized up.
+# Release 1.3 left a buf_1 from slew repair on 70 um of wire to
+# pt_out_data[251] (0.80 ns against 0.75), which repair_design kept.
+proc weak_port_drivers {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set bterm [$::block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(clk)?buf_[12]$} [[$inst getMaster] getName]]} { lappend drivers $inst }
+        }
+    }
+    return $drivers
+}
+
 set trim_hold_floor 0.6
 set trim_buffer     sky130_fd_sc_hd__buf_2
 set trimmed         0
@@ -158,8 +189,10 @@ while {1} {
         puts "antenna: $misses slew and load misses, setup missed $late, after round [expr {$round - 1}]"
         if {($misses == 0 && !$late) || $round > $rounds + 2} break
         set trim [delay_cells_to_trim $trim_hold_floor]
+        set weak [weak_port_drivers]
     } else {
         set trim {}
+        set weak {}
     }
     remove_fillers
     global_route -start_incremental
@@ -167,6 +200,10 @@ while {1} {
         set detours [detoured_nets]
         puts "antenna: [llength $detours] nets routed again: [lmap net $detours {$net getName}]"
         foreach net $detours { odb::dbWire_destroy [$net getWire] }
+        foreach inst $weak {
+            puts "antenna: port driver [$inst getName] ([[$inst getMaster] getName]) becomes sky130_fd_sc_hd__buf_4"
+            replace_cell [$inst getName] sky130_fd_sc_hd__buf_4
+        }
         foreach inst $trim {
             puts "antenna: delay cell [$inst getName] ([[$inst getMaster] getName]) becomes $trim_buffer"
             replace_cell [$inst getName] $trim_buffer

@@ -90,6 +90,8 @@ foreach port_name [split $env(CLOCK_PORTS)] {
                 }
                 continue
             }
+            # Antenna diodes on a clock net are loads, not sinks
+            if {[string match *__diode_* [$master getName]]} continue
             set value [arrival_ns $iterm]
             if {$value eq ""} { incr untimed; continue }
             lappend all $value
