@@ -190,6 +190,27 @@ The block's trees are the tree builder's, from each clock pin. A planned
 trunk for core_clk was tried and not taken (*Cavaillon-PCV specification*,
 section 9.1).
 
+The main branch after release 1.2 gates core_clk in the RTL; it is not
+released. 114 clock gates (sdlclkp cells, test enable scan_en, so that shift
+opens every gate) clock 9,405 of the 11,841 registers. Their enables are the
+valid of the data that each pipeline stage loads, or the block's own load
+enables (*Cavaillon-PCV specification*, section 9.2, which lists them by
+unit). The table gives the sign-off command's arrival at the core_clk
+register clock pins of the gated layout (signoff_23, route_32), func mode,
+beside release 1.2's (signoff_17).
+
+======= ============================= =============================
+Corner  Release 1.2 min / mean / max  Gated min / mean / max
+======= ============================= =============================
+ss      5.343 / 5.676 / 5.876 ns      4.495 / 4.744 / 4.960 ns
+tt      2.957 / 3.138 / 3.228 ns      2.485 / 2.615 / 2.727 ns
+ff      1.944 / 2.067 / 2.121 ns      1.641 / 1.728 / 1.805 ns
+======= ============================= =============================
+
+Power by group before and after gating is in ``runs/release_1_3.rst``,
+section 3: 335.3 mW against 374.8 mW at tt on the workload (signoff_21), the
+registers 33.3 mW against 62.0 mW.
+
 5. Resets
 =========
 

@@ -163,6 +163,11 @@ signoff_15                sign-off   +0.22    0         +0.12   n/a        n/a  
 signoff_16                sign-off   +0.22    0         +0.12   n/a        n/a    n/a        `release_1_2.rst`_
 signoff_17                sign-off   +0.22    0         +0.12   n/a        0      0.939      `release_1_2.rst`_
 signoff_18                sign-off   +0.21    0         +0.12   n/a        0      0.941      `release_1_2.rst`_
+route_30                  routed     +0.15    0         +0.13   14,365     0      n/a        `release_1_3.rst`_
+signoff_19                sign-off   -0.05    -0.05     +0.12   n/a        n/a    n/a        `release_1_3.rst`_
+signoff_21                sign-off   +0.24    0         +0.12   n/a        n/a    n/a        `release_1_3.rst`_
+route_31                  routed     n/a      n/a       n/a     23,207     704    n/a        `release_1_3.rst`_
+signoff_23                sign-off   +0.24    0         +0.12   n/a        n/a    n/a        `release_1_3.rst`_
 ========================= ========== ======== ========= ======= ========== ====== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -191,6 +196,7 @@ flow on place_66.
 .. _release_1_1.rst: release_1_1.rst
 .. _cts_24.rst: cts_24.rst
 .. _release_1_2.rst: release_1_2.rst
+.. _release_1_3.rst: release_1_3.rst
 .. _route_01.rst: route_01.rst
 .. _place_12.rst: place_12.rst
 .. _route_05.rst: route_05.rst
