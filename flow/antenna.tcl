@@ -220,6 +220,23 @@ while {1} {
     detailed_route -output_drc $out/drc_repair$round.rpt -verbose 1
 }
 set extra_rounds [expr {max(0, $round - 1 - $rounds)}]
+
+# Slew repair can end a port's net on a small buffer of its own, so the
+# last drivers of ports over the limit are sized up on the routed wires.
+set weak [weak_port_drivers]
+if {[llength $weak]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach inst $weak {
+        puts "antenna: last port driver [$inst getName] ([[$inst getMaster] getName]) becomes sky130_fd_sc_hd__buf_4"
+        replace_cell [$inst getName] sky130_fd_sc_hd__buf_4
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc_ports.rpt -verbose 1
+    extract_corner_wires $out
+}
 if {[llength $repeaters]} { unset_dont_touch $repeaters }
 remove_fillers
 filler_placement $fill_cells
