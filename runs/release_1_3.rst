@@ -1,6 +1,6 @@
-===========================================================================
-Release 1.3 candidate: clock gating (route_30 to route_33, signoff_19 to 23)
-===========================================================================
+==============================================================================
+Release 1.3 candidate: clock gating (route_30 to route_33, signoff_19 to 25)
+==============================================================================
 
 Release 1.3 was not made. The gated design was built and judged in the
 working build, stage by stage, and the layout was being closed when the
@@ -70,7 +70,11 @@ signoff_22  slack, clocks, electrical, power, crossings, equiv, rtl      crossin
 signoff_23  the same and gatesim, after the fix                          equiv, crossings, slack, gatesim,
                                                                          power pass; electrical fails
                                                                          (pt_out_data[251], 0.773 ns)
-route_33    antenna stage with the port driver sizing                    running when the session ended
+route_33    antenna stage with the port driver sizing                    flow setup +0.145 ns, no slew or
+                                                                         load miss, 0 router violations
+signoff_24  slack, electrical on route_33                                both pass: setup +0.236, hold
+                                                                         +0.123 ns
+signoff_25  clocks, crossings, equiv, rtl, power on route_33             see section 5
 =========== ============================================================ ==================================
 
 signoff_19's miss was a pass-through input whose port buffer hold repair had
@@ -85,7 +89,9 @@ routed the violating nets again left 665 and 997. The stitch was put back,
 which repeats route_30 exactly, and the chain end is moved on the routed
 level. signoff_23's electrical miss is a buf_1 that slew repair put on the
 last 70 um to an output port; the flow read 0.79 ns there and its repair
-kept the cell.
+kept the cell. The antenna stage now sizes up such a driver on the routed
+wires after its repair rounds (route_33), and signoff_24 passes slack and
+electrical there.
 
 3. Power and area
 =================
@@ -143,8 +149,9 @@ enable is four gates deep), above the plan's 1.5 ns for register enables.
 5. Not run or left open
 =======================
 
-* route_33 was still running when the session ended. Its electrical fix
-  (sizing the last port driver) was not seen to pass sign-off.
+* route_33 is the last gated layout. Slack and electrical pass on it
+  (signoff_24); signoff_25 ran its clocks, crossings, equivalence, register
+  and power checks (result below, if it ended before the session did).
 * No whole sign-off run with ``--record`` was made on the gated layout, so
   DRC, LVS, antennas, IR drop, the lock and the remaining checks of both
   revisions were not run on it. runs/signoff.csv still holds release 1.2's
