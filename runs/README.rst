@@ -170,6 +170,7 @@ route_31                  routed     n/a      n/a       n/a     23,207     704  
 signoff_23                sign-off   +0.24    0         +0.12   n/a        n/a    n/a        `release_1_3.rst`_
 route_33                  routed     +0.15    0         +0.13   14,365     0      n/a        `release_1_3.rst`_
 signoff_24                sign-off   +0.24    0         +0.12   n/a        n/a    n/a        `release_1_3.rst`_
+signoff_25                sign-off   n/a      n/a       n/a     n/a        n/a    n/a        `release_1_3.rst`_
 ========================= ========== ======== ========= ======= ========== ====== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).

@@ -74,7 +74,9 @@ route_33    antenna stage with the port driver sizing                    flow se
                                                                          load miss, 0 router violations
 signoff_24  slack, electrical on route_33                                both pass: setup +0.236, hold
                                                                          +0.123 ns
-signoff_25  clocks, crossings, equiv, rtl, power on route_33             see section 5
+signoff_25  clocks, crossings, equiv, rtl, power on route_33             clocks, crossings, equiv, power
+                                                                         pass (335.32 mW); rtl cannot
+                                                                         read the RTL (section 5)
 =========== ============================================================ ==================================
 
 signoff_19's miss was a pass-through input whose port buffer hold repair had
@@ -150,8 +152,16 @@ enable is four gates deep), above the plan's 1.5 ns for register enables.
 =======================
 
 * route_33 is the last gated layout. Slack and electrical pass on it
-  (signoff_24); signoff_25 ran its clocks, crossings, equivalence, register
-  and power checks (result below, if it ended before the session did).
+  (signoff_24), and clocks, crossings, equivalence and power pass
+  (signoff_25).
+* The sign-off rtl check fails on the gated RTL (signoff_25): its reader
+  keeps the CORDICs' stage_value and stage_tag arrays, which are now written
+  under one gated clock per stage, as memories with several write clocks,
+  and stops with "these cells are in no Liberty file and no [[macro]]:
+  $mem_v2". A Yosys mem2reg attribute on the arrays did not change that. The
+  fix is a register of its own for each stage in the RTL, which renames those
+  registers and needs a new synthesis and layout; it was not made. The row
+  rtl_cordic_arrays in signoff/pending holds it.
 * No whole sign-off run with ``--record`` was made on the gated layout, so
   DRC, LVS, antennas, IR drop, the lock and the remaining checks of both
   revisions were not run on it. runs/signoff.csv still holds release 1.2's
