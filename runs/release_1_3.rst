@@ -168,9 +168,12 @@ enable is four gates deep), above the plan's 1.5 ns for register enables.
   figures.
 * The ECO revision was laid out on route_30 and route_32 (``make eco-synth
   eco-layout eco-finish``, exit 0), but neither layout had its sign-off run.
-* ``make layout-checks`` on route_32 was stopped before its end. On route_30
-  its scan shift passed all 16 chains through every gate and its check
-  failed the chain end, which led to the fix above.
+* ``make layout-checks`` was not run to its end on route_33. Its scan shift
+  check was run there alone and passes: 11,841 scan flops on 16 chains,
+  chain 15 ending on u_bridge.u_status_sync.stage2[1], all 114 gates opened
+  by scan_en, every chain flushed. On route_30 the same check had failed the
+  chain end, which led to the fix above. ``make gate-count`` passes against
+  the table in tests/cases.
 * The transform unit bench (``make unit``) stops on an assertion of the SRAM
   wrapper that fires at 5 ns, before reset, on unknown inputs. It does so on
   release 1.2's RTL as well, and stands as a listed miss.
