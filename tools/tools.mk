@@ -50,6 +50,12 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # starts, and a route that closes ends at once (tools/logs/routing.rst)
 DETAILED_ROUTE_ARGS := -droute_time_limit 5400
 
+# laypnr's own hold repair argument, passed to flow/cts.tcl, flow/route.tcl and
+# flow/antenna.tcl: without it the repair also pads ends that already meet
+# the hold margin, and on route_39's detailed route it added 1,498 hold cells
+# where 12 ends missed the margin (11 cells with it)
+HOLD_REPAIR_ARGS := -hold_missed_only
+
 # The same with a thread count of its own, for report sessions that run side
 # by side: $(call PNR_WITH,N)
 PNR_WITH = laypnr -threads $(1) -no_splash -exit
