@@ -78,7 +78,8 @@ FLOW_ENV = THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF
            FUNC_SDC=$(FUNC_SDC)
 
 # Stages behind the clock tree load both corners
-CORNER_ENV = $(FLOW_ENV) CELL_LIB_FAST=$(CELL_LIB_FAST) RCX_RULES=$(RCX_RULES) RCX_RULES_FAST=$(RCX_RULES_FAST)
+CORNER_ENV = $(FLOW_ENV) CELL_LIB_FAST=$(CELL_LIB_FAST) RCX_RULES=$(RCX_RULES) RCX_RULES_FAST=$(RCX_RULES_FAST) \
+             HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
 
 # ==============================================================================
 # Synthesis
@@ -135,13 +136,13 @@ $(PLACED): $(PLACE_DIR)/inputs.sha
 # Clock tree: scan enable tree, clock trees, repair at both corners
 # ==============================================================================
 
-CTS_TCL := flow/cts.tcl flow/views.tcl flow/settings.tcl
+CTS_TCL := flow/cts.tcl flow/scan_order.tcl flow/scan_ends.tcl flow/views.tcl flow/settings.tcl
 
 $(CTS_DIR)/inputs.sha: $(PLACED) FORCE
-	$(call write_stamp,$(PLACED) $(CTS_TCL) $(SDC_FILES),THREADS=$(THREADS) RCX=$(RCX_RULES))
+	$(call write_stamp,$(PLACED) $(PLACE_DIR)/scan_chains.txt $(CTS_TCL) $(SDC_FILES),THREADS=$(THREADS) RCX=$(RCX_RULES) HOLD=$(HOLD_REPAIR_ARGS))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
-	env $(CORNER_ENV) PLACED_DB=$(PLACED) STAGE_DIR=$(CTS_DIR) \
+	env $(CORNER_ENV) PLACED_DB=$(PLACED) STAGE_DIR=$(CTS_DIR) SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
 	    $(PNR) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null
 	@cat $(CTS_DIR)/summary.rpt
 
@@ -155,7 +156,7 @@ ROUTE_TCL := flow/route.tcl flow/congestion.tcl flow/repair.tcl flow/views.tcl f
 OVERFLOW_LIMIT ?=
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
-	$(call write_stamp,$(CTS_DB) $(ROUTE_TCL) $(SDC_FILES),THREADS=$(THREADS) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) RCX=$(RCX_RULES) $(RCX_RULES_FAST) ROUTER=$(DETAILED_ROUTE_ARGS))
+	$(call write_stamp,$(CTS_DB) $(ROUTE_TCL) $(SDC_FILES),THREADS=$(THREADS) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) RCX=$(RCX_RULES) $(RCX_RULES_FAST) ROUTER=$(DETAILED_ROUTE_ARGS) HOLD=$(HOLD_REPAIR_ARGS))
 
 $(ROUTED): $(ROUTE_DIR)/inputs.sha
 	env $(CORNER_ENV) CTS_DB=$(CTS_DB) STAGE_DIR=$(ROUTE_DIR) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) \
@@ -170,14 +171,14 @@ $(ROUTED): $(ROUTE_DIR)/inputs.sha
 ANTENNA_TCL := flow/antenna.tcl flow/antenna_check.tcl flow/repair.tcl flow/views.tcl flow/settings.tcl flow/scan_ends.tcl
 
 $(ANTENNA_DIR)/inputs.sha: $(ROUTED) FORCE
-	$(call write_stamp,$(ROUTED) $(ANTENNA_TCL) $(SDC_FILES),THREADS=$(THREADS) CHECK=$(CHECK_TECH_LEF) $(CHECK_CELL_LEF) RCX=$(RCX_RULES))
+	$(call write_stamp,$(ROUTED) $(ANTENNA_TCL) $(SDC_FILES),THREADS=$(THREADS) CHECK=$(CHECK_TECH_LEF) $(CHECK_CELL_LEF) RCX=$(RCX_RULES) HOLD=$(HOLD_REPAIR_ARGS))
 
 $(LAID_OUT): $(ANTENNA_DIR)/inputs.sha
 	env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$(ROUTED) \
 	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt \
 	    $(CHECKER) -log $(ANTENNA_DIR)/check.log flow/antenna_check.tcl > /dev/null
 	env $(CORNER_ENV) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb STAGE_DIR=$(ANTENNA_DIR) \
-	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt SCAN_CHAINS=$(CTS_DIR)/scan_chains.txt \
 	    $(PNR) -log $(ANTENNA_DIR)/antenna.log flow/antenna.tcl > /dev/null
 	env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$@ \
 	    ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \
@@ -186,7 +187,7 @@ $(LAID_OUT): $(ANTENNA_DIR)/inputs.sha
 	@# repeater in a second pass, without repair.
 	if grep -q VIOLATED $(ANTENNA_DIR)/antenna.rpt; then \
 	    env $(CORNER_ENV) ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb STAGE_DIR=$(ANTENNA_DIR) REPAIR_ROUNDS=0 \
-	        ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	        ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt SCAN_CHAINS=$(CTS_DIR)/scan_chains.txt \
 	        $(PNR) -log $(ANTENNA_DIR)/antenna_pass2.log flow/antenna.tcl > /dev/null && \
 	    env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$@ \
 	        ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \
@@ -375,6 +376,24 @@ repair-count: $(LAID_OUT)
 	env DBS="$(REPAIR_STAGES)" OUT=$(FLOW_DIR)/repair_count.rpt \
 	    $(call PNR_WITH,2) -log $(FLOW_DIR)/repair_count.log scripts/repair_count.tcl > /dev/null
 	@cat $(FLOW_DIR)/repair_count.rpt
+
+# Hold cells by the launch and capture branches of the path that each one
+# delays, at the fast corner in the functional mode, on the sign-off run's
+# extraction where there is one; clock cells above and below each gate
+HOLD_DIR  := $(FLOW_DIR)/hold
+HOLD_SPEF ?= $(firstword $(wildcard build/signoff/full/parasitics/ff_n40C_1v95.spef) $(ANTENNA_DIR)/fast.spef)
+HOLD_STAGES = tree=$(CTS_DIR)/cts.def global_route=$(ROUTE_DIR)/1_global.def \
+              route_repaired=$(ROUTE_DIR)/3_repaired.def final=$(ANTENNA_DIR)/$(TOP).def
+
+.PHONY: hold-classes
+hold-classes: $(LAID_OUT)
+	@mkdir -p $(HOLD_DIR)
+	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" SRAM_LIBS="$(VIEW_LIBS)" \
+	    CELL_LIB=$(CELL_LIB_FAST) DB=$(ANTENNA_DIR)/$(TOP).odb SPEF=$(HOLD_SPEF) MODE=func MODE_SDC=$(FUNC_SDC) \
+	    OUT=$(HOLD_DIR) $(call PNR_WITH,2) -log $(HOLD_DIR)/func.log scripts/hold_classes.tcl > /dev/null
+	python3 scripts/hold_classes.py --cells $(HOLD_DIR)/hold_cells.tsv --endpoints $(HOLD_DIR)/endpoints_func.tsv \
+	    --gates $(HOLD_DIR)/gates.tsv $(addprefix --stage ,$(HOLD_STAGES)) \
+	    --title "hold cells of $(ANTENNA_DIR)/$(TOP).odb at ff, func, $(HOLD_SPEF)" | tee $(HOLD_DIR)/classes.rpt
 
 clean_flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)

@@ -166,7 +166,7 @@ eco-layout: $(ECO_NETLIST) $(ROUTED_DB) $(VIEW_LIBS) $(VIEW_LEFS)
 	    $(CHECKER) -log $(ECO_ANTENNA)/check.log flow/antenna_check.tcl > /dev/null
 	if grep -q VIOLATED $(ECO_ANTENNA)/eco_antenna.rpt; then \
 	    env $(CORNER_ENV) ROUTED_DB=$(ECO_LAYOUT)/eco.odb STAGE_DIR=$(ECO_ANTENNA) REPAIR_ROUNDS=0 \
-	        ANTENNA_REPORT=$(ECO_ANTENNA)/eco_antenna.rpt SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	        ANTENNA_REPORT=$(ECO_ANTENNA)/eco_antenna.rpt SCAN_CHAINS=$(CTS_DIR)/scan_chains.txt \
 	        $(PNR) -log $(ECO_ANTENNA)/antenna.log flow/antenna.tcl > /dev/null && \
 	    cp $(ECO_ANTENNA)/$(TOP).odb $(ECO_LAYOUT)/eco.odb && \
 	    cp $(ECO_ANTENNA)/$(TOP).def $(ECO_LAYOUT)/eco.def && \

@@ -212,7 +212,7 @@ while {1} {
     }
     repair_electrical $final_slew_margin $final_cap_margin
     repair_timing -setup -skip_pin_swap -setup_margin $final_setup_margin
-    repair_timing -hold -hold_margin $hold_repair_margin
+    repair_timing -hold -hold_margin $final_hold_margin {*}$::hold_repair_args
     repair_electrical $final_slew_margin $final_cap_margin
     detailed_placement
     check_placement -verbose

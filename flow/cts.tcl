@@ -83,6 +83,14 @@ proc pull_clock_cells_into_regions {region_names} {
 }
 pull_clock_cells_into_regions $clock_pull_regions
 detailed_placement
+
+# ==============================================================================
+# Scan chains by clock leaf
+# ==============================================================================
+
+source flow/scan_order.tcl
+set dbu [$block getDbUnitsPerMicron]
+order_scan_chains $env(SCAN_CHAINS) $out/scan_order.rpt $out/scan_chains.txt
 save_stage $out 1_tree
 
 # Port budgets count from the mean arrival of the built tree, so the
@@ -97,7 +105,7 @@ read_sdc $env(FUNC_SDC)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_timing -hold -hold_margin $hold_repair_margin {*}$hold_repair_args
 repair_design
 
 # The functional mode holds the scan paths still, so hold repair never sees

@@ -96,7 +96,7 @@ if {$total_overflow > $overflow_limit} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_timing -hold -hold_margin $hold_repair_margin {*}$hold_repair_args
 detailed_placement
 global_route -end_incremental
 
@@ -132,7 +132,7 @@ extract_corner_wires $out
 global_route -start_incremental
 repair_design -case_ports -slew_margin $final_slew_margin -cap_margin $final_cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $final_setup_margin
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_timing -hold -hold_margin $final_hold_margin {*}$hold_repair_args
 
 # Hold cells at the pass-through inputs drove their flops with slews over the
 # limit, so slew and load are repaired once more after them.

@@ -154,6 +154,10 @@ set clock_cluster_size   24
 set clock_cluster_diameter 60
 set clock_sink_slew      0.22
 set hold_repair_margin   0.10
+# The sign-off extraction reads hold about 15 ps below the flow's own on the
+# routed level (release 1.3: +0.113 against +0.128 ns), so the repairs on
+# extracted wires aim higher
+set final_hold_margin    0.125
 set final_setup_margin   0.15
 set final_slew_margin    10
 set final_cap_margin     10

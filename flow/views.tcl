@@ -25,6 +25,11 @@ if {[info exists env(CELL_LIB_FAST)]} {
 # beside some neighbours.
 set_dont_use $::dont_use_cells
 
+# Arguments of the hold repair that are the place-and-route tool's own
+# (tools/tools.mk)
+set hold_repair_args {}
+if {[info exists env(HOLD_REPAIR_ARGS)]} { set hold_repair_args $env(HOLD_REPAIR_ARGS) }
+
 proc read_wire_values {} {
     source $::env(RC_SETTINGS)
 }
