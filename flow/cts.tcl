@@ -85,11 +85,103 @@ pull_clock_cells_into_regions $clock_pull_regions
 detailed_placement
 
 # ==============================================================================
+# SRAM clock pins on their capture registers' leaves
+# ==============================================================================
+
+# A macro holds dout only until its next rising edge, and its read arcs start
+# at the falling edge, so no timing check sees a capture register clocked
+# after the macro. The tree builder balances the macro pins as sinks of their
+# own, up to 0.29 ns before the capture registers at ff, so each clock pin
+# moves to the leaf net of its port's latest capture register at ss.
+proc capture_leaves {macro port} {
+    set leaves [dict create]
+    foreach iterm [$macro getITerms] {
+        if {![string match "dout${port}*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        # Through the hold multiplexer and buffers, at most three cells deep
+        set nets [list [list [$iterm getNet] 0]]
+        while {[llength $nets]} {
+            lassign [lindex $nets 0] net depth
+            set nets [lrange $nets 1 end]
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set inst [$load getInst]
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    if {[[$load getMTerm] getName] eq "D"} {
+                        set clock_iterm [$inst findITerm CLK]
+                        set arrival [sta::Pin_arrival [get_pins [string map {\\ {}} [$clock_iterm getName]]] rise max]
+                        set leaf [[$clock_iterm getNet] getName]
+                        lassign [expr {[dict exists $leaves $leaf] ? [dict get $leaves $leaf] : {0 0.0}}] count latest
+                        dict set leaves $leaf [list [expr {$count + 1}] [expr {max($latest, $arrival)}]]
+                    }
+                } elseif {$depth < 3 && ![[$inst getMaster] isBlock]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [list [$output getNet] [expr {$depth + 1}]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sram_leaves [open $out/sram_leaves.rpt w]
+puts $sram_leaves "clock pins and the latest capture register's leaf, arrivals at ss on placement estimates (ns)"
+puts $sram_leaves [format "%-28s %-5s %9s %9s %9s %9s  %s" macro port captures "on leaf" "pin" "capture" leaf]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach macro $macros {
+    foreach port {0 1} {
+        set leaves [capture_leaves $macro $port]
+        if {![dict size $leaves]} continue
+        set best ""
+        set total 0
+        dict for {name entry} $leaves {
+            incr total [lindex $entry 0]
+            if {$best eq "" || [lindex $entry 1] > [lindex [dict get $leaves $best] 1]} { set best $name }
+        }
+        set clock_pin [$macro findITerm clk$port]
+        set pin_arrival [sta::Pin_arrival [get_pins [string map {\\ {}} [$clock_pin getName]]] rise max]
+        set old_net [$clock_pin getNet]
+        if {[$old_net getName] ne $best} {
+            $clock_pin disconnect
+            $clock_pin connect [$block findNet $best]
+            # A leaf buffer left without loads goes
+            set loads 0
+            foreach iterm [$old_net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+            if {$loads == 0 && ![llength [$old_net getBTerms]]} {
+                foreach iterm [$old_net getITerms] {
+                    set driver [$iterm getInst]
+                    set input [$driver findITerm A]
+                    if {$input ne "NULL"} { $input disconnect }
+                    odb::dbInst_destroy $driver
+                }
+                odb::dbNet_destroy $old_net
+            }
+        }
+        # The macro pin may lie far from the leaf buffer, so it gets a buffer
+        # of its own beside it, which also clocks the macro after its
+        # capture registers
+        set box [$clock_pin getBBox]
+        insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [string map {\\ {}} [$clock_pin getName]]] \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name clkbuf_sram -net_name clknet_sram
+        lassign [dict get $leaves $best] count latest
+        puts $sram_leaves [format "%-28s %-5s %9d %9d %9.3f %9.3f  %s" [$macro getName] clk$port $total $count \
+            [expr {$pin_arrival * 1e9}] [expr {$latest * 1e9}] $best]
+    }
+}
+close $sram_leaves
+detailed_placement
+
+# ==============================================================================
 # Scan chains by clock leaf
 # ==============================================================================
 
 source flow/scan_order.tcl
-set dbu [$block getDbUnitsPerMicron]
 order_scan_chains $env(SCAN_CHAINS) $out/scan_order.rpt $out/scan_chains.txt
 save_stage $out 1_tree
 

@@ -59,6 +59,15 @@ proc keep_met4_off_edge_pins {width} {
 }
 keep_met4_off_edge_pins 2.0
 
+proc count_markers {file} {
+    set count 0
+    if {![file exists $file]} { return $count }
+    set handle [open $file]
+    while {[gets $handle line] >= 0} { if {[string match "violation type*" $line]} { incr count } }
+    close $handle
+    return $count
+}
+
 # Setup is at the slow corner and hold at the fast corner.
 proc write_summary {} {
     set summary [open $::out/summary.rpt w]
@@ -140,6 +149,12 @@ repair_design -case_ports -slew_margin $final_slew_margin -cap_margin $final_cap
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/drc_repair.rpt -verbose 1 {*}$detailed_route_args
+
+# A call that ends with violations left goes on from its wires in a further
+# call (three shorts at u_bank6's port 0 corner on route_44)
+for {set call 1} {$call <= 2 && [count_markers $out/drc_repair.rpt] > 0} {incr call} {
+    detailed_route -output_drc $out/drc_repair.rpt -verbose 1 {*}$detailed_route_args
+}
 save_stage $out 3_repaired
 
 # ==============================================================================
@@ -157,15 +172,6 @@ write_verilog $out/pcv_top.v
 # ==============================================================================
 # Reports
 # ==============================================================================
-
-proc count_markers {file} {
-    set count 0
-    if {![file exists $file]} { return $count }
-    set handle [open $file]
-    while {[gets $handle line] >= 0} { if {[string match "violation type*" $line]} { incr count } }
-    close $handle
-    return $count
-}
 
 check_antennas -report_file $out/antenna.rpt
 detailed_route -check_only -output_drc $out/drc_final.rpt

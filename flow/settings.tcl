@@ -148,16 +148,17 @@ set clock_max_skew       0.40
 # these regions join it and stand at the middle of their loads.
 set clock_pull_regions   {pass_west pass_east}
 set clock_cluster_size   24
+set sram_clock_buffer    sky130_fd_sc_hd__clkbuf_8
 # Clock pins must see at most 150 ps at the typical corner. The tree is built
 # at the slow corner, about 1.5 times slower, and leaves of short span keep
 # the wire behind each leaf buffer short.
 set clock_cluster_diameter 60
 set clock_sink_slew      0.22
 set hold_repair_margin   0.10
-# The sign-off extraction reads hold about 15 ps below the flow's own on the
-# routed level (release 1.3: +0.113 against +0.128 ns), so the repairs on
-# extracted wires aim higher
-set final_hold_margin    0.125
+# The sign-off extraction reads hold 13 to 15 ps below the flow's own at the
+# worst end and up to 29 ps below it at ends near the margin (release 1.3 and
+# route_41), so the repairs on extracted wires aim higher
+set final_hold_margin    0.135
 set final_setup_margin   0.15
 set final_slew_margin    10
 set final_cap_margin     10
