@@ -162,10 +162,13 @@ foreach macro $macros {
                 odb::dbNet_destroy $old_net
             }
         }
-        # The macro pin may lie far from the leaf buffer, so it gets a buffer
-        # of its own beside it, which also clocks the macro after its
-        # capture registers
-        set box [$clock_pin getBBox]
+        # The macro pin may lie far from the leaf buffer, so a buffer of its
+        # own beside the leaf buffer drives the way to it; the leaf's wire to
+        # its registers stays as it was. The buffer also clocks the macro
+        # after its capture registers.
+        foreach iterm [[$block findNet $best] getITerms] {
+            if {[$iterm isOutputSignal]} { set box [[$iterm getInst] getBBox] }
+        }
         insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [string map {\\ {}} [$clock_pin getName]]] \
             -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
             -buffer_name clkbuf_sram -net_name clknet_sram
