@@ -163,12 +163,15 @@ foreach macro $macros {
             }
         }
         # The macro pin may lie far from the leaf buffer, so a buffer of its
-        # own beside the leaf buffer drives the way to it; the leaf's wire to
-        # its registers stays as it was. The buffer also clocks the macro
-        # after its capture registers.
+        # own beside the leaf buffer, on the leaf buffer's input net, drives
+        # the way to it. The leaf's wire to its registers stays as it was,
+        # and the macro is clocked one stage deep like its registers.
         foreach iterm [[$block findNet $best] getITerms] {
-            if {[$iterm isOutputSignal]} { set box [[$iterm getInst] getBBox] }
+            if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
         }
+        set box [$leaf_buffer getBBox]
+        $clock_pin disconnect
+        $clock_pin connect [[$leaf_buffer findITerm A] getNet]
         insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [string map {\\ {}} [$clock_pin getName]]] \
             -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
             -buffer_name clkbuf_sram -net_name clknet_sram
