@@ -15,7 +15,7 @@ GROUPS = ["clock network", "registers", "SRAMs", "repair buffers", "combinationa
           "physical-only"]
 
 # Instance names that the layout gives the cells it adds
-CLOCK_PREFIXES = {"clkbuf", "clkbuf_leaf", "trunk"}
+CLOCK_PREFIXES = {"clkbuf", "clkbuf_leaf", "clkbuf_sram", "trunk"}
 REPAIR_PREFIXES = {
     "rebuffer":         "timing-driven placement and setup repair",
     "hold":             "hold repair",
