@@ -615,3 +615,116 @@ test of release 1.3 that covers it.
      - low
      - Section 10 restated.
      - None needed.
+
+7. Review of the hold and clock tree recovery
+=============================================
+
+The revised clock sections of the specification (9 to 9.3), the scan order
+after the tree and the hold repair settings were reviewed by an engineer who
+had no part in the change, against the requirements. The review timed
+route_41's final database at ff and ss in modes func and shift, on the
+flow's extraction and on one made with the sign-off command's extraction
+script from signoff_29's layout, and release 1.3's layout in the same two
+ways. The table gives each finding, its fix and the run or test of release
+1.4 that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R51
+     - The final hold margin of 0.125 ns took the 15 ps between the flow's
+       and the sign-off extraction at the worst end alone. End by end,
+       release 1.3's sign-off extraction read hold up to 79 ps below the
+       flow's, and on route_41 ends that the flow read between 0.13 and
+       0.15 ns lost up to 29 ps. An end that the repair leaves at exactly
+       0.125 ns can read 0.096 ns at sign-off. route_41 read +0.122 ns in
+       the flow and +0.109 ns on the sign-off extraction (signoff_29:
+       +0.102 ns).
+     - medium
+     - The repairs on extracted wires aim at 0.135 ns, the 0.10 ns target
+       and the worst drop near the margin (``final_hold_margin`` in
+       ``flow/settings.tcl``). The flow's extraction is not yet the
+       sign-off's own.
+     - Sign-off hold at ff in the release run's base and ECO runs, at
+       least +0.10 ns; ``make hold-classes`` on the sign-off extraction.
+   * - R52
+     - The last repair on extracted wires leaves 4 ends below its own
+       margin (+0.1218 ns against 0.125 ns on route_41), while the
+       antenna stage's summary, read with both corners loaded, reports
+       +0.126 ns.
+     - low
+     - No change to the flow. The run record gives the one-corner figure
+       of ``make hold-classes`` beside the summary.
+     - ``make hold-classes`` (bands file) against the antenna stage's
+       summary in runs/release_1_4.rst.
+   * - R53
+     - The SRAM read capture registers did not share a leaf with their
+       macro's clock pin. On route_41 none of the 576 registers behind the
+       dout pins did, and with the derates the capture clock came up to
+       0.29 ns after the macro pin at ff and 0.80 ns at ss (u_bank1 port
+       1). The macro's view has only falling-edge arcs on dout and its
+       model holds dout for a hold time that it calls arbitrary, so no
+       check sees this. Sections 9.1 and 9.2 described the plan's trunk
+       taps, which are not built. Release 1.3 had the same tree.
+     - high
+     - ``flow/cts.tcl`` gives each SRAM clock pin a clkbuf_8 of its own
+       beside the leaf buffer of its port's latest capture register at ss,
+       on that buffer's input net, once the tree stands
+       (``sram_leaves.rpt`` in the tree stage's folder). A buffer behind
+       the leaf made the SRAM pins the latest sinks (spread 0.868 ns at ss,
+       route_47), and one at the macro pin lengthened the leaf to 223 ps of
+       clock slew (route_46). The latest capture register still comes up to
+       0.25 ns after its macro at ss, against 0.45 ns in release 1.3, which
+       stays open. Sections 9.1 and 9.2 restated. A derived macro view with
+       a rising-edge arc on dout, which would make the lag a timed check,
+       is not written.
+     - ``make layout-checks`` SRAM clock report: each macro clock pin's
+       arrival against its capture registers' earliest and latest at ss
+       on the laid-out level.
+   * - R54
+     - Shift hops across branches hold at ff in both modes (worst hop
+       +0.126 ns in the flow, +0.114 ns on the sign-off extraction), and
+       the cause stands. Section 9.3 left out the early derate on the data
+       path, so a hold cell buys back only 95% of its delay. The scan
+       order counts a change of gate only, so 74 hops on one branch whose
+       clock paths part more than 1 ns above them are not counted.
+     - low
+     - Section 9.3 states the data path's derate. The hops on one branch
+       stay as they are.
+     - Sign-off hold in mode shift in the release run.
+   * - R55
+     - The flow never times hold in mode shift, where the scan ports have
+       hold checks. On route_41 scan_out[9] reads +0.123 ns at ff, below
+       the margin that every other end is held to; release 1.3's sign-off
+       read shift hold at ff as +0.123 ns.
+     - low
+     - No change. Sign-off times shift at every corner.
+     - Sign-off slack in mode shift in the release run.
+   * - R56
+     - The chain list that the ECO's antenna stage reads is written once,
+       after the tree, and not again when the antenna stage moves a chain
+       end or an ECO adds a flop. A later ECO with a flop on a chain whose
+       listed end is a synchronizer first stage would lose that flop from
+       its chain in the chain end pass. The ECO script repairs no hold and
+       does not stop on hold, although its cells sit between stage 3 and
+       stage 4, which stand behind different gates.
+     - medium
+     - No change in this release. The ECO of this revision adds no flop,
+       and route_41's 11,825 listed hops all match its netlist.
+     - ``make eco-scan`` (scan shift through the ECO layout) and the ECO
+       revision's whole sign-off run with hold, both in ``make signoff``.
+   * - R57
+     - Counts in the revised sections were wrong or not backed by a run:
+       11,710 shift hops for 11,825, 11,693 register clock pins for
+       11,697, a run record that did not exist, and placeholders in the
+       plan table.
+     - low
+     - Counts corrected, run record runs/release_1_4.rst written, the
+       plan table filled from the release run.
+     - None needed.

@@ -547,8 +547,7 @@ and one on apb_clk.
 ----------------------
 
 core_clk enters at the middle of the south edge (x = 1,445 um) and reaches
-11,723 sinks: 11,693 register clock pins, 528 of them behind the two
-pass-through clock gates, and the 30 SRAM clock pins. Their centre of mass lies
+11,727 sinks: 11,697 register clock pins and the 30 SRAM clock pins. Their centre of mass lies
 at (1,599, 1,096) um, in the centre column at the height of the lane band, and
 the farthest sinks lie in the corners of the north macro row, 3.5 mm from the
 pin along x plus y. The pin faces u_refspec2, so every way from it to the
@@ -611,6 +610,15 @@ in front of a tap is reached after 2.8 to 3.8 ns (seven cells of 0.28 to
 (the gate and a tree of 264 registers). The trials, their figures and the
 review of the plan are in the run record cts_24 and in *Cavaillon-PCV design
 review*, section 5.
+
+The tree builder takes the SRAM clock pins as sinks of their own. Once the
+tree stands, ``flow/cts.tcl`` gives each SRAM clock pin a clkbuf_8 of its
+own beside the leaf buffer of its port's latest read capture register at ss,
+on that leaf buffer's input net, so that the macro is clocked one stage deep
+like its capture registers. On the laid-out level the latest capture
+register still comes up to 0.25 ns after its macro at ss (u_record0 port 0),
+against 0.45 ns in release 1.3, and no timing check sees this
+(*Cavaillon-PCV design review*, section 7, R53).
 
 9.2 Clock gating
 ----------------
@@ -676,10 +684,12 @@ The sequencer stays on the free clock. Its registers hold addresses, counts
 and valid bits with an asynchronous reset, and its issue valid is low in only
 18.8% of the cycles. The register interface and the bridge are on apb_clk or
 cross between the clocks, and their few registers are not worth a gate. The
-SRAM read capture registers stay in the leaves of their macro's clock pin,
-because the macro holds dout only until its next rising edge and no timing
-check would see a gate's delay in their clock (*Cavaillon-PCV design
-review*, section 6, R46). The read crossbar gained four read-valid flops for
+SRAM read capture registers stay on the free clock, because the macro
+holds dout only until its next rising edge and no timing check would see a
+gate's delay in their clock (*Cavaillon-PCV design review*, section 6, R46).
+In release 1.3 the tree builder still clocked them up to 0.29 ns after their
+macro at ff (R53), and from release 1.4 each macro clock pin is driven
+beside the leaf of its port's latest capture register (section 9.1). The read crossbar gained four read-valid flops for
 its gates, so the built netlist holds 11,841 registers.
 
 The plan's figures, which release 1.3 is judged against, follow beside what
@@ -713,6 +723,102 @@ core_clk latency at ss, tt, ff (latest sink)    within 0.5, 0.3 and 0.2 ns of  4
                                                 2.14 ns
 core_clk global skew at ss, tt, ff              within 0.6, 0.35 and 0.25 ns   0.663 (missed), 0.327 and
                                                                                0.200 ns
+=============================================== ============================== ==============================
+
+9.3 Hold between clock branches
+-------------------------------
+
+Hold is signed off at ff with the early derate (0.95) on the launch clock
+path and the late derate (1.05) on the capture clock path. The pessimism of
+the part that both clock paths share is removed again, so a path pays 5% of
+the nominal latency of the two branches below the point where its clock
+paths part, and the early derate takes another 5% of the launch register's
+clock-to-output delay and of the data path. core_clk reaches its registers
+after about 1.7 ns at ff. Two registers under one leaf buffer pay next to
+nothing, and two registers whose clock paths part near the root pay up to
+0.17 ns. A hold cell buys back 95% of its delay. The flow repairs hold at
+ff to a margin of 0.10 ns above the SDC's 0.05 ns of hold uncertainty.
+
+In release 1.3 each gate drives a subtree of its own (2,074 of the 2,871
+tree cells stand below the 114 gates), and the gates hang off the upper
+levels of the free tree, 7 to 10 cells below the port. Registers behind two
+different gates, or behind a gate and on the free tree, therefore share only
+the upper levels. The table classes release 1.3's hold cells by the path
+that each one delays, at ff in mode func on the sign-off extraction of
+signoff_27 (``make hold-classes``; *Release 1.4: hold and clock tree
+recovery on the gated design*, section 3). The skew is the
+nominal capture arrival less the nominal launch arrival, and the non-common
+latency is the nominal latency of both branches below the common point.
+
+==================================== ====== ====== ========== ============ ==========
+Launch and capture                   Hold   Ends   Skew (ns)  Non-common   Derate
+                                     cells                    (ns)         (ns)
+==================================== ====== ====== ========== ============ ==========
+Scan shift hop, across branches      5,265  3,036  0.003 to   2.19 to      0.110 to
+                                                   0.011      2.57         0.128
+Behind two different gates           2,140  1,184  0.005      2.34         0.117
+Free to gated, gated to free         337    214    0.001,     2.67, 2.61   0.133,
+                                                   0.022                   0.130
+Free to free                         193    124    0.022      1.99         0.100
+Input and output ports               508    347                2.23 (out)   0.112 (out)
+Same gate, into an SRAM, untimed     19     7
+Total                                8,462
+==================================== ====== ====== ========== ============ ==========
+
+The tree is balanced in the nominal (the skew is a few ps on every class),
+and the cost is the derate on the branches below the common point. The
+three causes and their fixes follow.
+
+- Hold repair padding. The place-and-route tool's hold repair also pads ends
+  that already meet the margin. On the detailed route of route_39, 12 ends
+  missed 0.10 ns and the repair added 1,498 cells. The band that it pads
+  grew with the gates: before the repair on extracted wires, 1,412 ends lay
+  between 0.10 and 0.20 ns in release 1.2 and 2,997 in release 1.3. The
+  repair now adds cells only where an end misses the margin. Each repair
+  before routing aims at 0.10 ns, and the repairs on extracted wires aim at
+  0.135 ns, since the sign-off extraction read hold up to 29 ps below the
+  flow's own at ends near the margin (*Cavaillon-PCV design review*,
+  section 7, R51).
+- Scan chains stitched before the tree. Placement stitches each chain by
+  location, and 4,979 of release 1.3's 11,825 shift hops joined flops behind
+  different gates or a gate and the free tree. Once the tree stands, each
+  chain keeps its flops, its first and its last flop and is walked leaf by
+  leaf (``flow/scan_order.tcl``). A hop to another branch is taken only when
+  no leaf of the same branch lies within 150 um more of the way. This left
+  462 hops across branches, and the chains' wire fell from 373 to 247 mm.
+- Functional paths between gates. Stage k and stage k+1 of a lane, and the
+  power and reduction stages of the measurement, stand behind different
+  gates, which the RTL fixes. With the padding gone most of these paths
+  meet the margin without a cell. The tree builder's own copies of the gates
+  (route_40, 516 copies) raised the tree's skew at ss from 374 to 487 ps and
+  did not lower the hold cells at global route (1,645 against 1,563), and
+  are not used.
+
+The plan's figures for this release follow beside those of the layout that
+release 1.4's run built (route_48 and its sign-off run signoff_37). More of
+the release run's figures are in *Cavaillon-PCV integration notes*, sections
+4 and 9.
+
+=============================================== ============================== ==============================
+Figure                                          Plan                           Built, release 1.4
+=============================================== ============================== ==============================
+Hold cells                                      at most release 1.2's 2,305    1,557 (route_48)
+Shift hops across branches                      a few hundred                  462 of 11,825
+Cell area                                       at most release 1.2's          0.953 mm2 (missed: 2,074 tree
+                                                0.939 mm2                      cells below the gates)
+Route stage setup at ss                         at or above 0                  +0.137 ns (route_48)
+Sign-off setup and hold                         +0.10 ns or better             +0.262 and +0.114 ns
+                                                                               (signoff_37)
+Flow hold at ff against sign-off                at most 15 ps better           21 ps (missed: +0.135 against
+                                                                               +0.114 ns)
+core_clk global skew at ss, tt, ff              within 0.6, 0.35 and 0.25 ns   0.607 (missed), 0.324 and
+                                                                               0.204 ns
+Clock network power at tt on the workload       at most release 1.3's          34.97 mW (signoff_37)
+                                                35.15 mW
+SRAM capture register after its macro at ss     none                           up to 0.25 ns (missed, R53)
+Enable setup slack at ss (section 9.2)          above 1.5 ns from registers    +1.320 ns (missed: the
+                                                                               reference multiplier's step
+                                                                               gate; release 1.3 +1.813 ns)
 =============================================== ============================== ==============================
 
 10. ECO provision

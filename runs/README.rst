@@ -178,6 +178,24 @@ route_38                  routed     +0.05    0         +0.13   12,182     0    
 signoff_26                sign-off   +0.20    0         +0.11   n/a        n/a    n/a        `release_1_3.rst`_
 signoff_27                sign-off   +0.20    0         +0.11   n/a        0      0.987      `release_1_3.rst`_
 signoff_28                sign-off   +0.17    0         +0.11   n/a        0      0.988      `release_1_3.rst`_
+route_39                  routed     +0.13    0         +0.13   9,988      0      n/a        `release_1_4.rst`_
+route_40                  routed     stopped  stopped   n/a     n/a        n/a    n/a        `release_1_4.rst`_
+route_41                  routed     +0.15    0         +0.13   9,939      0      0.951      `release_1_4.rst`_
+signoff_29                sign-off   +0.26    0         +0.10   n/a        n/a    n/a        `release_1_4.rst`_
+route_42                  routed     +0.06    0         +0.13   9,842      0      0.965      `release_1_4.rst`_
+route_43                  routed     stopped  stopped   +0.12   11,441     0      0.933      `release_1_4.rst`_
+route_44                  routed     stopped  stopped   n/a     n/a        3      n/a        `release_1_4.rst`_
+route_45                  routed     +0.02    0         +0.14   13,251     0      0.936      `release_1_4.rst`_
+route_46                  routed     +0.15    0         +0.14   11,725     0      0.946      `release_1_4.rst`_
+signoff_30                sign-off   +0.27    0         +0.11   n/a        n/a    n/a        `release_1_4.rst`_
+route_47                  routed     +0.15    0         +0.14   10,022     0      n/a        `release_1_4.rst`_
+signoff_33                sign-off   +0.29    0         +0.10   n/a        n/a    n/a        `release_1_4.rst`_
+signoff_34                sign-off   +0.18    0         +0.10   n/a        n/a    n/a        `release_1_4.rst`_
+route_48                  routed     +0.15    0         +0.14   9,624      0      0.953      `release_1_4.rst`_
+signoff_35                sign-off   +0.26    0         +0.11   n/a        n/a    n/a        `release_1_4.rst`_
+signoff_36                sign-off   +0.18    0         +0.11   n/a        n/a    n/a        `release_1_4.rst`_
+signoff_37                sign-off   +0.26    0         +0.11   n/a        0      0.953      `release_1_4.rst`_
+signoff_38                sign-off   +0.18    0         +0.11   n/a        0      0.955      `release_1_4.rst`_
 ========================= ========== ======== ========= ======= ========== ====== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -196,7 +214,9 @@ The trunk trials cts_24 to cts_32 and the builder's trees cts_34 and cts_35
 are timed before any repair; cts_33 and route_28 are the flow's stages on
 place_67, route_29 is release 1.2's
 flow on place_66, and route_38 is release 1.3's layout, which its release run
-rebuilt (signoff_27, signoff_28).
+rebuilt (signoff_27, signoff_28). route_39 to route_48 start from route_38's
+placement, and route_48 is release 1.4's layout, which its release run
+rebuilt (signoff_37, signoff_38).
 
 .. _synth_01.rst: synth_01.rst
 .. _place_01.rst: place_01.rst
@@ -208,6 +228,7 @@ rebuilt (signoff_27, signoff_28).
 .. _cts_24.rst: cts_24.rst
 .. _release_1_2.rst: release_1_2.rst
 .. _release_1_3.rst: release_1_3.rst
+.. _release_1_4.rst: release_1_4.rst
 .. _route_01.rst: route_01.rst
 .. _place_12.rst: place_12.rst
 .. _route_05.rst: route_05.rst
