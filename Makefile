@@ -249,6 +249,20 @@ $(HANDOFF_DIR)/pcv_top_shift.sdc: $(LAID_OUT) flow/handoff.tcl
 	env $(HANDOFF_ENV) RCX_RULES=$(RCX_RULES) VIEW_CORNER=shift CELL_LIB=$(CELL_LIB_SLOW) VIEW_SDC=$(SHIFT_SDC) \
 	    $(PNR) -log $(HANDOFF_DIR)/shift.log flow/handoff.tcl > /dev/null
 
+# The fast model once more from constraints without input drivers: it must
+# come out byte for byte the same, or the models carry the drivers' delay
+# (clock ports included) into their arcs.
+NODRV_DIR := $(FLOW_DIR)/handoff_nodrv
+
+.PHONY: views-driver-check
+views-driver-check: $(HANDOFF_DIR)/pcv_top_fast.lib
+	@mkdir -p $(NODRV_DIR)
+	env $(HANDOFF_ENV) STAGE_DIR=$(NODRV_DIR) VIEW_NO_DRIVERS=1 RCX_RULES=$(RCX_RULES_FAST) VIEW_CORNER=fast \
+	    CELL_LIB=$(CELL_LIB_FAST) VIEW_SDC=$(FUNC_SDC) \
+	    $(PNR) -log $(NODRV_DIR)/fast.log flow/handoff.tcl > /dev/null
+	cmp $(HANDOFF_DIR)/pcv_top_fast.lib $(NODRV_DIR)/pcv_top_fast.lib
+	@echo "views-driver-check: the fast model is the same without input drivers"
+
 # ==============================================================================
 # Pictures and checks
 # ==============================================================================

@@ -22,6 +22,15 @@ its own, with only that corner's cell library and the typical SRAM models
 loaded. SPEF, LEF, netlist and the func constraints come from the slow
 session. The views are listed below.
 
+The constraints give every input, the clock ports too, a buf_2 driver. A
+timing model that counted that driver into its arcs would show the top a
+clock-to-output and a hold slack that its own clock tree does not give.
+``make views-driver-check`` writes the fast model once more from the same
+database with the driver lines left out of the constraints and compares the
+two files. On release 1.4's laid-out database they came out byte for byte
+the same, so the models hold no driver delay; with one table value changed
+in the written model the check failed.
+
 ======== ================================ ======================================
 View     File                             Content
 ======== ================================ ======================================

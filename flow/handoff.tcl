@@ -18,6 +18,12 @@ foreach lib $env(SRAM_LIBS) { read_liberty $lib }
 
 read_db $env(ROUTED_DB)
 set ::clock_tree_built 1
+# VIEW_NO_DRIVERS=1 reads the constraints without their input drivers, to
+# show that the models hold no driver delay (make views-driver-check).
+if {[info exists env(VIEW_NO_DRIVERS)] && $env(VIEW_NO_DRIVERS)} {
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {}
+}
 read_sdc $env(VIEW_SDC)
 
 # The shift mode's session writes its constraints only
