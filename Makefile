@@ -55,6 +55,10 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
+# A layout stage that stops shows the end of its log and the free disk space
+# of the build, and fails.
+stage_failed = { echo "stage failed, end of $(1):"; tail -n 30 $(1); df -Ph $(FLOW_DIR)/. | tail -n 1; exit 1; }
+
 # ==============================================================================
 # Run-time SRAM views
 # ==============================================================================
@@ -115,7 +119,7 @@ $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
 $(FLOORPLAN): $(FLOORPLAN_DIR)/inputs.sha $(VIEW_LIBS) $(VIEW_LEFS)
 	env $(FLOW_ENV) NETLIST=$(NETLIST) STAGE_DIR=$(FLOORPLAN_DIR) ARRANGEMENT=$(ARRANGEMENT) DIE_AREA=$(DIE_AREA) \
 	    CORE_ASPECT=$(CORE_ASPECT) PIN_ORDER=$(PIN_ORDER) \
-	    $(PNR) -log $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
+	    $(PNR) -log $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null || $(call stage_failed,$(FLOORPLAN_DIR)/floorplan.log)
 	@cat $(FLOORPLAN_DIR)/outline.rpt
 
 # ==============================================================================
@@ -129,7 +133,7 @@ $(PLACE_DIR)/inputs.sha: $(FLOORPLAN) FORCE
 
 $(PLACED): $(PLACE_DIR)/inputs.sha
 	env $(FLOW_ENV) FLOORPLAN_DB=$(FLOORPLAN) STAGE_DIR=$(PLACE_DIR) \
-	    $(PNR) -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null
+	    $(PNR) -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null || $(call stage_failed,$(PLACE_DIR)/place.log)
 	@cat $(PLACE_DIR)/summary.rpt
 
 # ==============================================================================
@@ -143,7 +147,7 @@ $(CTS_DIR)/inputs.sha: $(PLACED) FORCE
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
 	env $(CORNER_ENV) PLACED_DB=$(PLACED) STAGE_DIR=$(CTS_DIR) SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
-	    $(PNR) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null
+	    $(PNR) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null || $(call stage_failed,$(CTS_DIR)/cts.log)
 	@cat $(CTS_DIR)/summary.rpt
 
 # ==============================================================================
@@ -161,7 +165,7 @@ $(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
 $(ROUTED): $(ROUTE_DIR)/inputs.sha
 	env $(CORNER_ENV) CTS_DB=$(CTS_DB) STAGE_DIR=$(ROUTE_DIR) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) \
 	    DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" \
-	    $(PNR) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null || { cat $(ROUTE_DIR)/summary.rpt; exit 1; }
+	    $(PNR) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null || { cat $(ROUTE_DIR)/summary.rpt; $(call stage_failed,$(ROUTE_DIR)/route.log); }
 	@cat $(ROUTE_DIR)/summary.rpt
 
 # ==============================================================================
@@ -176,10 +180,10 @@ $(ANTENNA_DIR)/inputs.sha: $(ROUTED) FORCE
 $(LAID_OUT): $(ANTENNA_DIR)/inputs.sha
 	env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$(ROUTED) \
 	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt \
-	    $(CHECKER) -log $(ANTENNA_DIR)/check.log flow/antenna_check.tcl > /dev/null
+	    $(CHECKER) -log $(ANTENNA_DIR)/check.log flow/antenna_check.tcl > /dev/null || $(call stage_failed,$(ANTENNA_DIR)/check.log)
 	env $(CORNER_ENV) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb STAGE_DIR=$(ANTENNA_DIR) \
 	    ANTENNA_REPORT=$(ANTENNA_DIR)/routed_antenna.rpt SCAN_CHAINS=$(CTS_DIR)/scan_chains.txt \
-	    $(PNR) -log $(ANTENNA_DIR)/antenna.log flow/antenna.tcl > /dev/null
+	    $(PNR) -log $(ANTENNA_DIR)/antenna.log flow/antenna.tcl > /dev/null || $(call stage_failed,$(ANTENNA_DIR)/antenna.log)
 	env TECH_LEF=$(CHECK_TECH_LEF) CELL_LEF=$(CHECK_CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" ROUTED_DEF=$@ \
 	    ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt \
 	    $(CHECKER) -log $(ANTENNA_DIR)/check_final.log flow/antenna_check.tcl > /dev/null
