@@ -238,17 +238,17 @@ Both resets are asserted asynchronously and released through a two-flop
 synchronizer of their own clock, which scan_mode bypasses. The table gives
 the reset pins.
 
-=========== ====== ========== ================================
+=========== ====== ========== ========================================
 Pin         Active Domain     Minimum assertion
-=========== ====== ========== ================================
-core_rst_n  low    core_clk   80 ns (8 core_clk cycles)
-apb_rst_n   low    apb_clk    80 ns (4 apb_clk cycles)
-=========== ====== ========== ================================
+=========== ====== ========== ========================================
+core_rst_n  low    core_clk   8 core_clk and 4 apb_clk cycles (80 ns)
+apb_rst_n   low    apb_clk    8 core_clk and 4 apb_clk cycles (80 ns)
+=========== ====== ========== ========================================
 
 The clock-domain bridge is reset by the AND of both pins through one
 synchronizer in each domain that has no asynchronous clear, so each half of
 the bridge enters and leaves reset at an edge of its own clock. Both clocks
-must therefore run while either reset is low. The 80 ns let every
+must therefore run while either reset is low. These lengths let every
 synchronizer see the reset low for at least two edges and put both halves of
 the bridge in reset together before either is released.
 

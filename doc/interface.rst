@@ -57,6 +57,8 @@ scan_in             in    16     south     .           chain inputs (20 ns in sh
 scan_out            out   16     south     .           chain outputs (20 ns in shift)
 =================== ===== ====== ========= =========== ==========================================
 
+pt_out_data and pt_out_side are defined only in cycles with pt_out_valid.
+
 The pass-through pins keep the neighbours' order: pt_out pins lie on the east
 edge in the same order and at the same height as the pt_in pins on the west
 edge. The written pin order is part of the floorplan scripts.
@@ -130,11 +132,14 @@ the special cases of section 6.5.
 4.2 Transfers
 -------------
 
-A beat is taken in a cycle with res_valid and res_ready both high. While
-res_valid is high and res_ready is low, res_data and res_last hold. Records
-leave in pulse order. The block holds up to four records in its result FIFO.
-When the FIFO and the pulses behind it are full, the input stalls through
-s_axis_tready, and nothing is lost.
+A beat is taken in a cycle with res_valid and res_ready both high.
+res_valid, once high, stays high until its beat is taken, except across a
+core reset. While res_valid is high and res_ready is low, res_data and
+res_last hold. Records leave in pulse order. The block holds up to four
+records in its result FIFO. When the FIFO and the pulses behind it are full,
+the input stalls through s_axis_tready, and nothing is lost. With res_ready
+low the block takes up to seven pulses before the input stalls, or six if
+they are all short.
 
 5. Registers
 ============
@@ -158,7 +163,7 @@ Address    Name           Access Side     Function
 0x024      CHIRP_START    rw     remote   programmed start frequency, signed Q16.16 phase units a sample
 0x028      CHIRP_RATE     rw     remote   programmed chirp rate, signed Q12.20 phase units a sample squared
 0x030      RECORD_COUNT   ro     remote   records that have left the block, wraps
-0x034      DISCARD_COUNT  ro     remote   pulses discarded after a core reset, wraps
+0x034      DISCARD_COUNT  ro     remote   incremented when the tlast of a pulse discarded after a core reset is taken, wraps
 0x038      FIT_START      ro     remote   start frequency of the last reference, Q16.16
 0x03C      FIT_RATE       ro     remote   chirp rate of the last reference, Q12.20
 0x400      TWIDDLE[k]     rw     remote   twiddle entry k = 0 to 255 at 0x400 + 4k: cos in 15:0, -sin in 31:16
@@ -180,18 +185,25 @@ STATUS.ENABLED      ENABLE as seen by the core, synchronized back
 STATUS.DRAINED      the core holds no pulse, its FIFO is empty and no sample is in progress
 STATUS.CORE_READY   the core and the bridge are out of reset, so remote accesses can complete
 IRQ_STATUS.RECORD   set when the second beat of a record is taken
-IRQ_STATUS.DISCARD  set when a pulse is discarded after a core reset
+IRQ_STATUS.DISCARD  set when the tlast of a pulse discarded after a core reset is taken
 SETUP.FIXED_REF     the reference uses CHIRP_START and CHIRP_RATE instead of the fit
 =================== ===================================================================================
 
-irq is high while any bit of IRQ_STATUS with its IRQ_ENABLE bit set is 1.
+STATUS.ENABLED and STATUS.DRAINED both read 0 while the core is in reset and
+follow the core again within four core_clk and three apb_clk cycles of its
+release.
+
+irq is high while any bit of IRQ_STATUS with its IRQ_ENABLE bit set is 1. It
+is a register and follows them one apb_clk cycle later.
 
 5.3 Transfers
 -------------
 
-Local registers answer with no wait state. A remote access holds apb_pready
-low until the core answers, which takes a few cycles of each clock. pstrb
-selects the bytes of a write, also in the twiddle window. pprot is ignored.
+Local registers answer with no wait state. In func, a local access that
+starts in the first apb_clk cycle after apb_rst_n rises has one wait state. A
+remote access holds apb_pready low until the core answers, which takes a few
+cycles of each clock. pstrb selects the bytes of a write, also in the twiddle
+window. pprot is ignored.
 
 An access ends with PSLVERR, and changes nothing, in these cases:
 
@@ -223,10 +235,13 @@ apb_clk edge after core_rst_n falls.
 
 Both clocks must run while either reset is low, because the bridge enters
 reset only at clock edges. Each reset must be held low for at least 80 ns,
-which is four cycles of apb_clk and eight of core_clk. Every synchronizer that
-the reset drives, including both bridge synchronizers, then sees it low for at
-least two edges, and the bridge halves of both domains are in reset together
-before either is released.
+which is four cycles of apb_clk and eight of core_clk at the rated
+frequencies. Either clock may run slower than rated while core_clk stays
+faster than apb_clk, and each reset must then be held low for at least eight
+core_clk and four apb_clk cycles. Every synchronizer that the reset drives,
+including both bridge synchronizers, then sees it low for at least two edges,
+and the bridge halves of both domains are in reset together before either is
+released.
 
 6.2 One domain alone
 --------------------
@@ -239,6 +254,8 @@ Reset                     Outcome
 core_rst_n alone          All core_clk logic, the bridge (as in section 6.1) and the remote registers
                           reset. s_axis_tready, res_valid and pt_out_valid are 0 while it is low and
                           for two core_clk cycles after its release, the reset synchronizer's delay.
+                          The pass-through carries every beat from the one offered at the third
+                          core_clk edge after release.
                           Pulses and records in the core are lost and SEQ restarts at 0. If ENABLE
                           stays 1, samples after release are discarded up to and including the
                           first tlast and the pulse is counted. If ENABLE is 0 for four core
@@ -246,7 +263,8 @@ core_rst_n alone          All core_clk logic, the bridge (as in section 6.1) and
                           twiddle table is kept. A remote access in progress or started during it
                           ends with PSLVERR, unless its answer had already left the core. Local
                           registers, IRQ_STATUS and irq are kept, with no event raised by the reset
-                          itself.
+                          itself. An event still crossing the bridge when core_rst_n falls may be
+                          lost.
 apb_rst_n alone           All apb_clk logic and the bridge reset. irq is 0 while it is low. CTRL.ENABLE
                           becomes 0, so the core finishes the pulses it holds, delivers their records and
                           takes no new pulse. The remote registers and the twiddle table are kept, so
@@ -284,6 +302,7 @@ apb_rst_n in mid-pulse                             As CTRL.ENABLE cleared; recor
 core_rst_n in mid-pulse                            Pulse lost; after release the rest of the pulse up to tlast is
                                                    discarded and counted.
 Read of RECORD_COUNT while a record leaves         Either value; the order is free.
+IRQ_STATUS bit cleared in the cycle of its event   The bit stays 1, so no event is lost.
 ================================================== ================================================================
 
 8. Throughput
@@ -302,8 +321,9 @@ run from scan_in[i] to scan_out[i]. In func scan_out is not defined.
 
 With scan_mode at 1 and scan_en at 0, as in the capture cycles of a scan
 test, the block works as in func except that every SRAM is deselected, so
-records are not defined. Each reset pin then acts on its logic directly, on
-release as on assertion, and the synchronizer delays of section 6 fall away.
+the fields of the records are not defined, but each pulse still gives one
+record. Each reset pin then acts on its logic directly, on release as on
+assertion, and the synchronizer delays of section 6 fall away.
 The pass-through carries every beat from the one offered at the first
 core_clk edge after core_rst_n rises. After a core reset alone with ENABLE at
 1, s_axis_tready rises two core_clk cycles earlier than in func. A local
