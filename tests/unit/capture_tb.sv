@@ -10,9 +10,12 @@ module capture_tb;
   localparam int EVENT_ENABLE_LOW = 2;
   localparam int EVENT_HOLD = 3;
   localparam int EVENT_RESET_DISABLED = 4;
+  localparam int EVENT_RESET_ENABLE_LOW = 5;
+  localparam int EVENT_RESET_BOTH = 6;
   localparam int HOLD_CYCLES = 700;
   localparam int ENABLE_LOW_CYCLES = 60;
   localparam int RESET_CYCLES = 8;
+  localparam int REST_DELAY = 8;
   localparam int WATCHDOG = 3000;
 
   // ==========================================================================
@@ -21,6 +24,7 @@ module capture_tb;
 
   logic        clk;
   logic        rst_n;
+  logic        port_rst_n;
   logic        enable;
   logic        setup_swap_iq;
   logic        setup_negate_q;
@@ -49,6 +53,7 @@ module capture_tb;
   pcv_capture dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (1'b0),
     .enable         (enable),
     .setup_swap_iq  (setup_swap_iq),
@@ -100,6 +105,11 @@ module capture_tb;
     return int'(pulse_header[pulse][41:32]);
   endfunction
 
+  // Beats from the event beat on are discarded where the vectors say so
+  function automatic logic discard_of(input int pulse, input int beat);
+    return pulse_header[pulse][19] && beat >= event_beat_of(pulse);
+  endfunction
+
   // ==========================================================================
   // Expected outputs
   // ==========================================================================
@@ -142,15 +152,16 @@ module capture_tb;
 
   // The expected s_tready follows the interface rule, registered: it is high
   // after a cycle in which the block is out of reset and a pulse continues, or
-  // ENABLE is 1 and the pulse is discarded or its record is free.
+  // ENABLE is 1 and the next record is free. A core reset alone keeps the
+  // pulse in progress, and only a reset of both clears it.
   logic        model_ready;
   logic        model_pulse;
   logic        model_discard;
   logic        model_slot;
+  int          model_first_beat;
   logic [1:0]  owned;
   logic [1:0]  held;
   longint      release_at [2];
-  int          model_enable_low;
   int          record_stall_cycles;
   int          enable_stall_cycles;
   int          done_count;
@@ -168,12 +179,13 @@ module capture_tb;
         fail("s_tready high in reset");
       end
       model_ready = 1'b0;
-      model_pulse = 1'b0;
+      if (!port_rst_n) begin
+        model_pulse = 1'b0;
+      end
       model_discard = 1'b1;
       model_slot = 1'b0;
       owned = '0;
       held = '0;
-      model_enable_low = 0;
       rec_free <= 2'b11;
       expected_writes.delete();
       expected_endings.delete();
@@ -181,6 +193,7 @@ module capture_tb;
     end else begin
       logic   accept;
       logic   first;
+      logic   pulse_before;
       write_t expected_write;
       ending_t ending;
       int     pulse;
@@ -198,15 +211,19 @@ module capture_tb;
       if (s_tready !== model_ready) begin
         fail($sformatf("s_tready %0b, expected %0b", s_tready, model_ready));
       end
-      if (model_pulse && idle) begin
+      // Discarded samples leave the writer idle
+      if (model_pulse && !model_discard && idle) begin
         fail("idle in mid-pulse");
+      end
+      if (model_pulse && model_discard && !idle) begin
+        fail("not idle while the rest of a cut pulse is discarded");
       end
 
       // Stalls seen
       if (s_tvalid && !s_tready && !model_pulse) begin
         if (!enable) begin
           enable_stall_cycles++;
-        end else if (!model_discard && owned[model_slot]) begin
+        end else if (owned[model_slot]) begin
           record_stall_cycles++;
         end
       end
@@ -215,16 +232,20 @@ module capture_tb;
       accept = s_tvalid & s_tready;
       pulse = offer_pulse;
       beat = offer_beat;
+      pulse_before = model_pulse;
       if (accept) begin
         last_accept = cycle;
         first = ~model_pulse;
-        if (model_discard != pulse_header[pulse][19] && event_of(pulse) != EVENT_RESET) begin
-          fail($sformatf("pulse %0d: discard state differs from the vectors", pulse));
+        if (first) begin
+          model_first_beat = beat;
         end
-        if (!model_discard && beat < 512) begin
+        if (model_discard != discard_of(pulse, beat)) begin
+          fail($sformatf("pulse %0d beat %0d: discard %0b, vectors say %0b", pulse, beat, model_discard, discard_of(pulse, beat)));
+        end
+        if (!model_discard && beat - model_first_beat < 512) begin
           expected_write.tag = 16'(pulse);
           expected_write.rec = model_slot;
-          expected_write.addr = 9'(beat);
+          expected_write.addr = 9'(beat - model_first_beat);
           expected_write.data = vectors[pulse_base[pulse] + beat][63:32];
           expected_writes.push_back(expected_write);
         end
@@ -307,18 +328,13 @@ module capture_tb;
         end
       end
 
-      // ENABLE low for four cycles after a reset disarms the discard
-      if (enable || !model_discard) begin
-        model_enable_low = 0;
-      end else begin
-        model_enable_low++;
-      end
-      if (model_enable_low > 4 && !model_pulse) begin
+      // A discard ends at any edge with no pulse in progress, whatever ENABLE does
+      if (!pulse_before) begin
         model_discard = 1'b0;
       end
 
       // Next s_tready by the rule
-      model_ready = model_pulse | (enable & (model_discard | ~owned[model_slot]));
+      model_ready = model_pulse | (enable & ~owned[model_slot]);
     end
   end
 
@@ -336,10 +352,14 @@ module capture_tb;
     end
   end
 
-  task automatic apply_reset();
+  // A core reset alone, or a reset of both domains, which also clears the
+  // port state
+  task automatic apply_reset(input logic both);
     rst_n = 1'b0;
+    port_rst_n = ~both;
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
+    port_rst_n = 1'b1;
   endtask
 
   task automatic offer(input int pulse, input int beat, input logic bursty);
@@ -382,6 +402,7 @@ module capture_tb;
     end
 
     rst_n = 1'b0;
+    port_rst_n = 1'b0;
     enable = 1'b1;
     setup_swap_iq = 1'b0;
     setup_negate_q = 1'b0;
@@ -397,6 +418,7 @@ module capture_tb;
     write_count = 0;
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
+    port_rst_n = 1'b1;
 
     for (int pulse = 0; pulse < pulses; pulse++) begin
       logic [1:0] setup;
@@ -420,7 +442,7 @@ module capture_tb;
       for (int beat = 0; beat < beats_of(pulse); beat++) begin
         if (event_of(pulse) == EVENT_RESET && beat == event_beat_of(pulse)) begin
           s_tvalid = (beat != 0);
-          apply_reset();
+          apply_reset(1'b0);
         end
         if (event_of(pulse) == EVENT_RESET_DISABLED && beat == 0) begin
           while (!idle) begin
@@ -428,8 +450,22 @@ module capture_tb;
           end
           enable = 1'b0;
           enable_rise_at = cycle + longint'(WATCHDOG);
-          apply_reset();
+          apply_reset(1'b1);
           enable_rise_at = cycle + longint'(ENABLE_LOW_CYCLES);
+        end
+
+        // The rest is held back until ENABLE has been low for more than four
+        // cycles, so that a discard disarmed by ENABLE would show
+        if (event_of(pulse) == EVENT_RESET_ENABLE_LOW && beat == event_beat_of(pulse)) begin
+          s_tvalid = 1'b0;
+          enable = 1'b0;
+          enable_rise_at = cycle + longint'(WATCHDOG);
+          apply_reset(1'b0);
+          enable_rise_at = cycle + longint'(ENABLE_LOW_CYCLES);
+          repeat (REST_DELAY) @(negedge clk);
+        end
+        if (event_of(pulse) == EVENT_RESET_BOTH && beat == event_beat_of(pulse)) begin
+          apply_reset(1'b1);
         end
         offer(pulse, beat, bursty);
         if (event_of(pulse) == EVENT_ENABLE_LOW && beat == event_beat_of(pulse)) begin

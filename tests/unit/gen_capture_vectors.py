@@ -16,10 +16,15 @@ OUTPUT = os.path.join(ROOT, "tests", "cases", "capture", "vectors.hex")
 
 # Events, applied by the testbench around one pulse
 NONE = 0
-RESET = 1        # core reset before beat k is offered
-ENABLE_LOW = 2   # CTRL.ENABLE falls when beat k is accepted
-HOLD = 3         # the record of this pulse is released only after a long hold
-RESET_DISABLED = 4  # core reset before beat 0 with ENABLE low, so nothing is discarded
+RESET = 1             # core reset alone before beat k is offered, ENABLE at 1
+ENABLE_LOW = 2        # CTRL.ENABLE falls when beat k is accepted
+HOLD = 3              # the record of this pulse is released only after a long hold
+RESET_DISABLED = 4    # reset of both domains before beat 0, ENABLE low through it
+RESET_ENABLE_LOW = 5  # core reset alone before beat k, ENABLE low through it and after it
+RESET_BOTH = 6        # reset of both domains before beat k, ENABLE at 1
+
+CORE_RESETS = (RESET, RESET_ENABLE_LOW)
+BOTH_RESETS = (RESET_DISABLED, RESET_BOTH)
 
 
 def word(i, q):
@@ -50,7 +55,7 @@ def pulses():
     swap = model.SETUP_SWAP_IQ
     negate = model.SETUP_NEGATE_Q
 
-    # The first pulse after reset is discarded
+    # Power-up resets both domains, so the first pulse is stored
     add(random_words(37, rng))
     add(random_words(16, rng))
     add(random_words(17, rng), swap)
@@ -80,17 +85,31 @@ def pulses():
     add(random_words(512, rng), event=RESET, beat=201)
     add(random_words(20, rng))
 
-    # Core reset between pulses, so the next whole pulse is discarded
+    # Core reset alone between pulses. The port saw no pulse in progress, so
+    # the next pulse is stored in record 0. It used to be discarded whole.
     add(random_words(30, rng), event=RESET, beat=0)
     add(random_words(33, rng), negate)
 
-    # Reset of both domains: ENABLE is low through the reset and after it
+    # Reset of both domains, with ENABLE low through the reset and after it.
+    # Nothing is discarded, as before, but now because the port reset clears
+    # the pulse in progress and not because ENABLE stays low.
     add(random_words(45, rng), negate, event=RESET_DISABLED)
     add(random_words(21, rng), negate, gap=0)
 
     # Enable falls in mid-pulse, and the next pulse waits for it
     add(random_words(100, rng), event=ENABLE_LOW, beat=50)
     add(random_words(30, rng), gap=0)
+
+    # Core reset alone at beat 120 with ENABLE low for 60 cycles from it. The
+    # rest is taken while ENABLE is low and after it rises, and all of it is
+    # discarded, since ENABLE no longer disarms the discard.
+    add(random_words(300, rng), event=RESET_ENABLE_LOW, beat=120)
+    add(random_words(26, rng))
+
+    # Reset of both domains at beat 40 with ENABLE at 1. The rest is a new
+    # pulse to the writer and is stored in record 0 from word 0.
+    add(random_words(90, rng), swap, event=RESET_BOTH, beat=40)
+    add(random_words(12, rng), swap)
 
     for _ in range(14):
         length = rng.choice([1, 3, 16, 64, 200, 511, 512, 530, rng.randint(1, 700)])
@@ -103,38 +122,40 @@ def main():
     items = pulses()
     lines.append("%016x" % len(items))
     slot = 0
-    discarding = True
     for number, item in enumerate(items):
         words = item["words"]
-        captured = model.capture(words, item["setup"])
+        event = item["event"]
+        beat = item["beat"]
 
-        # Beats ahead of a reset go to the record in use before it
-        written_slot = slot
-        if item["event"] == RESET:
+        # Every reset starts again in record 0
+        if event in CORE_RESETS or event in BOTH_RESETS:
             slot = 0
-            discarding = True
-        if item["event"] == RESET_DISABLED:
-            slot = 0
-            written_slot = 0
-            discarding = False
-        stored = not discarding and item["event"] != RESET
-        discarded = not stored
-        header = (len(words) | item["setup"] << 16 | stored << 18 | discarded << 19
-                  | item["event"] << 20 | item["beat"] << 32 | item["gap"] << 48
+
+        # A core reset alone keeps the pulse in progress at the port, so the
+        # rest of a pulse it cuts is discarded. A reset of both clears it, so
+        # the rest is a pulse of its own.
+        discarding = event in CORE_RESETS and beat > 0
+        first = beat if event in BOTH_RESETS else 0
+        head = model.capture(words[:first], item["setup"])
+        captured = model.capture(words[first:], item["setup"])
+        stored = not discarding
+
+        header = (len(words) | item["setup"] << 16 | stored << 18 | discarding << 19
+                  | event << 20 | beat << 32 | item["gap"] << 48
                   | item["bursty"] << 56)
         expected = (captured.length | captured.truncated << 10 | captured.input_max << 16
-                    | written_slot << 32)
+                    | slot << 32)
         lines.append("// pulse %d: %d beats, setup %d, event %d at %d, %s"
-                     % (number, len(words), item["setup"], item["event"], item["beat"],
-                        "record %d" % written_slot if stored else "discarded"))
+                     % (number, len(words), item["setup"], event, beat,
+                        "record %d" % slot if stored else "discarded"))
         lines.append("%016x" % header)
         lines.append("%016x" % expected)
         for n, value in enumerate(words):
-            kept = model.pack_word(captured.samples[n]) if n < len(captured.samples) else 0
+            part, index = (head, n) if n < first else (captured, n - first)
+            kept = model.pack_word(part.samples[index]) if index < len(part.samples) else 0
             lines.append("%016x" % (kept << 32 | value))
         if stored:
             slot ^= 1
-        discarding = False
     with open(OUTPUT, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("%d pulses written to %s" % (len(items), os.path.relpath(OUTPUT, ROOT)))

@@ -72,6 +72,7 @@ module tb_pcv_regs;
   logic        status_drained;
   logic        record_pulse;
   logic        discard_pulse;
+  logic        answer_rst_n;
 
   logic        access_rst_n;
   logic        access_valid;
@@ -132,7 +133,9 @@ module tb_pcv_regs;
     .status_enabled (status_enabled),
     .status_drained (status_drained),
     .record_pulse   (record_pulse),
-    .discard_pulse  (discard_pulse)
+    .discard_pulse  (discard_pulse),
+    .scan_mode      (scan_mode),
+    .answer_rst_n   (answer_rst_n)
   );
 
   pcv_cdc_bridge u_bridge (
@@ -141,6 +144,7 @@ module tb_pcv_regs;
     .scan_mode      (scan_mode),
     .apb_clk        (apb_clk),
     .apb_rst_n      (apb_rst_n),
+    .answer_rst_n   (answer_rst_n),
     .bridge_ready   (bridge_ready),
     .request_valid  (request_valid),
     .request_write  (request_write),
@@ -177,6 +181,7 @@ module tb_pcv_regs;
     .rst_n             (core_rst_n),
     .scan_en           (1'b0),
     .table_rst_n       (access_rst_n),
+    .scan_mode         (scan_mode),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_addr       (access_addr),
