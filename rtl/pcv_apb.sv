@@ -37,7 +37,11 @@ module pcv_apb #(
   input  logic        status_enabled,
   input  logic        status_drained,
   input  logic        record_pulse,
-  input  logic        discard_pulse
+  input  logic        discard_pulse,
+
+  // Test mode and the bridge's apb half reset, read by the assertions only
+  input  logic        scan_mode,
+  input  logic        answer_rst_n
 );
 
   localparam logic [31:0] BlockId = 32'h5043_5600 + 32'(LANES);
@@ -211,8 +215,10 @@ module pcv_apb #(
 
   // The bridge's answer and event lines must not follow a core reset between
   // edges. Zero-delay simulation shows no setup fault, so a change is caught
-  // here unless it comes in the time step of a rising edge of clk. The edge
-  // time is stored by an assertion that always holds, as in pcv_core_regs.
+  // here unless it comes in the time step of a rising edge of clk. In test
+  // mode the reset pins clear the bridge's apb half directly, so a change is
+  // allowed there while that half is in reset. The edge time is stored by an
+  // assertion that always holds, as in pcv_core_regs.
   bit [63:0] edge_time;
 
   always @(posedge clk) begin
@@ -220,7 +226,8 @@ module pcv_apb #(
   end
 
   always @(response_valid, response_rdata, response_error, record_pulse, discard_pulse) begin
-    response_at_clock_edge : assert final ($realtime == 0 || !rst_n || $realtobits($realtime) == edge_time);
+    response_at_clock_edge : assert final ($realtime == 0 || !rst_n || (scan_mode && !answer_rst_n) ||
+                                           $realtobits($realtime) == edge_time);
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module pcv_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        enable,
   input  logic        setup_swap_iq,
@@ -74,7 +75,7 @@ module pcv_capture (
   assign next_slot = discarding ? slot : ~slot;
   assign slot_free = rec_free[slot] & ~claimed[slot];
   assign next_slot_free = rec_free[next_slot] & ~claimed[next_slot];
-  assign ready_between = pulse_active | (enable & (discarding | slot_free));
+  assign ready_between = pulse_active | (enable & slot_free);
   assign ready_after_last = enable & next_slot_free;
 
   always_comb begin
@@ -92,27 +93,21 @@ module pcv_capture (
   assign release_claim[0] = done_seen & ~done_seen_rec;
   assign release_claim[1] = done_seen & done_seen_rec;
 
-  // A discard covers the rest of a pulse cut by a core reset alone, during
-  // which CTRL.ENABLE stays 1. After a reset of both domains ENABLE is 0, and
-  // four cycles of it low (two more than the enable synchronizer needs)
-  // disarm the discard.
-  logic [2:0]  enable_low;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_low <= '0;
-    end else if (enable || !discarding) begin
-      enable_low <= '0;
-    end else if (!enable_low[2]) begin
-      enable_low <= enable_low + 3'd1;
+  // The source outlives a core reset alone, so pulse_active follows it
+  // through one and only a reset of both domains clears it. In core reset
+  // ready_q is 0, no beat is taken and pulse_active holds. A core reset that
+  // meets a pulse leaves discarding set up to that pulse's tlast.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      pulse_active <= 1'b0;
+    end else if (accept) begin
+      pulse_active <= ~s_tlast;
     end
   end
 
-  // Port-side pulse state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      pulse_active <= 1'b0;
       discarding <= 1'b1;
       slot <= 1'b0;
       count <= '0;
@@ -120,18 +115,17 @@ module pcv_capture (
     end else begin
       ready_q <= ready_next;
       claimed <= (claimed | claim) & ~release_claim;
+      if (!pulse_active) begin
+        discarding <= 1'b0;
+      end
       if (accept) begin
         if (s_tlast) begin
-          pulse_active <= 1'b0;
           discarding <= 1'b0;
           slot <= next_slot;
           count <= '0;
         end else begin
-          pulse_active <= 1'b1;
           count <= count + {9'd0, ~count[9]};
         end
-      end else if (enable_low[2] && !pulse_active) begin
-        discarding <= 1'b0;
       end
     end
   end
@@ -324,6 +318,8 @@ module pcv_capture (
   // Idle
   // ==========================================================================
 
-  assign idle = ~pulse_active & ~beat_valid & ~write_valid & ~end_valid & ~done;
+  // Samples being discarded hold nothing, so they leave the writer idle
+  assign idle = ~(pulse_active & ~discarding) & ~(beat_valid & ~beat_discard) & ~(write_valid & ~write_discard)
+              & ~(end_valid & ~end_discard) & ~done;
 
 endmodule

@@ -11,6 +11,7 @@ module pcv_cdc_bridge (
   // apb_clk side
   input  logic        apb_clk,
   input  logic        apb_rst_n,
+  output logic        answer_rst_n,
   output logic        bridge_ready,
   input  logic        request_valid,
   input  logic        request_write,
@@ -56,6 +57,8 @@ module pcv_cdc_bridge (
   logic core_bridge_rst_n;
 
   assign pin_rst_n = core_pin_rst_n & apb_pin_rst_n;
+
+  assign answer_rst_n = apb_bridge_rst_n;
 
   pcv_bridge_reset_sync u_apb_reset_sync (
     .clk       (apb_clk),

@@ -7,6 +7,7 @@ module pcv_core_regs (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        table_rst_n,
+  input  logic        scan_mode,
 
   // Access from the clock-domain bridge
   input  logic        access_valid,
@@ -306,7 +307,9 @@ module pcv_core_regs (
   // Zero-delay simulation shows no setup fault, so a change away from the
   // rising edge is caught here: a line may change only in the time step of a
   // rising edge of clk. The bridge lines must not follow an APB reset between
-  // edges. Time 0 is left out, where simulators start these blocks once.
+  // edges. Time 0 is left out, where simulators start these blocks once. In
+  // test mode the reset pins clear the bridge's core half and the table port
+  // directly, so a change is allowed there while table_rst_n is low.
   // The time of the last edge is stored by the pass action of an assertion
   // that always holds, so that no system task stands outside an assertion.
   bit [63:0] edge_time;
@@ -316,13 +319,15 @@ module pcv_core_regs (
   end
 
   always @(access_valid, access_write, access_addr, access_wdata, access_strb) begin
-    access_at_clock_edge : assert final ($realtime == 0 || !rst_n || $realtobits($realtime) == edge_time);
+    access_at_clock_edge : assert final ($realtime == 0 || !rst_n || (scan_mode && !table_rst_n) ||
+                                         $realtobits($realtime) == edge_time);
   end
 
   // The table outlives a core reset, so its load port keeps to the edge in
   // reset too
   always @(twl_en_q, twl_we_q, twl_addr_q, twl_wdata_q, twl_wmask_q) begin
-    table_port_at_clock_edge : assert final ($realtime == 0 || $realtobits($realtime) == edge_time);
+    table_port_at_clock_edge : assert final ($realtime == 0 || (scan_mode && !table_rst_n) ||
+                                             $realtobits($realtime) == edge_time);
   end
 
 endmodule

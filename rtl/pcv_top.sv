@@ -77,6 +77,20 @@ module pcv_top #(
     .rst_n_out (apb_rst_sync_n)
   );
 
+  // The capture writer's record of a pulse at the port survives a core reset
+  // alone and is cleared only while both resets are low.
+  logic port_rst_n;
+  logic port_rst_sync_n;
+
+  assign port_rst_n = core_rst_n | apb_rst_n;
+
+  pcv_reset_sync u_port_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (port_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (port_rst_sync_n)
+  );
+
   // ==========================================================================
   // Register interface and clock-domain bridge
   // ==========================================================================
@@ -95,6 +109,7 @@ module pcv_top #(
   logic        status_drained;
   logic        record_pulse;
   logic        discard_pulse;
+  logic        answer_rst_n;
 
   pcv_apb #(
     .LANES (LANES)
@@ -125,7 +140,9 @@ module pcv_top #(
     .status_enabled (status_enabled),
     .status_drained (status_drained),
     .record_pulse   (record_pulse),
-    .discard_pulse  (discard_pulse)
+    .discard_pulse  (discard_pulse),
+    .scan_mode      (scan_mode),
+    .answer_rst_n   (answer_rst_n)
   );
 
   logic        access_rst_n;
@@ -148,6 +165,7 @@ module pcv_top #(
     .scan_mode      (scan_mode),
     .apb_clk        (apb_clk),
     .apb_rst_n      (apb_rst_sync_n),
+    .answer_rst_n   (answer_rst_n),
     .bridge_ready   (bridge_ready),
     .request_valid  (request_valid),
     .request_write  (request_write),
@@ -198,6 +216,7 @@ module pcv_top #(
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
     .table_rst_n       (access_rst_n),
+    .scan_mode         (scan_mode),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_addr       (access_addr),
@@ -244,6 +263,7 @@ module pcv_top #(
   pcv_capture u_capture (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .port_rst_n     (port_rst_sync_n),
     .scan_en        (scan_en),
     .enable         (core_enable),
     .setup_swap_iq  (setup_swap_iq),

@@ -92,5 +92,11 @@ reason = "APB reset, asserted at once and released through a two-flop synchroniz
 [[crossing]]
 scheme = "reset"
 from   = ["apb_rst_n", "core_rst_n"]
+to     = ["u_port_reset_sync.stage1", "u_port_reset_sync.stage2"]
+reason = "the OR of both resets, asserted at once only while both are low and released through a two-flop synchronizer in core_clk, clears the capture writer's pulse state at the port"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n", "core_rst_n"]
 to     = ["u_bridge.u_apb_reset_sync.u_sync.stage1", "u_bridge.u_core_reset_sync.u_sync.stage1"]
 reason = "the AND of both resets enters each half of the bridge through a two-flop synchronizer of that half's clock, on assertion as on release"

@@ -8,6 +8,19 @@ BENCH_RUNS   := tests/bench/runs.txt
 BENCH_TB     := tb/pcv_tb_pkg.sv tb/pcv_tb_reset.sv tb/pcv_tb_apb.sv tb/pcv_tb_source.sv \
                 tb/pcv_tb_results.sv tb/pcv_tb_passthru.sv tb/pcv_tb.sv
 BENCH_RTL    ?= $(sort $(wildcard rtl/*.sv))
+
+# BENCH_LANES=2 builds the bench on a copy of the RTL whose default lane
+# count is 2, since the testbench sets no parameter of the design. Give it a
+# BENCH_BUILD of its own.
+BENCH_LANES  ?= 4
+ifneq ($(BENCH_LANES),4)
+BENCH_RTL := $(patsubst rtl/%,$(BENCH_BUILD)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+
+$(BENCH_BUILD)/rtl/%.sv: rtl/%.sv
+	@mkdir -p $(@D)
+	sed -e 's/^\(  parameter int LANES *= *\)4\b/\1$(BENCH_LANES)/' $< > $@
+endif
+
 BENCH_PDK    ?= $(or $(PDK_ROOT),/opt/pdk)/sky130A/libs.ref
 BENCH_CELLS  := $(BENCH_PDK)/sky130_fd_sc_hd/verilog
 BENCH_SRAMS  := $(BENCH_PDK)/sky130_sram_macros/verilog
