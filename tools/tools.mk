@@ -56,6 +56,12 @@ DETAILED_ROUTE_ARGS := -droute_time_limit 5400
 # where 12 ends missed the margin (11 cells with it)
 HOLD_REPAIR_ARGS := -hold_missed_only
 
+# laypnr's own extraction argument, passed to flow/handoff.tcl, flow/eco.tcl
+# and the report scripts: it annotates the extracted wires to the timer in the
+# same call. OpenROAD's timer reads extracted wires through write_spef and
+# read_spef, as flow/repair.tcl does for the route and antenna stages.
+EXTRACT_ARGS := -for_timing
+
 # The same with a thread count of its own, for report sessions that run side
 # by side: $(call PNR_WITH,N)
 PNR_WITH = laypnr -threads $(1) -no_splash -exit
