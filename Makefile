@@ -83,7 +83,7 @@ FLOW_ENV = THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF
 
 # Stages behind the clock tree load both corners
 CORNER_ENV = $(FLOW_ENV) CELL_LIB_FAST=$(CELL_LIB_FAST) RCX_RULES=$(RCX_RULES) RCX_RULES_FAST=$(RCX_RULES_FAST) \
-             HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
+             HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" EXTRACT_ARGS="$(EXTRACT_ARGS)"
 
 # ==============================================================================
 # Synthesis
@@ -224,7 +224,7 @@ $(FINAL_NET): $(FINAL_DIR)/inputs.sha
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 CELL_LIB_TYPICAL := $(CELLS_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 HANDOFF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" SRAM_LIBS="$(VIEW_LIBS)" \
-              ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb STAGE_DIR=$(HANDOFF_DIR)
+              ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb STAGE_DIR=$(HANDOFF_DIR) EXTRACT_ARGS="$(EXTRACT_ARGS)"
 
 .PHONY: views
 views: $(HANDOFF_DIR)/pcv_top_slow.lib $(HANDOFF_DIR)/pcv_top_typical.lib $(HANDOFF_DIR)/pcv_top_fast.lib \
@@ -306,7 +306,7 @@ $(CORNER_REPORTS)/%.txt: $(LAID_OUT) scripts/corner_timing.tcl $(SDC_FILES)
 	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" SRAM_LIBS="$(VIEW_LIBS)" \
 	    CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) CELL_LIB=$(call corner_lib,$*) \
 	    RCX_RULES=$(call corner_rcx,$*) MODE_SDC=$(call corner_sdc,$*) ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb \
-	    REPORT_DIR=$(CORNER_REPORTS) $(call PNR_WITH,$(CORNER_THREADS)) -log $(CORNER_REPORTS)/$*.log \
+	    REPORT_DIR=$(CORNER_REPORTS) EXTRACT_ARGS="$(EXTRACT_ARGS)" $(call PNR_WITH,$(CORNER_THREADS)) -log $(CORNER_REPORTS)/$*.log \
 	    scripts/corner_timing.tcl > /dev/null
 
 .PHONY: corner-timing
@@ -333,7 +333,7 @@ TRUNK_ENV = CLOCK_TRUNK=$(CLOCK_TRUNK) CLOCK_TRUNK_END=$(CLOCK_TRUNK_END) CLOCK_
             CLOCK_TAP_SPAN=$(CLOCK_TAP_SPAN)
 ARRIVAL_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" SRAM_LIBS="$(VIEW_LIBS)" \
               CELL_LIB=$(CELL_LIB_SLOW) RC_SETTINGS=$(RC_SETTINGS) RCX_RULES=$(RCX_RULES) FUNC_SDC=$(FUNC_SDC) \
-              CLOCK_PORTS="core_clk apb_clk"
+              CLOCK_PORTS="core_clk apb_clk" EXTRACT_ARGS="$(EXTRACT_ARGS)"
 
 .PHONY: clock-trial clock-depth
 clock-trial: $(PLACED)

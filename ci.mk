@@ -89,7 +89,7 @@ layout-checks: $(LAID_OUT) $(FINAL_NET)
 	python3 scripts/scan_shift.py --def $(LAID_OUT) > $(LAYOUT_REPORTS)/scan_shift.rpt
 	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(VIEW_LEFS)" CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
 	    SRAM_LIBS="$(VIEW_LIBS)" RCX_RULES=$(RCX_RULES) FUNC_SDC=$(FUNC_SDC) \
-	    ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb REPORT_DIR=$(LAYOUT_REPORTS) \
+	    ROUTED_DB=$(ANTENNA_DIR)/$(TOP).odb REPORT_DIR=$(LAYOUT_REPORTS) EXTRACT_ARGS="$(EXTRACT_ARGS)" \
 	    $(PNR) -log $(LAYOUT_REPORTS)/clock_report.log scripts/clock_report.tcl > /dev/null
 	$(MAKE) --no-print-directory clock-latency
 	$(MAKE) --no-print-directory bench-pins PINS_DESIGN=$(FINAL_NET) PINS_DEFINES=-DPCV_NETLIST \

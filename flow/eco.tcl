@@ -36,7 +36,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Setup is at the slow corner and hold at the fast corner, as in the route stage.
 proc timing_figures {} {
     if {$::route} {
-        extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+        extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_ARGS)
     } else {
         estimate_parasitics -placement
     }
@@ -508,7 +508,7 @@ if {$route} {
     # Slew and load are repaired again on the extracted wires, on the new
     # cells and the nets that only they load, since the estimate before
     # routing reads some long new wires short.
-    extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+    extract_parasitics -ext_model_file $env(RCX_RULES) {*}$::env(EXTRACT_ARGS)
     global_route -start_incremental
     hold_base 1
     repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
@@ -520,7 +520,7 @@ if {$route} {
 
     # Setup is repaired on the extracted wires, on the new cells and nets
     # alone, wherever the ECO left the flow's worst slack below the base's.
-    extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+    extract_parasitics -ext_model_file $env(RCX_RULES) {*}$::env(EXTRACT_ARGS)
     if {[sta::worst_slack -max] < min(0, $wns_before)} {
         global_route -start_incremental
         hold_base 1

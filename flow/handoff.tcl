@@ -36,7 +36,7 @@ if {$corner eq "shift"} {
 # Parasitics and timing model
 # ==============================================================================
 
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $env(RCX_RULES) {*}$::env(EXTRACT_ARGS)
 write_timing_model -library_name pcv_top_$corner -cell_name pcv_top $out/pcv_top_$corner.lib
 
 # ==============================================================================

@@ -76,8 +76,8 @@ only), so the flip was taken back.
 route_07 added the flat write crossbar. The route stage's summary gave setup
 +0.034 ns, hold +0.102 ns, 3,049 tracks of global route overflow and no
 router violation, but those figures came from global-route estimates: the
-extraction reaches the timer only with ``-for_timing``, which the flow now
-passes. The antenna stage found one failing net on route_07 and none after
+extraction reached the timer only through the router's own extraction
+argument (``EXTRACT_ARGS``, ``tools/README.rst``), which the flow then passed. The antenna stage found one failing net on route_07 and none after
 its repeater.
 
 Not run on route_06 and route_07: the sign-off command.

@@ -3,11 +3,12 @@ route_08 and route_09: extracted timing
 =========================================
 
 route_08 is the first run whose route stage times its last repair and its
-reports on the extracted wires (``extract_parasitics -for_timing``). It took
-the RTL with the review fixes and the flat write crossbar, the port buffers
-and the antenna stage. route_09 added the north keep-out of 50.7 um that the
-top macros' capture strips needed, and the rename of a net that had kept a
-port's name. route_09 is the base layout of the release.
+reports on the extracted wires (``extract_parasitics`` with the router's own
+argument, ``tools/README.rst``). It took the RTL with the review fixes and the
+flat write crossbar, the port buffers and the antenna stage. route_09 added
+the north keep-out of 50.7 um that the top macros' capture strips needed, and
+the rename of a net that had kept a port's name. route_09 is the base layout
+of the release.
 
 1. Results
 ==========

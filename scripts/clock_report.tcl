@@ -16,7 +16,7 @@ foreach lib $env(SRAM_LIBS) { read_liberty $lib }
 read_db $env(ROUTED_DB)
 set ::clock_tree_built 1
 read_sdc $env(FUNC_SDC)
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $env(RCX_RULES) {*}$::env(EXTRACT_ARGS)
 
 set block [ord::get_db_block]
 

@@ -19,7 +19,7 @@ foreach lib $env(SRAM_LIBS) { read_liberty $lib }
 read_db $env(ROUTED_DB)
 set ::clock_tree_built 1
 read_sdc $env(MODE_SDC)
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $env(RCX_RULES) {*}$::env(EXTRACT_ARGS)
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 \
     > $out/$name.setup.rpt

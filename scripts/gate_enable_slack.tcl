@@ -22,7 +22,7 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+    extract_parasitics -ext_model_file $env(RCX_RULES) {*}$::env(EXTRACT_ARGS)
 } else {
     source $env(RC_SETTINGS)
     estimate_parasitics -placement
