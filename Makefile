@@ -233,10 +233,17 @@ views: $(HANDOFF_DIR)/pcv_top_slow.lib $(HANDOFF_DIR)/pcv_top_typical.lib $(HAND
 	@ls -l $(HANDOFF_DIR)
 
 # Each corner's model is written in a session of its own
-$(HANDOFF_DIR)/pcv_top_slow.lib: $(LAID_OUT) flow/handoff.tcl
+# The slow session also writes the corner-free views. The LEF's obstructions
+# are then set by layer and checked.
+$(HANDOFF_DIR)/pcv_top_slow.lib: $(LAID_OUT) flow/handoff.tcl flow/lef_obstructions.py scripts/check_lef.py
 	@mkdir -p $(HANDOFF_DIR)
 	env $(HANDOFF_ENV) RCX_RULES=$(RCX_RULES) VIEW_CORNER=slow CELL_LIB=$(CELL_LIB_SLOW) VIEW_SDC=$(FUNC_SDC) \
 	    $(PNR) -log $(HANDOFF_DIR)/slow.log flow/handoff.tcl > /dev/null
+	python3 flow/lef_obstructions.py --abstract $(HANDOFF_DIR)/pcv_top_abstract.lef --tech-lef $(TECH_LEF) \
+	    --output $(HANDOFF_DIR)/pcv_top.lef
+	python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/pcv_top.lef --tech-lef $(TECH_LEF) \
+	    > $(HANDOFF_DIR)/lef_check.rpt || { cat $(HANDOFF_DIR)/lef_check.rpt; exit 1; }
+	@cat $(HANDOFF_DIR)/lef_check.rpt
 
 $(HANDOFF_DIR)/pcv_top_typical.lib: $(LAID_OUT) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)

@@ -47,8 +47,18 @@ SDC      flow/handoff/pcv_top_func.sdc    mode func
 SDC      flow/handoff/pcv_top_shift.sdc   mode shift
 ======== ================================ ======================================
 
-The LEF is written with every layer that the block uses covered by an
-obstruction.
+The LEF's obstructions cover li1 and met1 to met4 over the whole outline,
+less a window one minimum spacing wide round each signal pin on the pin's own
+layer, so that the chip routes on those layers only up to the pins. On met5
+they cover the block's supply straps alone (the vccd1 and vssd1 pin shapes),
+and the chip's grid and routes may use met5 between them. The abstract that
+the router writes grows and merges the block's shapes, which leaves met1 to
+met4 open between sparse wires and over the macros, so the layout scripts
+(``flow/lef_obstructions.py``) set the obstructions by layer, and ``make
+views`` reads the written LEF back and fails where any of li1 to met4 is open
+outside a pin window or the met5 obstruction differs from the straps
+(``scripts/check_lef.py``). On the abstract as written, the check fails every
+layer; on release 1.4's laid-out database the set obstructions pass it.
 
 2. Pins
 =======

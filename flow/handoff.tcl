@@ -45,9 +45,9 @@ write_timing_model -library_name pcv_top_$corner -cell_name pcv_top $out/pcv_top
 
 if {$corner eq "slow"} {
     write_spef $out/pcv_top.spef
-    # Shapes grow only to merge, so that met5 between the supply straps stays
-    # free for the chip's own routes.
-    write_abstract_lef $out/pcv_top.lef
+    # flow/lef_obstructions.py turns this into the hand-off LEF, with met1 to
+    # met4 blocked over the whole outline and met5 only on the supply straps.
+    write_abstract_lef $out/pcv_top_abstract.lef
     write_verilog $out/pcv_top.v
     write_sdc -map_hpins $out/pcv_top_func.sdc
 }
