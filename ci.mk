@@ -67,14 +67,16 @@ unit:
 .PHONY: signoff
 
 # Both revisions: the base level and then the ECO revision on its routed
-# database, each with its whole sign-off run recorded and the own scripts.
+# database, each with its whole sign-off run recorded, the own scripts and the
+# four-state run of its RTL.
 signoff: finish views
 	status=0; \
 	signoff run signoff/pcv_top.toml -j $(THREADS) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory bench-xcheck || status=1; \
 	$(MAKE) --no-print-directory eco-synth eco-layout eco-finish || status=1; \
 	signoff run signoff/pcv_top.toml -D variant=eco -j $(THREADS) --record --out build/signoff/eco || status=1; \
-	$(MAKE) --no-print-directory eco-scan eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-scan eco-equiv eco-xcheck || status=1; \
 	exit $$status
 
 # The own scripts on the laid-out level: floorplan, pins, layers and chains,

@@ -8,7 +8,7 @@ ECO_PATCH  := eco/pcv_round_half_even.patch
 ECO_BENCH_PATCH := eco/bench_half_even.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
 
-.PHONY: eco eco-src eco-vectors eco-lane eco-bench eco-synth eco-synth-equiv eco-base-equiv eco-layout \
+.PHONY: eco eco-src eco-vectors eco-lane eco-bench eco-xcheck eco-synth eco-synth-equiv eco-base-equiv eco-layout \
         eco-dry-run eco-finish eco-scan eco-equiv
 
 eco: eco-lane eco-bench eco-layout eco-finish
@@ -84,6 +84,11 @@ eco-bench: eco-src
 	    printf '%-40s %s\n' "$$plusargs" "$${result:-no verdict}"; \
 	    [ "$$result" = "BENCH PASS" ] || exit 1; \
 	done
+
+# The four-state run on the copy's RTL and testbench
+eco-xcheck: eco-src
+	$(MAKE) --no-print-directory bench-xcheck BENCH_BUILD=$(ECO_DIR)/bench_xcheck \
+	    BENCH_RTL="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" BENCH_TB="$(addprefix $(ECO_SRC)/,$(BENCH_TB))"
 
 # ==============================================================================
 # Synthesis of the patched RTL
