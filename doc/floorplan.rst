@@ -161,8 +161,23 @@ violations there (route_34). With the blockage, global route overflow fell
 from 17,243 to 12,182 tracks, the tightest gcells from 140% to 130% of their
 capacity, and the route closed (route_38). A density of 10%
 closed too but moved the tightest gcells to u_bank4's north-west corner and
-left setup at -0.223 ns after routing (route_37). The macro tops lie 0.82 um
-above a multiple of 6.9 um, which routed clean on this kit.
+left setup at -0.223 ns after routing (route_37). The two mouths of the
+centre column, where the channel between the south row and the bank row
+meets the column at the corners of u_refspec2 and of u_bank3 and u_bank6,
+carry a partial blockage of 20% density during global placement (release
+1.5), 119 by 105 um each, one macro halo beyond the channel and the column.
+Release 1.5's RTL moved the placement, and the routes between the column and
+the south row, with the crossbar and lane logic placed in the mouths, filled
+the gcells beside u_bank6's south-west corner to 147% of their capacity at
+global route, where the detailed router stopped with 1,992 violations, 1,957
+of them within 200 um of that corner (route_49). With the mouths blockage the
+placer's own routing estimate fell from 1.35 to 1.20 of its target, the
+tightest gcells moved to u_bank4's north-west corner at 133%, and the route
+closed with no violation (route_50). A blockage of the whole channel across
+the column at 20% or 30% moved the overflow into the lane rows and the
+pass-through strip (17,688 and 18,423 tracks at placement against 12,002),
+and one at the two north mouths as well raised it to 19,347. The macro tops
+lie 0.82 um above a multiple of 6.9 um, which routed clean on this kit.
 
 The router keeps met4 2 um off the west and east die edges over their pin
 columns (``flow/route.tcl``). The pins lie on every met3 track (0.68 um), so

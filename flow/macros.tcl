@@ -235,3 +235,43 @@ for {set i 1} {$i < [llength $south_row]} {incr i} {
     puts $report [format "south gap blockage %7.1f %7.1f %7.1f %7.1f at %.2f" $lx1 $ly0 $rx0 [expr {max($ly1, $ry1)}] $south_gap_density]
     close $report
 }
+
+# Partial: the mouths of the centre column, where the channel between the
+# south row and the bank row above it meets the column at the corners of the
+# middle south row macro and of the banks beside it. The routes between the
+# column and the south row pass there, and with the crossbar and lane logic
+# that the placer had put there they filled the gcells beside u_bank6's
+# south-west corner to 147% of their capacity at global route (route_49);
+# the detailed router stopped with 1,992 violations there.
+set bank_row {}
+foreach wrapper {u_bank2 u_bank3 u_bank6 u_bank7} {
+    if {[dict exists $placed $wrapper]} { lappend bank_row [dict get $placed $wrapper] }
+}
+set bank_row [lsort -real -index 0 $bank_row]
+set column_x0 0.0
+set column_x1 0.0
+for {set i 1} {$i < [llength $bank_row]} {incr i} {
+    set lx1 [lindex $bank_row [expr {$i - 1}] 2]
+    set rx0 [lindex $bank_row $i 0]
+    if {$rx0 - $lx1 > $column_x1 - $column_x0} {
+        set column_x0 $lx1
+        set column_x1 $rx0
+    }
+}
+set middle {}
+foreach box $south_row {
+    if {[lindex $box 0] > $column_x0 && [lindex $box 2] < $column_x1} { set middle $box }
+}
+if {[llength $middle] > 0} {
+    set channel_y0 [lindex $middle 3]
+    set channel_y1 [tcl::mathfunc::min {*}[lmap box $bank_row { lindex $box 1 }]]
+    foreach {x0 x1} [list [expr {$column_x0 - $macro_halo}] [expr {[lindex $middle 0] + $macro_halo}] \
+                         [expr {[lindex $middle 2] - $macro_halo}] [expr {$column_x1 + $macro_halo}]] {
+        set y0 [expr {$channel_y0 - $macro_halo}]
+        set y1 [expr {$channel_y1 + $macro_halo}]
+        partial_blockage $x0 $y0 $x1 $y1 $mouth_density
+        set report [open $out/macros.rpt a]
+        puts $report [format "mouth blockage     %7.1f %7.1f %7.1f %7.1f at %.2f" $x0 $y0 $x1 $y1 $mouth_density]
+        close $report
+    }
+}

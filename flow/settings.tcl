@@ -62,6 +62,10 @@ set pass_clearance       40.0
 # column through the one mouth at u_bank6's south-west corner
 set south_gap_density    0.30
 
+# The mouths of the centre column beside the middle south row macro keep
+# this cell density at most during global placement
+set mouth_density        0.20
+
 # Macro top edges sit about 0.8 um above a multiple of 6.9 um, which routed
 # clean on this kit; other offsets overflowed at the pin edge.
 set macro_row_step       6.9
