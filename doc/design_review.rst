@@ -71,10 +71,13 @@ test or run that covers it. A row marked open has no landed test or run yet.
        corrupt or misnumber pulses.
      - high
      - Setup and twiddle writes only while disabled and drained, checked in
-       the core; discard up to the first tlast after a core reset
-       (interface 5.3, 6.2).
+       the core; the rest of a pulse that a core reset alone cut is discarded
+       up to its tlast, whatever ENABLE does (specification 4.1, interface
+       5.3, 6.2).
      - Bench runs ``test=regs``, ``test=apb_reset`` and ``test=core_reset``
-       (reset at beat 201).
+       (reset at beat 201; then a source paused at beat 101 with ENABLE
+       cleared and set again after the reset, ENABLE cleared in mid-pulse
+       before the reset, a reset between pulses and a reset of both domains).
    * - R8
      - A full-scale forward butterfly overflows with a one-bit step.
      - medium

@@ -272,16 +272,18 @@ core_rst_n  The core_clk logic, the bridge and the remote registers are reset,
             so software must write the setup again. s_axis_tready, res_valid
             and pt_out_valid are 0 while it is low and for two core_clk
             cycles after release. Pulses and records in the
-            core are lost and SEQ restarts at 0. If CTRL.ENABLE stays 1, the
-            samples after release are discarded up to the first tlast and the
-            pulse is counted. The twiddle table, the local registers and irq
+            core are lost and SEQ restarts at 0. If the reset met the source
+            in mid-pulse, the rest of that pulse up to its tlast is discarded
+            and counted, whatever CTRL.ENABLE does, and otherwise nothing is
+            discarded. Samples being discarded do not hold STATUS.DRAINED at
+            0. The twiddle table, the local registers and irq
             are kept. Remote accesses end with PSLVERR until
             STATUS.CORE_READY is 1.
 apb_rst_n   The apb_clk logic and the bridge are reset, and irq is 0 while it
             is low. CTRL.ENABLE becomes 0, so the core finishes the pulses it
             holds, delivers their records and takes no new pulse. The remote
             registers and the twiddle table are kept.
-Both        The block starts from its reset state.
+Both        The block starts from its reset state, and nothing is discarded.
 =========== ==================================================================
 
 6. Modes and scan

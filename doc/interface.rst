@@ -182,7 +182,8 @@ Field               Meaning
 CTRL.ENABLE         1 lets the core start new pulses. 0 stops new pulses. Those held are finished.
                     A write always ends with OKAY, and writing 1 while it is 1 changes nothing.
 STATUS.ENABLED      ENABLE as seen by the core, synchronized back
-STATUS.DRAINED      the core holds no pulse, its FIFO is empty and no sample is in progress
+STATUS.DRAINED      the core holds no pulse, its FIFO is empty and no sample of a pulse it keeps is in
+                    progress; samples discarded after a core reset do not count
 STATUS.CORE_READY   the core and the bridge are out of reset, so remote accesses can complete
 IRQ_STATUS.RECORD   set when the second beat of a record is taken
 IRQ_STATUS.DISCARD  set when the tlast of a pulse discarded after a core reset is taken
@@ -255,11 +256,13 @@ core_rst_n alone          All core_clk logic, the bridge (as in section 6.1) and
                           reset. s_axis_tready, res_valid and pt_out_valid are 0 while it is low and
                           for two core_clk cycles after its release, the reset synchronizer's delay.
                           The pass-through carries every beat from the one offered at the third
-                          core_clk edge after release.
-                          Pulses and records in the core are lost and SEQ restarts at 0. If ENABLE
-                          stays 1, samples after release are discarded up to and including the
-                          first tlast and the pulse is counted. If ENABLE is 0 for four core
-                          cycles, nothing is discarded. The remote registers return to 0 and the
+                          core_clk edge after release, or from the fourth where the release falls
+                          within a flop's setup or hold window of an edge.
+                          Pulses and records in the core are lost and SEQ restarts at 0. If the
+                          reset met a pulse in progress at s_axis, the rest of that pulse up to and
+                          including its tlast is taken and discarded after release, whatever
+                          ENABLE does, and counted. A reset that met no pulse discards nothing.
+                          The remote registers return to 0 and the
                           twiddle table is kept. A remote access in progress or started during it
                           ends with PSLVERR, unless its answer had already left the core. Local
                           registers, IRQ_STATUS and irq are kept, with no event raised by the reset
@@ -269,7 +272,7 @@ apb_rst_n alone           All apb_clk logic and the bridge reset. irq is 0 while
                           becomes 0, so the core finishes the pulses it holds, delivers their records and
                           takes no new pulse. The remote registers and the twiddle table are kept, so
                           pulses held when ENABLE is written to 1 again finish on their own setup.
-Both                      The block starts from its reset state.
+Both                      The block starts from its reset state, and nothing is discarded.
 ========================= =============================================================================
 
 An access in the first APB cycle after a reset has ended is served normally for
@@ -285,8 +288,11 @@ resource.
 ================================================== ================================================================
 Case                                               Outcome
 ================================================== ================================================================
-Twiddle or setup write while enabled or not        PSLVERR, nothing changes.
-drained
+Setup write or twiddle access, enabled or busy     PSLVERR while ENABLE is 1 or the core is not drained;
+                                                   nothing changes.
+Setup write or twiddle access after ENABLE set     PSLVERR when issued right after the CTRL write that sets ENABLE,
+                                                   because ENABLE reaches the core before the bridge delivers the
+                                                   access.
 APB access while the core is in reset              PSLVERR at once for remote addresses; local ones are served.
 Reset of either domain during a remote access      The access ends with PSLVERR, or with OKAY where section 6.1 allows
                                                    it. A twiddle write already issued to the table is done whole or not
@@ -295,12 +301,12 @@ Result stream stalled                              Records wait in the FIFO; the
                                                    input stalls. No record is lost or reordered.
 Pulses back to back while both records are full    s_axis_tready is low until a record is free.
 CTRL.ENABLE cleared in mid-pulse                   The pulse is completed and measured; no new pulse starts.
-CTRL.ENABLE set while pulses are held, also in the OKAY. New pulses are taken, and the held ones finish on the setup
-first access after apb_rst_n                       they started with, because setup can change only while disabled and
-                                                   drained.
+CTRL.ENABLE set while pulses are held              OKAY, also in the first access after apb_rst_n. New pulses are
+                                                   taken, and the held ones finish on the setup they started with,
+                                                   because setup can change only while disabled and drained.
 apb_rst_n in mid-pulse                             As CTRL.ENABLE cleared; records are unchanged.
 core_rst_n in mid-pulse                            Pulse lost; after release the rest of the pulse up to tlast is
-                                                   discarded and counted.
+                                                   discarded and counted, whatever ENABLE does.
 Read of RECORD_COUNT while a record leaves         Either value; the order is free.
 IRQ_STATUS bit cleared in the cycle of its event   The bit stays 1, so no event is lost.
 ================================================== ================================================================

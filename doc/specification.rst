@@ -152,13 +152,19 @@ truncated flag. For each pulse the writer keeps the length N (samples stored,
 1 to 512), the truncated flag and the input maximum, the largest cmax over the
 stored samples.
 
-A reset of core_rst_n alone can end while the source is in mid-pulse. A core
-reset therefore arms a discard, and the writer discards every sample up to and
-including the first tlast and counts one discarded pulse. The discard is
-disarmed when the synchronized ENABLE has been 0 for four cycles with no pulse
-in progress, since no source can then be in mid-pulse. After a reset of both
-domains ENABLE is 0, so nothing is discarded. Discarded samples are also taken
-only while ENABLE is 1.
+A reset of core_rst_n alone can end while the source is in mid-pulse, and
+ENABLE tells nothing about the source. The writer's pulse-in-progress flag
+therefore outlives a core reset alone: s_axis_tready is 0 in reset, so no
+sample is taken and the flag holds. It is cleared only by a reset of both
+domains, through a synchronizer in core_clk that sees the OR of the two reset
+pins. If a core reset alone met a pulse in progress, the writer discards the
+rest of that pulse, every sample up to and including its tlast, and counts one
+discarded pulse, whatever ENABLE does after the release. The rest is taken
+like any pulse in progress, with s_axis_tready high while ENABLE is 0 too. A
+core reset alone that met no pulse, and a reset of both domains, discard
+nothing, so the next pulse is taken. Samples being discarded hold nothing, so
+the writer counts as idle for STATUS.DRAINED while it discards them, and
+software can write the setup again at once after a core reset.
 
 4.2 Phase measurement
 ---------------------
