@@ -90,8 +90,10 @@ if {[llength $repeaters]} { set_dont_touch $repeaters }
 # The last detailed route can still lead a short net far round a crowded
 # spot (2,033 um for 150 um on a scan enable net of release 1.2), whose slew
 # no buffer mends, so up to two more rounds follow while slew or load misses
-# remain with the test ports free, as the sign-off check reads them. Each
-# routes the nets with such a way again from scratch.
+# remain with the test ports free, as the sign-off check reads them, or while
+# such a net remains at all. Each routes the nets with such a way again from
+# scratch. On release 1.5's first build the flow read 0.658 ns at the loads of
+# a 1,682 um net spanning 187 um, and the sign-off check 0.759 ns against 0.75.
 # The sign-off extraction read a port's slew 23 ps above the flow's in
 # release 1.3 (0.773 ns against a limit of 0.75), so a worst slew within
 # 0.04 ns of its limit counts as a miss too.
@@ -187,7 +189,9 @@ while {1} {
         set misses [electrical_misses]
         set late [setup_misses]
         puts "antenna: $misses slew and load misses, setup missed $late, after round [expr {$round - 1}]"
-        if {($misses == 0 && !$late) || $round > $rounds + 2} break
+        set detours [detoured_nets]
+        puts "antenna: [llength $detours] nets with a detour"
+        if {($misses == 0 && !$late && ![llength $detours]) || $round > $rounds + 2} break
         set trim [delay_cells_to_trim $trim_hold_floor]
         set weak [weak_port_drivers]
     } else {
@@ -197,7 +201,6 @@ while {1} {
     remove_fillers
     global_route -start_incremental
     if {$round > $rounds} {
-        set detours [detoured_nets]
         puts "antenna: [llength $detours] nets routed again: [lmap net $detours {$net getName}]"
         foreach net $detours { odb::dbWire_destroy [$net getWire] }
         foreach inst $weak {
