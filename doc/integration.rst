@@ -27,7 +27,7 @@ timing model that counted that driver into its arcs would show the top a
 clock-to-output and a hold slack that its own clock tree does not give.
 ``make views-driver-check`` writes the fast model once more from the same
 database with the driver lines left out of the constraints and compares the
-two files. On release 1.4's laid-out database they came out byte for byte
+two files. On release 1.5's laid-out database they came out byte for byte
 the same, so the models hold no driver delay; with one table value changed
 in the written model the check failed.
 
@@ -58,7 +58,7 @@ met4 open between sparse wires and over the macros, so the layout scripts
 views`` reads the written LEF back and fails where any of li1 to met4 is open
 outside a pin window or the met5 obstruction differs from the straps
 (``scripts/check_lef.py``). On the abstract as written, the check fails every
-layer; on release 1.4's laid-out database the set obstructions pass it.
+layer; on release 1.5's laid-out database the set obstructions pass it.
 
 2. Pins
 =======
@@ -187,37 +187,34 @@ source clock.
 
 The chip's clock tree balances against the block's insertion delay, the
 arrival of the clock edge at the block's registers and SRAM clock pins after
-the clock pin. The table gives it for release 1.4's layout, at every sink in
+the clock pin. The table gives it for release 1.5's layout, at every sink in
 one session a corner with the corner's library and extraction rules
-(``make clock-latency``, part of ``make layout-checks`` in release 1.4's
+(``make clock-latency``, part of ``make layout-checks`` in release 1.5's
 run). The spread is the global skew inside the block. The port budgets of
 section 3 count from the sign-off command's mean arrival, which section 9
-gives: 4.557 ns for core_clk at ss in release 1.4 (signoff_37).
+gives: 5.027 ns for core_clk at ss in release 1.5 (signoff_41).
 
 ========= ======= ========= ========= ========= ========== ===========
-Clock     Corner  Earliest  Median    Latest    Spread     Spread, 1.3
+Clock     Corner  Earliest  Median    Latest    Spread     Spread, 1.4
 ========= ======= ========= ========= ========= ========== ===========
-core_clk  ss      4.343 ns  4.686 ns  4.950 ns  0.607 ns   0.663 ns
-core_clk  tt      2.390 ns  2.563 ns  2.714 ns  0.324 ns   0.327 ns
-core_clk  ff      1.590 ns  1.697 ns  1.794 ns  0.204 ns   0.200 ns
-apb_clk   ss      2.484 ns  2.508 ns  2.707 ns  0.223 ns   0.123 ns
-apb_clk   tt      1.380 ns  1.390 ns  1.507 ns  0.127 ns   0.068 ns
-apb_clk   ff      0.921 ns  0.926 ns  0.989 ns  0.068 ns   0.038 ns
+core_clk  ss      4.832 ns  5.168 ns  5.423 ns  0.591 ns   0.607 ns
+core_clk  tt      2.669 ns  2.839 ns  2.985 ns  0.315 ns   0.324 ns
+core_clk  ff      1.780 ns  1.879 ns  1.978 ns  0.198 ns   0.204 ns
+apb_clk   ss      2.735 ns  2.811 ns  2.822 ns  0.087 ns   0.223 ns
+apb_clk   tt      1.511 ns  1.552 ns  1.557 ns  0.046 ns   0.127 ns
+apb_clk   ff      1.001 ns  1.028 ns  1.032 ns  0.031 ns   0.068 ns
 ========= ======= ========= ========= ========= ========== ===========
 
-Release 1.2 gave 5.396 to 5.933 ns at ss, 2.954 to 3.248 ns at tt and 1.945
-to 2.140 ns at ff for core_clk. The block's trees are the tree builder's,
+Release 1.4 gave 4.343 to 4.950 ns at ss for core_clk, and release 1.2
+5.396 to 5.933 ns. The block's trees are the tree builder's,
 from each clock pin. A planned trunk for core_clk was tried and not taken
 (*Cavaillon-PCV specification*, section 9.1). Each SRAM clock pin has a
 clock buffer of its own beside the leaf buffer of its read capture
-registers, so that the macro is clocked one stage deep like them. apb_clk's
-spread grew at its three south sinks, the reset synchronizer stages, whose
-wires the route changed; it has no limit and does not reach the core's
-timing.
+registers, so that the macro is clocked one stage deep like them.
 
-Release 1.3 gates core_clk in the RTL, and release 1.4 keeps the gates. 114
-clock gates (sdlclkp cells, test enable scan_en, so that shift opens every
-gate) clock 9,405 of the 11,841 registers (79.4%); on the workload 51.9% of
+Release 1.3 gates core_clk in the RTL, and releases 1.4 and 1.5 keep the
+gates. 114 clock gates (sdlclkp cells, test enable scan_en, so that shift
+opens every gate) clock 9,405 of the 11,840 registers (79.4%); on the workload 51.9% of
 the register cycles are gated. Their enables are the valid of the data that
 each pipeline stage loads, or the block's own load enables
 (*Cavaillon-PCV specification*, section 9.2, which lists them by unit): 24
@@ -227,19 +224,18 @@ reference builder, its CORDICs, divider, multiplier and maximum, 6 in the
 capture writer, 3 in the core registers (APB writes through the bridge), 2
 in the read crossbar, 1 in the twiddle unit and 2 in the pass-through. The
 SRAM wrappers' read capture registers are not gated. The worst enable setup
-slack at ss is +1.320 ns on route_48 (``make gate-slack``; release 1.3:
-+1.813 ns), at the reference multiplier's step gate, whose enable decodes the
-reference builder's state through nine cells.
+slack at ss is +1.249 ns on route_52 (``make gate-slack``; release 1.4:
++1.320 ns), at the reduction's result gate.
 
-The clock trees have 2,871 cells in release 1.4 (route_48, ``make
-repair-count``), as in release 1.3. 2,074 of them stand below the gates
-(``make hold-classes``), and 18 are the SRAM clock pins' buffers. The layout holds 1,557 hold cells against 8,462 in release
-1.3 and 2,305 in release 1.2 (*Cavaillon-PCV specification*, section 9.3).
+The clock trees have 3,042 cells in release 1.5 (route_52, ``make
+repair-count``; 2,871 in release 1.4), 2,260 of them below the gates
+(``make hold-classes``). The layout holds 1,457 hold cells against 1,557 in
+release 1.4 and 2,305 in release 1.2 (*Cavaillon-PCV specification*,
+section 9.3).
 
-Power at tt on the workload is 331.7 mW against 335.0 mW in release 1.3
-and 374.8 mW in release 1.2 (signoff_37, signoff_27, signoff_17): clock
-network 35.0 mW against 35.1 and 37.3 mW (``runs/release_1_4.rst``,
-section 7). SRAM power is an estimate.
+Power at tt on the workload is 338.0 mW against 331.7 mW in release 1.4
+(signoff_41, signoff_37): clock network 38.9 mW against 35.0 mW
+(``runs/release_1_5.rst``, section 5). SRAM power is an estimate.
 
 5. Resets
 =========
@@ -359,8 +355,8 @@ changed RTL, and it has its own sign-off configuration with the same limits.
 9. Layout figures
 =================
 
-The table gives the figures of release 1.4's layout of the base revision,
-from its whole sign-off run signoff_37 (``runs/release_1_4.rst``) and the
+The table gives the figures of release 1.5's layout of the base revision,
+from its whole sign-off run signoff_41 (``runs/release_1_5.rst``) and the
 own reports of the same run's ``make layout-checks``. Clock latency is the
 sign-off command's mean arrival at the registers, to which the port budgets
 of section 3 count; section 4 gives the arrival at every sink. SRAM timing
@@ -371,29 +367,29 @@ Figure                                 Value
 ====================================== ==========================================
 Die size and core size                 2961.02 x 2227.68 um, core 2940.78 x 2205.92 um
 Die area                               6.596 mm2
-Starting utilization                   30.1%
-Placed standard cells, cell area       98,756, 0.953 mm2
-Clock latency, core_clk                4.56 ns (ss), 2.51 ns (tt), 1.66 ns (ff)
-Clock latency, apb_clk                 2.52 ns (ss), 1.42 ns (tt), 0.94 ns (ff)
-Clock skew, core_clk                   0.589 ns (ss, all edges and derates);
-                                       0.607, 0.324 and 0.204 ns over the
+Starting utilization                   30.0%
+Placed standard cells, cell area       98,306, 0.954 mm2
+Clock latency, core_clk                5.03 ns (ss), 2.79 ns (tt), 1.85 ns (ff)
+Clock latency, apb_clk                 2.81 ns (ss), 1.58 ns (tt), 1.04 ns (ff)
+Clock skew, core_clk                   0.625 ns (ss, all edges and derates);
+                                       0.591, 0.315 and 0.198 ns over the
                                        sinks at ss, tt and ff
-Clock skew, apb_clk                    0.223, 0.127 and 0.068 ns over the sinks
+Clock skew, apb_clk                    0.087, 0.046 and 0.031 ns over the sinks
                                        at ss, tt and ff
-Clock slew at register pins, worst     112 ps
-Port register skew, worst              0.226 ns from the mean arrival
+Clock slew at register pins, worst     111 ps
+Port register skew, worst              0.252 ns from the mean arrival
 Clock gates                            114 (sdlclkp), 9,405 registers behind them
-Clock cells and hold cells             2,871 and 1,557
+Clock cells and hold cells             3,042 and 1,457
 Scan chain lengths, chains 0 to 14     779 or 780 flops
 Scan chain length, chain 15            144 flops
-Setup and hold slack, func, slow       +0.262 ns, +0.494 ns
-Setup and hold slack, func, typical    +2.478 ns, +0.217 ns
-Setup and hold slack, func, fast       +3.203 ns, +0.114 ns
-Setup and hold slack, shift, slow      +21.90 ns, +0.494 ns
-Setup and hold slack, shift, typical   +22.83 ns, +0.217 ns
-Setup and hold slack, shift, fast      +23.22 ns, +0.114 ns
+Setup and hold slack, func, slow       +0.221 ns, +0.435 ns
+Setup and hold slack, func, typical    +2.407 ns, +0.174 ns
+Setup and hold slack, func, fast       +3.138 ns, +0.086 ns
+Setup and hold slack, shift, slow      +21.89 ns, +0.480 ns
+Setup and hold slack, shift, typical   +22.86 ns, +0.217 ns
+Setup and hold slack, shift, fast      +23.26 ns, +0.113 ns
 Static IR drop, vccd1 and vssd1        0.12% (2.2 mV), worst rail
-Power, func                            332 mW at the typical corner on the
+Power, func                            338 mW at the typical corner on the
                                        workload, 207 mW of it in the SRAMs
 ====================================== ==========================================
 
@@ -401,17 +397,17 @@ The table gives the power by cell group from the same run's table of
 instance power at tt on the workload (``make power-groups``). The switching
 power of a net is booked on its driver, so the clock network carries the
 clock wires and the register and SRAM clock pin loads. The sign-off figure
-above adds 9 mW for each SRAM to the table's 196.7 mW. Releases 1.2 and
-1.3's figures are in ``runs/release_1_4.rst``, section 7.
+above adds 9 mW for each SRAM to the table's 203.0 mW. Releases 1.3 and
+1.4's figures are in the README, section 3.
 
 ==================== ========= ========= =========
 Group                Cells     Power     Share
 ==================== ========= ========= =========
-Clock network        2,985     35.0 mW   17.8%
-Registers            11,841    33.6 mW   17.1%
-SRAMs                15        72.3 mW   36.8%
-Repair buffers       26,060    35.8 mW   18.2%
-Combinational        57,579    20.0 mW   10.2%
+Clock network        3,156     38.9 mW   19.2%
+Registers            11,840    33.5 mW   16.5%
+SRAMs                15        72.4 mW   35.7%
+Repair buffers       25,942    38.3 mW   18.9%
+Combinational        57,090    19.9 mW    9.8%
 ==================== ========= ========= =========
 
 10. What was run

@@ -272,7 +272,8 @@ apb_rst_n alone           All apb_clk logic and the bridge reset. irq is 0 while
                           becomes 0, so the core finishes the pulses it holds, delivers their records and
                           takes no new pulse. The remote registers and the twiddle table are kept, so
                           pulses held when ENABLE is written to 1 again finish on their own setup.
-Both                      The block starts from its reset state, and nothing is discarded.
+Both                      The block starts from its reset state, and nothing is discarded. Resets
+                          count as both when both pins are low together at some time.
 ========================= =============================================================================
 
 An access in the first APB cycle after a reset has ended is served normally for

@@ -37,9 +37,10 @@ LANES     4       2 or 4    butterfly lanes; 3 is rejected at elaboration
 Three lanes are rejected because the bank mapping and the twiddle pairing of
 section 3 need a power of two.
 
-LANES is 4. At four lanes the block synthesizes to 71,439 cells (run
-synth_04), below the 90,000 first planned, and the workload run gives 4,426
-cycles per pulse against the limit of 4,800. Two lanes would halve the
+LANES is 4. At four lanes the block synthesizes to 69,990 cells (release
+1.5, signoff_41), below the 90,000 planned, and the workload run gives 4,591
+cycles per pulse in steady state against the limit of 4,800 (8,431 at two
+lanes against 9,600). Two lanes would halve the
 throughput and move the size further from the plan.
 
 1.2 Units
@@ -800,32 +801,35 @@ three causes and their fixes follow.
   did not lower the hold cells at global route (1,645 against 1,563), and
   are not used.
 
-The plan's figures for this release follow beside those of the layout that
-release 1.4's run built (route_48 and its sign-off run signoff_37). More of
-the release run's figures are in *Cavaillon-PCV integration notes*, sections
-4 and 9.
+The plan's figures follow beside those of the layouts that the release runs
+of releases 1.4 and 1.5 built. More of release 1.5's figures are in
+*Cavaillon-PCV integration notes*, sections 4 and 9.
 
-=============================================== ============================== ==============================
-Figure                                          Plan                           Built, release 1.4
-=============================================== ============================== ==============================
-Hold cells                                      at most release 1.2's 2,305    1,557 (route_48)
-Shift hops across branches                      a few hundred                  462 of 11,825
-Cell area                                       at most release 1.2's          0.953 mm2 (missed: 2,074 tree
-                                                0.939 mm2                      cells below the gates)
-Route stage setup at ss                         at or above 0                  +0.137 ns (route_48)
-Sign-off setup and hold                         +0.10 ns or better             +0.262 and +0.114 ns
-                                                                               (signoff_37)
-Flow hold at ff against sign-off                at most 15 ps better           21 ps (missed: +0.135 against
-                                                                               +0.114 ns)
-core_clk global skew at ss, tt, ff              within 0.6, 0.35 and 0.25 ns   0.607 (missed), 0.324 and
-                                                                               0.204 ns
-Clock network power at tt on the workload       at most release 1.3's          34.97 mW (signoff_37)
-                                                35.15 mW
-SRAM capture register after its macro at ss     none                           up to 0.25 ns (missed, R53)
-Enable setup slack at ss (section 9.2)          above 1.5 ns from registers    +1.320 ns (missed: the
-                                                                               reference multiplier's step
-                                                                               gate; release 1.3 +1.813 ns)
-=============================================== ============================== ==============================
+====================================== ====================== ====================== ========================
+Figure                                 Plan                   Built, release 1.4     Built, release 1.5
+====================================== ====================== ====================== ========================
+Hold cells                             at most release 1.2's  1,557 (route_48)       1,457 (route_52)
+                                       2,305
+Shift hops across branches             a few hundred          462 of 11,825          not counted
+Cell area                              at most release 1.2's  0.953 mm2 (missed)     0.954 mm2 (missed)
+                                       0.939 mm2
+Route stage setup at ss                at or above 0          +0.137 ns (route_48)   -0.212 ns (missed;
+                                                                                     +0.137 ns after the
+                                                                                     antenna stage)
+Sign-off setup and hold                +0.10 ns or better     +0.262 and +0.114 ns   +0.221 and +0.086 ns
+                                                              (signoff_37)           (hold missed,
+                                                                                     signoff_41)
+Flow hold at ff against sign-off       at most 15 ps better   21 ps (missed)         50 ps (missed: +0.136
+                                                                                     against +0.086 ns)
+core_clk global skew at ss, tt, ff     within 0.6, 0.35 and   0.607 (missed), 0.324  0.591, 0.315 and 0.198
+                                       0.25 ns                and 0.204 ns           ns
+Clock network power at tt, workload    at most release 1.3's  34.97 mW (signoff_37)  38.89 mW (missed,
+                                       35.15 mW                                      signoff_41)
+SRAM capture register after macro, ss  none                   up to 0.25 ns (missed, up to 0.125 ns (missed,
+                                                              R53)                   R53)
+Enable setup slack at ss (section 9.2) above 1.5 ns from      +1.320 ns (missed)     +1.249 ns (missed: the
+                                       registers                                     reduction's result gate)
+====================================== ====================== ====================== ========================
 
 10. ECO provision
 =================

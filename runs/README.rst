@@ -196,6 +196,18 @@ signoff_35                sign-off   +0.26    0         +0.11   n/a        n/a  
 signoff_36                sign-off   +0.18    0         +0.11   n/a        n/a    n/a        `release_1_4.rst`_
 signoff_37                sign-off   +0.26    0         +0.11   n/a        0      0.953      `release_1_4.rst`_
 signoff_38                sign-off   +0.18    0         +0.11   n/a        0      0.955      `release_1_4.rst`_
+route_49                  routed     stopped  stopped   n/a     18,368     1,992  n/a        `release_1_5.rst`_
+place_68                  placement  +0.22    0         n/a     18,423     n/a    0.884      `release_1_5.rst`_
+place_69                  placement  +0.23    0         n/a     17,688     n/a    0.884      `release_1_5.rst`_
+place_70                  placement  +0.28    0         n/a     12,002     n/a    0.881      `release_1_5.rst`_
+place_71                  placement  +0.51    0         n/a     26,667     n/a    0.889      `release_1_5.rst`_
+place_72                  placement  +0.19    0         n/a     15,157     n/a    0.881      `release_1_5.rst`_
+place_73                  placement  n/a      n/a       n/a     19,347     n/a    n/a        `release_1_5.rst`_
+place_74                  placement  +0.48    0         n/a     9,522      n/a    0.890      `release_1_5.rst`_
+route_50                  routed     +0.15    0         +0.14   15,930     0      n/a        `release_1_5.rst`_
+signoff_39                sign-off   stopped  n/a       n/a     n/a        n/a    n/a        `release_1_5.rst`_
+route_51                  routed     +0.14    0         +0.14   15,930     0      n/a        `release_1_5.rst`_
+signoff_40                sign-off   +0.22    0         +0.09   n/a        n/a    n/a        `release_1_5.rst`_
 ========================= ========== ======== ========= ======= ========== ====== ========== ======================
 
 Area is the standard-cell area without taps (at synthesis without scan flops).
@@ -216,7 +228,10 @@ place_67, route_29 is release 1.2's
 flow on place_66, and route_38 is release 1.3's layout, which its release run
 rebuilt (signoff_27, signoff_28). route_39 to route_48 start from route_38's
 placement, and route_48 is release 1.4's layout, which its release run
-rebuilt (signoff_37, signoff_38).
+rebuilt (signoff_37, signoff_38). route_49 is release 1.5's first layout,
+place_68 to place_74 its placement trials, route_50 and route_51 the routed
+trials, and the release run rebuilt route_51 as route_52 (signoff_41,
+signoff_42).
 
 .. _synth_01.rst: synth_01.rst
 .. _place_01.rst: place_01.rst
@@ -229,6 +244,7 @@ rebuilt (signoff_37, signoff_38).
 .. _release_1_2.rst: release_1_2.rst
 .. _release_1_3.rst: release_1_3.rst
 .. _release_1_4.rst: release_1_4.rst
+.. _release_1_5.rst: release_1_5.rst
 .. _route_01.rst: route_01.rst
 .. _place_12.rst: place_12.rst
 .. _route_05.rst: route_05.rst
