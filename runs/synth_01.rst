@@ -30,7 +30,8 @@ Lane count
 LANES stays at 4, the top of the accepted range. The lane unit synthesizes
 to about 5,300 cells, so LANES = 2 would give about 67,000 cells, further
 from the planned 90,000 than the 78,192 of four lanes. The four-lane design
-also keeps the larger throughput margin (4,426 cycles per pulse in the
-testbench's workload run against 4,800). The specification's planned size is
+also keeps the larger throughput margin (4,591 cycles per pulse in the
+testbench's workload run against 4,800, in steady state as release 1.5's
+run measures it). The specification's planned size is
 corrected to about 78,000 synthesized cells, which placement repair and taps
 bring to about 104,000 instances.
